@@ -1,0 +1,599 @@
+Camas-EVS specification
+=======================
+
+Camas-EVS is a hardware event scheduler for the compute die of a server
+processor. Producers send 160-bit queue entries over a credited enqueue link.
+The block keeps them in four queue slices of ``QUEUES`` internal queues each,
+and delivers every entry to one of 32 consumer queues over a 160-bit delivery
+link, one entry per cycle. Atomic flows stay on one consumer at a time, and
+ordered entries are released again, in their original order, to a successor
+consumer once they have completed. Consumers return a 32-bit completion token
+for every delivery. Configuration rides a 16-bit ring on its own clock.
+
+The design is built in ASAP7 at 900 MHz (1.111 ns) as a 5:1 strip with four
+hardened queue slices, one hardened delivery partition and a thin top level.
+This document is the plan that the RTL, the testbench and the physical flow
+follow. The port and register detail that you need to verify the block is in
+:doc:`interface`.
+
+Levels and names
+----------------
+
+=====================  ==================  ===========================  ===============  ==============
+Level                  Module              Instances                    Estimated cells  Signal layers
+=====================  ==================  ===========================  ===============  ==============
+Top                    ``camas_evs``       one                          10,000 own       M2 to M7
+Queue slice            ``camas_slice``     ``u_slice0`` to ``u_slice3`` 21,000 each      M2 to M6
+Delivery partition     ``camas_delivery``  ``u_delivery``               19,000           M2 to M6
+=====================  ==================  ===========================  ===============  ==============
+
+The slices are one hardened block. Slices 2 and 3 are placed mirrored about
+the vertical axis (MY), so that every slice faces the delivery partition with
+its output side. The number of queues in a slice is the parameter ``QUEUES``
+of ``camas_slice`` (24 to 48). The top instantiates every partition without a
+parameter override.
+
+Entry formats
+-------------
+
+Enqueue entry
+~~~~~~~~~~~~~
+
+``enq_data[159:128]`` is the header and ``enq_data[127:0]`` the payload. The
+payload passes through unchanged.
+
+=========  ==========  ==============================================================
+Bits       Field       Meaning
+=========  ==========  ==============================================================
+135:128    queue       target queue: bits 135:134 the slice, 133:128 the index in it
+137:136    type        0 parallel, 1 atomic, 2 ordered, 3 not allowed on enqueue
+146:138    flow        atomic flow number (0 to 511), ignored for other types
+151:147    port        producer port (0 to 31), returned with the credit
+159:152    user        passed through unchanged
+=========  ==========  ==============================================================
+
+The field positions below are given relative to the header, so header bit 0
+is ``enq_data[128]``.
+
+Delivery entry
+~~~~~~~~~~~~~~
+
+``dlv_data`` has the layout of ``enq_data`` with two changes. For an ordered
+entry the flow field (header bits 18:10) carries the 9-bit sequence number
+that its queue stamped at the pick. For a release of an ordered entry (its
+second delivery, to the successor consumer) the type field reads 3. The
+sequence number of a release is the one of its first delivery.
+
+Completion token
+~~~~~~~~~~~~~~~~
+
+A consumer returns one token for every delivery, in the order of its
+deliveries, built from the delivered header:
+
+=======  ============  =============================================
+Bits     Field         Source
+=======  ============  =============================================
+4:0      consumer      the consumer that completes (``dlv_cq``)
+12:5     queue         header bits 7:0
+14:13    type          header bits 9:8 (3 for a release)
+23:15    flow          header bits 18:10 (sequence number if ordered)
+31:24    user          header bits 31:24
+=======  ============  =============================================
+
+The delivery partition pops the history list of the consumer and compares the
+other fields with the check fields that it stored at the delivery. A mismatch
+sets a sticky error bit. The pop takes place either way.
+
+Internal words
+~~~~~~~~~~~~~~
+
+======================  =====  ===================================================================
+Word                    Bits   Layout
+======================  =====  ===================================================================
+ring slot (macros 0-2)  192    159:0 the entry as enqueued, 191:160 written as zero
+ring slot copy (macro 3) 64    1:0 type, 10:2 flow, 63:11 written as zero
+flow map word            16    15:11 consumer, 10:0 pick number; four words a row, row = flow[8:2]
+history entry            32    2:0 source (0-3 slice, 4 release), 3 ordered, 10:4 reorder slot,
+                               18:11 queue, 27:19 flow or sequence, 31:28 fold
+reorder slot data       192    159:0 the entry as first delivered, 191:160 written as zero
+reorder slot state       32    4:0 successor consumer, 6:5 source slice, 31:7 written as zero
+======================  =====  ===================================================================
+
+The history fold is ``{type, 2'b00} ^ user[7:4] ^ user[3:0]``, so that every
+bit of a token is checked without storing all of it.
+
+Clocks, resets and modes
+------------------------
+
+=========  ============  ==============================  ===========  =======================================
+Clock      Port          Functional period               Shift period Reaches
+=========  ============  ==============================  ===========  =======================================
+Core       ``clk``       1.111 ns                        10 ns        every partition and the top
+Ring       ``ring_clk``  10 ns, asynchronous to ``clk``  10 ns        the ring node in each partition and top
+=========  ============  ==============================  ===========  =======================================
+
+There are two modes. In ``func`` both clocks run at their functional periods
+and ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at
+10 ns. Scan chains never mix the two domains, so no lockup latch is needed.
+Every flip-flop is a scan flip-flop except the first two stages of each
+synchronizer. ASAP7 has no scan flip-flop with an asynchronous reset, so all
+logic resets synchronously.
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous, active-low inputs
+of the top. Each passes a two-stage synchronizer in the top
+(``camas_reset_sync``) and then one register stage at the boundary of each
+partition and of the top's own logic, so that all core logic leaves reset on
+the same edge. Inside the partitions the resets are synchronous and active
+high (``core_reset``, ``ring_reset``).
+
+Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is sampled high.
+Every core register loads normally from edge E3 on, so a transfer that is
+valid at E3 is the first one that the block accepts. Let A0 be the first edge
+at which ``rst_n`` is sampled low. From edge A3 on every core register holds
+its reset value. The ring reset behaves the same way on ``ring_clk``. While a
+domain is in reset its input ports accept nothing, and its valid outputs are
+0.
+
+A core reset clears every queue, flow pin, counter, history list, the reorder
+buffer and every configuration register. Its link partners reset with it:
+producers reload their credits and consumers drop the tokens that they still
+owe. A ring reset clears only the ring-domain half of each ring node. A reset
+of one domain alone leaves the other running (see the ring node below).
+
+Reset reaches every register that holds state, including those behind a clock
+gate, because each gate's enable is forced on while its bank is in reset.
+Macro contents are never reset. The design never uses macro data unless a
+pointer marks the slot valid, because a macro powers up unknown and a scan
+shift writes it.
+
+Ports of the top
+----------------
+
+============================  =====  ==========  ============  =====================================
+Port                          Dir    Clock       Edge          Budget
+============================  =====  ==========  ============  =====================================
+``clk``, ``rst_n``            in                 south centre
+``enq_valid``, ``enq_data``   in     ``clk``     south         input 500 ps
+``crd_valid``, ``crd_port``,  out    ``clk``     south         output 450 ps
+``crd_queue[7:0]``
+``dlv_valid``, ``dlv_cq``,    out    ``clk``     north         output 500 ps
+``dlv_data``
+``cmp_valid``, ``cmp_token``  in     ``clk``     north         input 450 ps
+``ring_clk``, ``ring_rst_n``  in                 west
+``ring_in_valid``,            in     ``ring_clk`` west         4 ns
+``ring_in_data[15:0]``
+``ring_out_valid``,           out    ``ring_clk`` west         4 ns
+``ring_out_data[15:0]``
+``scan_en``                   in                 west          static in each mode
+``scan_in[16:0]``,            in/out both        west          4 ns in ``shift``
+``scan_out[16:0]``
+============================  =====  ==========  ============  =====================================
+
+Budgets count from the mean clock arrival at the registers. Every input bit is
+read by the function. While ``dlv_valid``, ``crd_valid`` or
+``ring_out_valid`` is 0, the data ports beside it keep their last value.
+
+Scan chains
+~~~~~~~~~~~
+
+Each partition has ``scan_in[3:0]`` and ``scan_out[3:0]``. Chains 0 to 2
+are core-domain chains and chain 3 is the ring-domain chain. The top passes
+the partition chains to its own ports and adds two chains for its own
+registers.
+
+=============  ==============================================
+Top chain      Contents
+=============  ==============================================
+0 to 2         ``u_slice0`` core chains 0 to 2
+3 to 5         ``u_slice1`` core chains 0 to 2
+6 to 8         ``u_slice2`` core chains 0 to 2
+9 to 11        ``u_slice3`` core chains 0 to 2
+12 to 14       ``u_delivery`` core chains 0 to 2
+15             top core registers
+16             top ring node, then the ring chains of ``u_slice0``, ``u_slice1``, ``u_delivery``, ``u_slice2``, ``u_slice3``
+=============  ==============================================
+
+In the RTL the scan ports exist at every level. Scan outputs of the
+partitions are driven low and scan inputs are left unread until scan
+insertion stitches the chains after placement.
+
+Partitions and their ports
+--------------------------
+
+Every partition input and output is registered inside the partition, so each
+path across the top runs from a flip-flop to a flip-flop.
+
+``camas_slice``
+~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==========================================================
+Port                   Dir    Bits   Meaning
+=====================  =====  =====  ==========================================================
+``clk``                in     1      core clock
+``ring_clk``           in     1      ring clock
+``core_reset``         in     1      synchronous core reset from the top, active high
+``ring_reset``         in     1      synchronous ring reset from the top, active high
+``scan_en``            in     1      scan enable, test enable of every clock gate
+``scan_in``            in     4      scan chain inputs
+``scan_out``           out    4      scan chain outputs
+``enq_valid``          in     1      an entry for this slice (the top decodes header bits 7:6)
+``enq_data``           in     160    the entry
+``out_valid``          out    1      a picked entry for the delivery partition
+``out_cq``             out    5      its consumer
+``out_successor``      out    5      successor consumer of its queue (used if ordered)
+``out_data``           out    160    the entry, stamped if ordered
+``fifo_credit``        in     1      one entry left this slice's FIFO in the delivery partition
+``rel_valid``          in     1      a completion of one of this slice's entries
+``rel_cq``             in     5      its consumer
+``rob_credit``         in     1      one of this slice's reorder slots retired
+``ring_in_valid``      in     1      ring flit in
+``ring_in_data``       in     16
+``ring_out_valid``     out    1      ring flit out
+``ring_out_data``      out    16
+=====================  =====  =====  ==========================================================
+
+``camas_delivery``
+~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ==========================================================
+Port                   Dir    Bits   Meaning
+=====================  =====  =====  ==========================================================
+``clk``, ``ring_clk``  in     1      clocks
+``core_reset``,        in     1      synchronous resets from the top, active high
+``ring_reset``
+``scan_en``            in     1
+``scan_in``            in     4
+``scan_out``           out    4
+``slice_valid``        in     4      bit i from slice i's ``out_valid``
+``slice_cq``           in     20     bits 5i+4:5i from slice i
+``slice_successor``    in     20     bits 5i+4:5i from slice i
+``slice_data``         in     640    bits 160i+159:160i from slice i
+``fifo_credit``        out    4      bit i to slice i
+``rel_valid``          out    4      bit i to slice i
+``rel_cq``             out    5      to every slice
+``rob_credit``         out    4      bit i to slice i
+``dlv_valid``          out    1      delivery link, straight to the top's ports
+``dlv_cq``             out    5
+``dlv_data``           out    160
+``cmp_valid``          in     1      completion link, straight from the top's ports
+``cmp_token``          in     32
+``crd_valid``          out    1      credit return, to the top's register
+``crd_port``           out    5
+``crd_queue``          out    8
+``ring_in_valid``      in     1
+``ring_in_data``       in     16
+``ring_out_valid``     out    1
+``ring_out_data``      out    16
+=====================  =====  =====  ==========================================================
+
+Top logic
+~~~~~~~~~
+
+The top holds the reset synchronizers, the enqueue ingest register (next to
+the south pins) and broadcast register (which decodes the slice number into
+four valid bits), the credit-return output register, the top ring node and
+the ring output register. Every other top path is a wire between partition
+registers.
+
+Queue slice
+-----------
+
+Queues and rings
+~~~~~~~~~~~~~~~~
+
+A slice has 128 ring slots. Each queue is a ring of ``size`` slots starting at
+slot ``base``, both set over the configuration ring. A size of 0 disables the
+queue. Software shares each ring's slots among the producer ports that feed
+it, so with correct credits a ring never overflows. An enqueue to a queue
+index at or above ``QUEUES``, to a disabled queue, with a type that differs
+from the queue's configured type, or to a full ring is dropped. The slice then
+sets a sticky error bit and counts the drop. A dropped entry returns no
+credit.
+
+The enqueue pipeline has four stages: the top's ingest register, the
+broadcast register, the slice's boundary register, and the enqueue register,
+which writes the slot at the queue's tail into macros 0 to 3 on the next
+edge. The queue's tail and entry count advance when the entry enters the
+enqueue register, one cycle before the macros are written.
+
+Cached entries and read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each queue keeps its first three entries in flip-flops: valid, type, flow,
+and for an atomic entry its pin state (pinned, consumer, pick number). A
+queue can be picked only when its first cached entry is valid. Entries land
+in the cache through the read-ahead pipeline, in ring order:
+
+1. Issue (cycle a). Macro 3 is read at the queue's next slot that is neither
+   cached nor in flight. When the pick of this cycle takes a queue whose
+   cache and pipeline already hold three entries and whose ring holds more,
+   the pick itself issues the read of the slot three ahead of its head (the
+   address is chosen by the pick, like the ring read address). Otherwise
+   the oldest-first round-robin choice among queues with fewer than three
+   entries cached or in flight and more in the ring issues the read.
+2. Flow (cycle a+1). Macro 3's data gives type and flow. If the enqueue
+   register wrote that slot on edge a+1, its type and flow are forwarded
+   instead, because the macro read on the writing edge returns unknown
+   bits. The flow map is read at row ``flow[8:2]``.
+3. Pin (cycle a+2). The flow map word is selected by ``flow[1:0]``. If an
+   atomic pick wrote the same flow on edge a+2 or writes it in this cycle,
+   the pick's consumer and number are forwarded instead. The pin state is
+   computed against the slice's counters (below) and any completion of this
+   cycle, and the entry is written into the cache on edge a+3.
+
+An entry picked in cycle t is therefore replaced by one that can be picked
+in cycle t+3, so that one queue alone can be picked in every cycle with three
+cached entries.
+
+Pick
+~~~~
+
+In each cycle the slice picks one queue and one consumer. Queue q is
+eligible for consumer c when
+
+* its first cached entry is valid,
+* bit c of the eligibility row of q is set,
+* the slice's in-flight count for c is below the slice's share of c,
+* the slice holds a delivery FIFO credit,
+* for an ordered entry, the slice holds a reorder credit,
+* for an atomic entry, the entry is not pinned or is pinned to c.
+
+A ``QUEUES``-way round-robin picks the queue among those eligible for some
+consumer, starting after the queue picked last. A 32-way round-robin picks
+the consumer among those that the picked queue is eligible for, starting
+after the consumer picked last. Both choices are made for every queue in
+parallel and then selected, to keep the pick within one cycle.
+
+The pick, in the same cycle,
+
+* drives the read address of macros 0 to 2 with the head slot,
+* for an atomic entry, writes ``{consumer, pick number}`` into the flow map
+  word of its flow,
+* advances the head, decrements the entry count and shifts the cache,
+* increments the pick number of the consumer and spends one FIFO credit,
+* for an ordered entry, stamps the queue's sequence number, increments it
+  and spends one reorder credit.
+
+Pick and completion numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each consumer the slice counts its picks (pick number, 11 bits) and the
+completions that came back for them (completion number, 11 bits). The
+difference, modulo 2048, is the in-flight count. A flow map word with
+consumer c and number n is pinned while n lies in the window of numbers in
+flight, that is while ``0 < (n - completion[c]) mod 2048 <= (pick[c] -
+completion[c]) mod 2048``. An entry with nothing in flight at its consumer is
+never pinned, so a stale or unknown-looking word from long ago cannot hold a
+flow. A word that aliases into the window can only look pinned to its old
+consumer, which keeps ownership safe.
+
+Every pick and every completion updates the pin state of cached entries: an
+atomic pick of flow f to consumer c with number n pins every cached atomic
+entry of flow f to (c, n), in every queue of the slice. A completion that
+brings consumer c's completion number to n unpins every cached entry pinned
+to (c, n).
+
+Output
+~~~~~~
+
+The picked entry is read from macros 0 to 2 on the edge after the pick. In
+the next cycle the slice output register takes the entry, with the stamped
+sequence number in the flow field of an ordered entry, the consumer and the
+queue's successor. Each slice has eight FIFO credits, one for each entry of
+its FIFO in the delivery partition.
+
+Delivery partition
+------------------
+
+Slice FIFOs and merge
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's output is written into an eight-entry FIFO on the edge after it
+leaves the slice's output register, so the FIFO entries are the partition's
+input registers. Five sources compete for the delivery link: the four FIFO
+heads and the release register of the reorder buffer. A source is a
+candidate when
+
+* it holds an entry,
+* the history list of the entry's consumer is not full (32 entries),
+* for an ordered entry from a slice, the reorder buffer has a free slot,
+* for a release, the consumer's count of releases in flight is below its
+  release share.
+
+A source held back by a full list or a full reorder buffer sets a sticky
+error bit. The base revision picks among the candidates round-robin. The
+winner goes to the delivery output register, and in the same cycle
+
+* the entry's history list occupancy is incremented, and its history entry is
+  written on the next edge,
+* an ordered entry from a slice takes the reorder slot at the buffer's tail,
+  and its data and state are written on the next edge,
+* an entry from a slice returns its producer credit (``crd_valid``,
+  ``crd_port``, ``crd_queue``) and its FIFO credit,
+* a release increments the release count of its consumer.
+
+Completion
+~~~~~~~~~~
+
+A token is registered at the partition's boundary. In the next cycle the
+partition reads the head of its consumer's history list and decrements the
+occupancy. In the cycle after, the history entry is checked against the
+token and acted on by the release register:
+
+* source slice s: ``rel_valid[s]`` with the consumer, and if the entry was
+  ordered its reorder slot is marked done;
+* source release: the release count of the consumer is decremented.
+
+In the base revision, a token for a consumer whose list is empty still pops
+it: the read pointer advances and the occupancy wraps to 63, so the list
+reads as full and holds back every source for that consumer until a core
+reset. The popped data is not used, so nothing else happens.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The buffer has 128 slots, allocated in merge order and retired in the same
+order. Done bits and the occupancy are flip-flops. When the oldest slot is
+done, it retires: its data and state are read, the slot is freed, and the
+owning slice gets its reorder credit back. The entry then waits in the
+release register until the merge takes it, with type 3, to the successor
+consumer. A release takes no slot and is not ordered again.
+
+Completion loop
+~~~~~~~~~~~~~~~
+
+=======  ====================================================
+Cycle    Stage
+=======  ====================================================
+0        token at the pins
+1        delivery boundary register
+2        history read, occupancy updated
+3        release register
+4        slice boundary register
+5        completion number and cached pin states updated; the released flow is pickable
+=======  ====================================================
+
+The loop takes five cycles of the nine allowed, so one top pipeline stage on
+the release bus would still fit.
+
+Configuration ring
+------------------
+
+The ring carries 16-bit flits at 10 ns through six nodes in this order: the
+top (node 0), ``u_slice0`` (1), ``u_slice1`` (2), ``u_delivery`` (3),
+``u_slice2`` (4) and ``u_slice3`` (5). Every node registers each flit once,
+so a flit takes one ring cycle per node. A packet is two flits in consecutive
+ring cycles: a header and a data flit.
+
+=========  =========================================================================
+Header     Meaning
+=========  =========================================================================
+15:14      kind: 0 read request, 1 write request, 2 response, 3 error response
+13:11      hop count of a request; 0 in a response
+10:0       register address
+=========  =========================================================================
+
+A node that receives a request with a hop count of 0 takes it off the ring;
+any other request passes with its hop count less one, and responses pass
+unchanged. A request that no node takes returns to ``ring_out_*`` as it
+was sent. Only one request may be outstanding. The data flit of a write
+request holds the data. The data flit of a response holds the read data, or 0
+after a write or an error.
+
+Each node passes a taken request to the core domain through a four-phase
+handshake: the ring-domain request registers are held while the request level
+crosses a two-stage synchronizer, the core side performs the access and
+raises its acknowledge, which crosses back, and both levels return to 0 in
+turn. The request data registers have no reset, so an access that the core
+side has already seen completes whole across a ring reset. The synchronizer
+stages have no reset either, so that each side sees the other's true level
+after its own reset. After a core reset, the core side ignores a request
+level that it finds high until it has answered it with an error response and
+no access. After a ring reset, the ring side waits for the acknowledge to
+fall before it takes another request. The core-side access is one cycle, and
+read data is sampled in the following cycle.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 16 bits wide. Unused bits read as 0. An access to an address
+without a register gets an error response.
+
+Slice (nodes 1, 2, 4 and 5):
+
+=================  ======  ====  ==================================================================
+Address            Name    R/W   Fields
+=================  ======  ====  ==================================================================
+0x000 + q          QRING   R/W   6:0 base, 15:8 size (0 to 128). Written only while the queue is empty;
+                                 a write sets its head and tail to the new base
+0x040 + q          QCFG    R/W   1:0 type (0 parallel, 1 atomic, 2 ordered), 12:8 successor consumer
+0x080 + 2q + h     ELIG    R/W   consumers 16h to 16h+15 of queue q's eligibility row
+0x100 + c          SHARE   R/W   5:0 this slice's history share of consumer c (0 to 32)
+0x120              ROBSHR  R/W   7:0 this slice's reorder credits (0 to 128)
+0x121              ERROR   R/W1C 0 disabled or missing queue, 1 full ring, 2 type mismatch
+0x122              DROPS   R/W   dropped enqueues, saturating; any write clears
+0x123              PARAM   R     7:0 ``QUEUES``
+0x140 + c          INFLT   R     5:0 in-flight count of consumer c (saturates at 63)
+0x180 + q          QCOUNT  R     7:0 entries in queue q
+=================  ======  ====  ==================================================================
+
+Delivery partition (node 3):
+
+=================  ========  ====  ================================================================
+Address            Name      R/W   Fields
+=================  ========  ====  ================================================================
+0x000 + c          RELSHR    R/W   5:0 release share of consumer c (0 to 32)
+0x020              STATUS    R/W1C 0 reserved for the orphan-completion flag (reads 0 in the base)
+0x021              ERROR     R/W1C 0 source held by a full history list, 1 token mismatch,
+                                   2 ordered entry held by a full reorder buffer
+0x022              ROBCNT    R     7:0 reorder slots held
+0x040 + c          HISTCNT   R     5:0 history list occupancy of consumer c
+=================  ========  ====  ================================================================
+
+Top (node 0):
+
+=========  ========  ====  =====================================
+Address    Name      R/W   Fields
+=========  ========  ====  =====================================
+0x000      ID        R     0xCE01
+0x001      SCRATCH   R/W   16 bits
+=========  ========  ====  =====================================
+
+All configuration registers reset to 0, so after a core reset every queue is
+disabled until software sets it up again.
+
+Memories
+--------
+
+======================  =====  ========  ===============================================  ======================
+Macro                   Count  Where     Use                                              Ports per cycle
+======================  =====  ========  ===============================================  ======================
+``fakeregfile_128x64``  4      slice     ring slots (0 to 2) and their type and flow (3)  1 write, 1 read
+``fakeregfile_128x64``  1      slice     flow map                                         1 write, 1 read
+``fakeregfile_128x64``  4      delivery  history lists, list ``c`` in macro ``c[4:3]``,   1 write, 1 read
+                                         row ``{c[2:0], index[4:1]}``, half ``index[0]``
+``fakeregfile_128x64``  3      delivery  reorder slot data                                1 write, 1 read
+``fakeregfile_64x64``   1      delivery  reorder slot state, row ``slot[6:1]``            1 write, 1 read
+======================  =====  ========  ===============================================  ======================
+
+Each macro sits behind ``camas_rf_128x64`` or ``camas_rf_64x64``. The
+wrapper gates the read and write clocks with their enables through
+``camas_clock_gate``, because the kit books energy on every clock edge. The
+project's own simulation model powers up unknown, returns unknown bits for
+the written bits of a word that is read on the edge that writes it, and
+keeps ``rdata_out`` after a cycle without a read. The design uses read data
+only in the cycle after the read.
+
+The macros have only a typical timing view, so their timing carries a 10%
+derate. Their 218 ps clock-to-output is followed by a register or by a few
+gates.
+
+Hazards and bypasses
+--------------------
+
+==========================================  ==========================================================
+Requests that meet                          Resolution
+==========================================  ==========================================================
+pick and completion on one consumer         both counters update on the same edge; eligibility in
+                                            that cycle uses the counts before either
+pick and read-ahead of one flow             the pick's flow map word is forwarded into read-ahead
+                                            stages 2 and 3 and into every cached entry of the flow
+enqueue and read-ahead of one slot          the enqueue register's type and flow are forwarded
+enqueue and pick on an empty queue          the entry is pickable three cycles after the enqueue
+                                            register, when the macros were written two edges before
+                                            the pick reads them, so no forward is needed
+two completions of one flow                 completions never touch the flow map; the completion
+                                            number alone unpins
+history push and pop on one row             different halves of the row, by the write mask
+==========================================  ==========================================================
+
+Performance
+-----------
+
+With parallel and atomic traffic over all slices the block takes one enqueue
+and delivers one entry in every cycle, 900 million events per second. A
+release is a delivery, so with a fraction p of ordered entries the link
+delivers one entry per cycle and accepts 1/(1+p) enqueues per cycle.
