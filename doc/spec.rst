@@ -19,13 +19,13 @@ follow. The port and register detail that you need to verify the block is in
 Levels and names
 ----------------
 
-=====================  ==================  ===========================  ===============  ==============
-Level                  Module              Instances                    Estimated cells  Signal layers
-=====================  ==================  ===========================  ===============  ==============
-Top                    ``camas_evs``       one                          10,000 own       M2 to M7
-Queue slice            ``camas_slice``     ``u_slice0`` to ``u_slice3`` 21,000 each      M2 to M6
-Delivery partition     ``camas_delivery``  ``u_delivery``               19,000           M2 to M6
-=====================  ==================  ===========================  ===============  ==============
+==================  ==================  ============================  ===============  =============
+Level               Module              Instances                     Estimated cells  Signal layers
+==================  ==================  ============================  ===============  =============
+Top                 ``camas_evs``       one                           10,000 own       M2 to M7
+Queue slice         ``camas_slice``     ``u_slice0`` to ``u_slice3``  21,000 each      M2 to M6
+Delivery partition  ``camas_delivery``  ``u_delivery``                19,000           M2 to M6
+==================  ==================  ============================  ===============  =============
 
 The slices are one hardened block. Slices 2 and 3 are placed mirrored about
 the vertical axis (MY), so that every slice faces the delivery partition with
@@ -42,15 +42,15 @@ Enqueue entry
 ``enq_data[159:128]`` is the header and ``enq_data[127:0]`` the payload. The
 payload passes through unchanged.
 
-=========  ==========  ==============================================================
-Bits       Field       Meaning
-=========  ==========  ==============================================================
-135:128    queue       target queue: bits 135:134 the slice, 133:128 the index in it
-137:136    type        0 parallel, 1 atomic, 2 ordered, 3 not allowed on enqueue
-146:138    flow        atomic flow number (0 to 511), ignored for other types
-151:147    port        producer port (0 to 31), returned with the credit
-159:152    user        passed through unchanged
-=========  ==========  ==============================================================
+=======  =====  =============================================================
+Bits     Field  Meaning
+=======  =====  =============================================================
+135:128  queue  target queue: bits 135:134 the slice, 133:128 the index in it
+137:136  type   0 parallel, 1 atomic, 2 ordered, 3 not allowed on enqueue
+146:138  flow   atomic flow number (0 to 511), ignored for other types
+151:147  port   producer port (0 to 31), returned with the credit
+159:152  user   passed through unchanged
+=======  =====  =============================================================
 
 The field positions below are given relative to the header, so header bit 0
 is ``enq_data[128]``.
@@ -70,15 +70,15 @@ Completion token
 A consumer returns one token for every delivery, in the order of its
 deliveries, built from the delivered header:
 
-=======  ============  =============================================
-Bits     Field         Source
-=======  ============  =============================================
-4:0      consumer      the consumer that completes (``dlv_cq``)
-12:5     queue         header bits 7:0
-14:13    type          header bits 9:8 (3 for a release)
-23:15    flow          header bits 18:10 (sequence number if ordered)
-31:24    user          header bits 31:24
-=======  ============  =============================================
+=====  ========  ==============================================
+Bits   Field     Source
+=====  ========  ==============================================
+4:0    consumer  the consumer that completes (``dlv_cq``)
+12:5   queue     header bits 7:0
+14:13  type      header bits 9:8 (3 for a release)
+23:15  flow      header bits 18:10 (sequence number if ordered)
+31:24  user      header bits 31:24
+=====  ========  ==============================================
 
 The delivery partition pops the history list of the consumer and compares the
 other fields with the check fields that it stored at the delivery. A mismatch
@@ -87,17 +87,17 @@ sets a sticky error bit. The pop takes place either way.
 Internal words
 ~~~~~~~~~~~~~~
 
-======================  =====  ===================================================================
-Word                    Bits   Layout
-======================  =====  ===================================================================
-ring slot (macros 0-2)  192    159:0 the entry as enqueued, 191:160 written as zero
-ring slot copy (macro 3) 64    1:0 type, 10:2 flow, 63:11 written as zero
-flow map word            16    15:11 consumer, 10:0 pick number; four words a row, row = flow[8:2]
-history entry            32    2:0 source (0-3 slice, 4 release), 3 ordered, 10:4 reorder slot,
-                               18:11 queue, 27:19 flow or sequence, 31:28 fold
-reorder slot data       192    159:0 the entry as first delivered, 191:160 written as zero
-reorder slot state       32    4:0 successor consumer, 6:5 source slice, 31:7 written as zero
-======================  =====  ===================================================================
+========================  ====  ===================================================================
+Word                      Bits  Layout
+========================  ====  ===================================================================
+ring slot (macros 0-2)    192   159:0 the entry as enqueued, 191:160 written as zero
+ring slot copy (macro 3)  64    1:0 type, 10:2 flow, 63:11 written as zero
+flow map word             16    15:11 consumer, 10:0 pick number; four words a row, row = flow[8:2]
+history entry             32    2:0 source (0-3 slice, 4 release), 3 ordered, 10:4 reorder slot,
+                                18:11 queue, 27:19 flow or sequence, 31:28 fold
+reorder slot data         192   159:0 the entry as first delivered, 191:160 written as zero
+reorder slot state        32    4:0 successor consumer, 6:5 source slice, 31:7 written as zero
+========================  ====  ===================================================================
 
 The history fold is ``{type, 2'b00} ^ user[7:4] ^ user[3:0]``, so that every
 bit of a token is checked without storing all of it.
@@ -105,12 +105,12 @@ bit of a token is checked without storing all of it.
 Clocks, resets and modes
 ------------------------
 
-=========  ============  ==============================  ===========  =======================================
-Clock      Port          Functional period               Shift period Reaches
-=========  ============  ==============================  ===========  =======================================
-Core       ``clk``       1.111 ns                        10 ns        every partition and the top
-Ring       ``ring_clk``  10 ns, asynchronous to ``clk``  10 ns        the ring node in each partition and top
-=========  ============  ==============================  ===========  =======================================
+=====  ============  ==============================  ============  =======================================
+Clock  Port          Functional period               Shift period  Reaches
+=====  ============  ==============================  ============  =======================================
+Core   ``clk``       1.111 ns                        10 ns         every partition and the top
+Ring   ``ring_clk``  10 ns, asynchronous to ``clk``  10 ns         the ring node in each partition and top
+=====  ============  ==============================  ============  =======================================
 
 There are two modes. In ``func`` both clocks run at their functional periods
 and ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at
@@ -152,25 +152,20 @@ shift writes it.
 Ports of the top
 ----------------
 
-============================  =====  ==========  ============  =====================================
-Port                          Dir    Clock       Edge          Budget
-============================  =====  ==========  ============  =====================================
-``clk``, ``rst_n``            in                 south centre
-``enq_valid``, ``enq_data``   in     ``clk``     south         input 500 ps
-``crd_valid``, ``crd_port``,  out    ``clk``     south         output 450 ps
-``crd_queue[7:0]``
-``dlv_valid``, ``dlv_cq``,    out    ``clk``     north         output 500 ps
-``dlv_data``
-``cmp_valid``, ``cmp_token``  in     ``clk``     north         input 450 ps
-``ring_clk``, ``ring_rst_n``  in                 west
-``ring_in_valid``,            in     ``ring_clk`` west         4 ns
-``ring_in_data[15:0]``
-``ring_out_valid``,           out    ``ring_clk`` west         4 ns
-``ring_out_data[15:0]``
-``scan_en``                   in                 west          static in each mode
-``scan_in[16:0]``,            in/out both        west          4 ns in ``shift``
-``scan_out[16:0]``
-============================  =====  ==========  ============  =====================================
+=====================================================  ======  ============  ============  ===================
+Ports                                                  Dir     Clock         Edge          Budget
+=====================================================  ======  ============  ============  ===================
+``clk``, ``rst_n``                                     in                    south centre
+``enq_valid``, ``enq_data[159:0]``                     in      ``clk``       south         input 500 ps
+``crd_valid``, ``crd_port[4:0]``, ``crd_queue[7:0]``   out     ``clk``       south         output 450 ps
+``dlv_valid``, ``dlv_cq[4:0]``, ``dlv_data[159:0]``    out     ``clk``       north         output 500 ps
+``cmp_valid``, ``cmp_token[31:0]``                     in      ``clk``       north         input 450 ps
+``ring_clk``, ``ring_rst_n``                           in                    west
+``ring_in_valid``, ``ring_in_data[15:0]``              in      ``ring_clk``  west          4 ns
+``ring_out_valid``, ``ring_out_data[15:0]``            out     ``ring_clk``  west          4 ns
+``scan_en``                                            in                    west          static in each mode
+``scan_in[16:0]``, ``scan_out[16:0]``                  in/out  both          west          4 ns in ``shift``
+=====================================================  ======  ============  ============  ===================
 
 Budgets count from the mean clock arrival at the registers. Every input bit is
 read by the function. While ``dlv_valid``, ``crd_valid`` or
@@ -184,17 +179,17 @@ are core-domain chains and chain 3 is the ring-domain chain. The top passes
 the partition chains to its own ports and adds two chains for its own
 registers.
 
-=============  ==============================================
-Top chain      Contents
-=============  ==============================================
-0 to 2         ``u_slice0`` core chains 0 to 2
-3 to 5         ``u_slice1`` core chains 0 to 2
-6 to 8         ``u_slice2`` core chains 0 to 2
-9 to 11        ``u_slice3`` core chains 0 to 2
-12 to 14       ``u_delivery`` core chains 0 to 2
-15             top core registers
-16             top ring node, then the ring chains of ``u_slice0``, ``u_slice1``, ``u_delivery``, ``u_slice2``, ``u_slice3``
-=============  ==============================================
+=========  =============================================================================================================
+Top chain  Contents
+=========  =============================================================================================================
+0 to 2     ``u_slice0`` core chains 0 to 2
+3 to 5     ``u_slice1`` core chains 0 to 2
+6 to 8     ``u_slice2`` core chains 0 to 2
+9 to 11    ``u_slice3`` core chains 0 to 2
+12 to 14   ``u_delivery`` core chains 0 to 2
+15         top core registers
+16         top ring node, then the ring chains of ``u_slice0``, ``u_slice1``, ``u_delivery``, ``u_slice2``, ``u_slice3``
+=========  =============================================================================================================
 
 In the RTL the scan ports exist at every level. Scan outputs of the
 partitions are driven low and scan inputs are left unread until scan
@@ -209,65 +204,65 @@ path across the top runs from a flip-flop to a flip-flop.
 ``camas_slice``
 ~~~~~~~~~~~~~~~
 
-=====================  =====  =====  ==========================================================
-Port                   Dir    Bits   Meaning
-=====================  =====  =====  ==========================================================
-``clk``                in     1      core clock
-``ring_clk``           in     1      ring clock
-``core_reset``         in     1      synchronous core reset from the top, active high
-``ring_reset``         in     1      synchronous ring reset from the top, active high
-``scan_en``            in     1      scan enable, test enable of every clock gate
-``scan_in``            in     4      scan chain inputs
-``scan_out``           out    4      scan chain outputs
-``enq_valid``          in     1      an entry for this slice (the top decodes header bits 7:6)
-``enq_data``           in     160    the entry
-``out_valid``          out    1      a picked entry for the delivery partition
-``out_cq``             out    5      its consumer
-``out_successor``      out    5      successor consumer of its queue (used if ordered)
-``out_data``           out    160    the entry, stamped if ordered
-``fifo_credit``        in     1      one entry left this slice's FIFO in the delivery partition
-``rel_valid``          in     1      a completion of one of this slice's entries
-``rel_cq``             in     5      its consumer
-``rob_credit``         in     1      one of this slice's reorder slots retired
-``ring_in_valid``      in     1      ring flit in
-``ring_in_data``       in     16
-``ring_out_valid``     out    1      ring flit out
-``ring_out_data``      out    16
-=====================  =====  =====  ==========================================================
+==================  ===  ====  ==========================================================
+Port                Dir  Bits  Meaning
+==================  ===  ====  ==========================================================
+``clk``             in   1     core clock
+``ring_clk``        in   1     ring clock
+``core_reset``      in   1     synchronous core reset from the top, active high
+``ring_reset``      in   1     synchronous ring reset from the top, active high
+``scan_en``         in   1     scan enable, test enable of every clock gate
+``scan_in``         in   4     scan chain inputs
+``scan_out``        out  4     scan chain outputs
+``enq_valid``       in   1     an entry for this slice (the top decodes header bits 7:6)
+``enq_data``        in   160   the entry
+``out_valid``       out  1     a picked entry for the delivery partition
+``out_cq``          out  5     its consumer
+``out_successor``   out  5     successor consumer of its queue (used if ordered)
+``out_data``        out  160   the entry, stamped if ordered
+``fifo_credit``     in   1     one entry left this slice's FIFO in the delivery partition
+``rel_valid``       in   1     a completion of one of this slice's entries
+``rel_cq``          in   5     its consumer
+``rob_credit``      in   1     one of this slice's reorder slots retired
+``ring_in_valid``   in   1     ring flit in
+``ring_in_data``    in   16
+``ring_out_valid``  out  1     ring flit out
+``ring_out_data``   out  16
+==================  ===  ====  ==========================================================
 
 ``camas_delivery``
 ~~~~~~~~~~~~~~~~~~
 
-=====================  =====  =====  ==========================================================
-Port                   Dir    Bits   Meaning
-=====================  =====  =====  ==========================================================
-``clk``, ``ring_clk``  in     1      clocks
-``core_reset``,        in     1      synchronous resets from the top, active high
+=====================  ===  ====  ==============================================
+Port                   Dir  Bits  Meaning
+=====================  ===  ====  ==============================================
+``clk``, ``ring_clk``  in   1     clocks
+``core_reset``,        in   1     synchronous resets from the top, active high
 ``ring_reset``
-``scan_en``            in     1
-``scan_in``            in     4
-``scan_out``           out    4
-``slice_valid``        in     4      bit i from slice i's ``out_valid``
-``slice_cq``           in     20     bits 5i+4:5i from slice i
-``slice_successor``    in     20     bits 5i+4:5i from slice i
-``slice_data``         in     640    bits 160i+159:160i from slice i
-``fifo_credit``        out    4      bit i to slice i
-``rel_valid``          out    4      bit i to slice i
-``rel_cq``             out    5      to every slice
-``rob_credit``         out    4      bit i to slice i
-``dlv_valid``          out    1      delivery link, straight to the top's ports
-``dlv_cq``             out    5
-``dlv_data``           out    160
-``cmp_valid``          in     1      completion link, straight from the top's ports
-``cmp_token``          in     32
-``crd_valid``          out    1      credit return, to the top's register
-``crd_port``           out    5
-``crd_queue``          out    8
-``ring_in_valid``      in     1
-``ring_in_data``       in     16
-``ring_out_valid``     out    1
-``ring_out_data``      out    16
-=====================  =====  =====  ==========================================================
+``scan_en``            in   1
+``scan_in``            in   4
+``scan_out``           out  4
+``slice_valid``        in   4     bit i from slice i's ``out_valid``
+``slice_cq``           in   20    bits 5i+4:5i from slice i
+``slice_successor``    in   20    bits 5i+4:5i from slice i
+``slice_data``         in   640   bits 160i+159:160i from slice i
+``fifo_credit``        out  4     bit i to slice i
+``rel_valid``          out  4     bit i to slice i
+``rel_cq``             out  5     to every slice
+``rob_credit``         out  4     bit i to slice i
+``dlv_valid``          out  1     delivery link, straight to the top's ports
+``dlv_cq``             out  5
+``dlv_data``           out  160
+``cmp_valid``          in   1     completion link, straight from the top's ports
+``cmp_token``          in   32
+``crd_valid``          out  1     credit return, to the top's register
+``crd_port``           out  5
+``crd_queue``          out  8
+``ring_in_valid``      in   1
+``ring_in_data``       in   16
+``ring_out_valid``     out  1
+``ring_out_data``      out  16
+=====================  ===  ====  ==============================================
 
 Top logic
 ~~~~~~~~~
@@ -445,16 +440,16 @@ consumer. A release takes no slot and is not ordered again.
 Completion loop
 ~~~~~~~~~~~~~~~
 
-=======  ====================================================
-Cycle    Stage
-=======  ====================================================
-0        token at the pins
-1        delivery boundary register
-2        history read, occupancy updated
-3        release register
-4        slice boundary register
-5        completion number and cached pin states updated; the released flow is pickable
-=======  ====================================================
+=====  ==============================================================================
+Cycle  Stage
+=====  ==============================================================================
+0      token at the pins
+1      delivery boundary register
+2      history read, occupancy updated
+3      release register
+4      slice boundary register
+5      completion number and cached pin states updated; the released flow is pickable
+=====  ==============================================================================
 
 The loop takes five cycles of the nine allowed, so one top pipeline stage on
 the release bus would still fit.
@@ -468,18 +463,19 @@ top (node 0), ``u_slice0`` (1), ``u_slice1`` (2), ``u_delivery`` (3),
 so a flit takes one ring cycle per node. A packet is two flits in consecutive
 ring cycles: a header and a data flit.
 
-=========  =========================================================================
-Header     Meaning
-=========  =========================================================================
-15:14      kind: 0 read request, 1 write request, 2 response, 3 error response
-13:11      hop count of a request; 0 in a response
-10:0       register address
-=========  =========================================================================
+======  ===================================================================
+Header  Meaning
+======  ===================================================================
+15:14   kind: 0 read request, 1 write request, 2 response, 3 error response
+13:11   hop count of a request; 0 in a response
+10:0    register address
+======  ===================================================================
 
 A node that receives a request with a hop count of 0 takes it off the ring;
 any other request passes with its hop count less one, and responses pass
 unchanged. A request that no node takes returns to ``ring_out_*`` as it
-was sent. Only one request may be outstanding. The data flit of a write
+was sent, except that its hop count is six lower. Only one request may be
+outstanding. The data flit of a write
 request holds the data. The data flit of a response holds the read data, or 0
 after a write or an error.
 
@@ -504,43 +500,43 @@ without a register gets an error response.
 
 Slice (nodes 1, 2, 4 and 5):
 
-=================  ======  ====  ==================================================================
-Address            Name    R/W   Fields
-=================  ======  ====  ==================================================================
-0x000 + q          QRING   R/W   6:0 base, 15:8 size (0 to 128). Written only while the queue is empty;
-                                 a write sets its head and tail to the new base
-0x040 + q          QCFG    R/W   1:0 type (0 parallel, 1 atomic, 2 ordered), 12:8 successor consumer
-0x080 + 2q + h     ELIG    R/W   consumers 16h to 16h+15 of queue q's eligibility row
-0x100 + c          SHARE   R/W   5:0 this slice's history share of consumer c (0 to 32)
-0x120              ROBSHR  R/W   7:0 this slice's reorder credits (0 to 128)
-0x121              ERROR   R/W1C 0 disabled or missing queue, 1 full ring, 2 type mismatch
-0x122              DROPS   R/W   dropped enqueues, saturating; any write clears
-0x123              PARAM   R     7:0 ``QUEUES``
-0x140 + c          INFLT   R     5:0 in-flight count of consumer c (saturates at 63)
-0x180 + q          QCOUNT  R     7:0 entries in queue q
-=================  ======  ====  ==================================================================
+==============  ======  =====  ======================================================================
+Address         Name    R/W    Fields
+==============  ======  =====  ======================================================================
+0x000 + q       QRING   R/W    6:0 base, 15:8 size (0 to 128). Written only while the queue is empty;
+                               a write sets its head and tail to the new base
+0x040 + q       QCFG    R/W    1:0 type (0 parallel, 1 atomic, 2 ordered), 12:8 successor consumer
+0x080 + 2q + h  ELIG    R/W    consumers 16h to 16h+15 of queue q's eligibility row
+0x100 + c       SHARE   R/W    5:0 this slice's history share of consumer c (0 to 32)
+0x120           ROBSHR  R/W    7:0 this slice's reorder credits (0 to 128)
+0x121           ERROR   R/W1C  0 disabled or missing queue, 1 full ring, 2 type mismatch
+0x122           DROPS   R/W    dropped enqueues, saturating; any write clears
+0x123           PARAM   R      7:0 ``QUEUES``
+0x140 + c       INFLT   R      5:0 in-flight count of consumer c (saturates at 63)
+0x180 + q       QCOUNT  R      7:0 entries in queue q
+==============  ======  =====  ======================================================================
 
 Delivery partition (node 3):
 
-=================  ========  ====  ================================================================
-Address            Name      R/W   Fields
-=================  ========  ====  ================================================================
-0x000 + c          RELSHR    R/W   5:0 release share of consumer c (0 to 32)
-0x020              STATUS    R/W1C 0 reserved for the orphan-completion flag (reads 0 in the base)
-0x021              ERROR     R/W1C 0 source held by a full history list, 1 token mismatch,
-                                   2 ordered entry held by a full reorder buffer
-0x022              ROBCNT    R     7:0 reorder slots held
-0x040 + c          HISTCNT   R     5:0 history list occupancy of consumer c
-=================  ========  ====  ================================================================
+=========  =======  =====  ===============================================================
+Address    Name     R/W    Fields
+=========  =======  =====  ===============================================================
+0x000 + c  RELSHR   R/W    5:0 release share of consumer c (0 to 32)
+0x020      STATUS   R/W1C  0 reserved for the orphan-completion flag (reads 0 in the base)
+0x021      ERROR    R/W1C  0 source held by a full history list, 1 token mismatch,
+                           2 ordered entry held by a full reorder buffer
+0x022      ROBCNT   R      7:0 reorder slots held
+0x040 + c  HISTCNT  R      5:0 history list occupancy of consumer c
+=========  =======  =====  ===============================================================
 
 Top (node 0):
 
-=========  ========  ====  =====================================
-Address    Name      R/W   Fields
-=========  ========  ====  =====================================
-0x000      ID        R     0xCE01
-0x001      SCRATCH   R/W   16 bits
-=========  ========  ====  =====================================
+=======  =======  ===  =======
+Address  Name     R/W  Fields
+=======  =======  ===  =======
+0x000    ID       R    0xCE01
+0x001    SCRATCH  R/W  16 bits
+=======  =======  ===  =======
 
 All configuration registers reset to 0, so after a core reset every queue is
 disabled until software sets it up again.
@@ -548,16 +544,16 @@ disabled until software sets it up again.
 Memories
 --------
 
-======================  =====  ========  ===============================================  ======================
+======================  =====  ========  ===============================================  ===============
 Macro                   Count  Where     Use                                              Ports per cycle
-======================  =====  ========  ===============================================  ======================
+======================  =====  ========  ===============================================  ===============
 ``fakeregfile_128x64``  4      slice     ring slots (0 to 2) and their type and flow (3)  1 write, 1 read
 ``fakeregfile_128x64``  1      slice     flow map                                         1 write, 1 read
 ``fakeregfile_128x64``  4      delivery  history lists, list ``c`` in macro ``c[4:3]``,   1 write, 1 read
                                          row ``{c[2:0], index[4:1]}``, half ``index[0]``
 ``fakeregfile_128x64``  3      delivery  reorder slot data                                1 write, 1 read
 ``fakeregfile_64x64``   1      delivery  reorder slot state, row ``slot[6:1]``            1 write, 1 read
-======================  =====  ========  ===============================================  ======================
+======================  =====  ========  ===============================================  ===============
 
 Each macro sits behind ``camas_rf_128x64`` or ``camas_rf_64x64``. The
 wrapper gates the read and write clocks with their enables through
@@ -574,21 +570,21 @@ gates.
 Hazards and bypasses
 --------------------
 
-==========================================  ==========================================================
-Requests that meet                          Resolution
-==========================================  ==========================================================
-pick and completion on one consumer         both counters update on the same edge; eligibility in
-                                            that cycle uses the counts before either
-pick and read-ahead of one flow             the pick's flow map word is forwarded into read-ahead
-                                            stages 2 and 3 and into every cached entry of the flow
-enqueue and read-ahead of one slot          the enqueue register's type and flow are forwarded
-enqueue and pick on an empty queue          the entry is pickable three cycles after the enqueue
-                                            register, when the macros were written two edges before
-                                            the pick reads them, so no forward is needed
-two completions of one flow                 completions never touch the flow map; the completion
-                                            number alone unpins
-history push and pop on one row             different halves of the row, by the write mask
-==========================================  ==========================================================
+===================================  =======================================================
+Requests that meet                   Resolution
+===================================  =======================================================
+pick and completion on one consumer  both counters update on the same edge; eligibility in
+                                     that cycle uses the counts before either
+pick and read-ahead of one flow      the pick's flow map word is forwarded into read-ahead
+                                     stages 2 and 3 and into every cached entry of the flow
+enqueue and read-ahead of one slot   the enqueue register's type and flow are forwarded
+enqueue and pick on an empty queue   the entry is pickable three cycles after the enqueue
+                                     register, when the macros were written two edges before
+                                     the pick reads them, so no forward is needed
+two completions of one flow          completions never touch the flow map; the completion
+                                     number alone unpins
+history push and pop on one row      different halves of the row, by the write mask
+===================================  =======================================================
 
 Performance
 -----------
@@ -597,3 +593,85 @@ With parallel and atomic traffic over all slices the block takes one enqueue
 and delivers one entry in every cycle, 900 million events per second. A
 release is a delivery, so with a fraction p of ordered entries the link
 delivers one entry per cycle and accepts 1/(1+p) enqueues per cycle.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, 33 ps of setup uncertainty and 8 ps of hold uncertainty. Hold is
+also checked at the fast corner.
+
+The top's port budgets are the customer's: an enqueue input arrives 500 ps
+after the mean clock at the registers, a completion input 450 ps, a credit
+output must leave 450 ps and a delivery output 500 ps before the next edge,
+and each ring port has 4 ns. This leaves 578 ps (enqueue) and 628 ps
+(completion) for the wire and the first register, and 578 ps or 628 ps from
+the output register to the pin. The enqueue and credit registers therefore
+stand in the south band next to their pins, and the delivery and completion
+registers in the delivery partition right under its north edge.
+
+Inside the top every path runs from a partition register to another, and at
+least 60% of the period (667 ps) must be left for the wire. Each partition
+therefore gets 20% (222 ps) on its own side: a partition input arrives 889 ps
+after the mean clock and must reach its register in the remaining 189 ps
+(after uncertainty), and an output must reach its pin within 189 ps of the
+clock. The longest top wire, from ``u_slice0`` to the delivery partition, is
+about 300 um, and it must fit in the 667 ps left for it with repeaters.
+
+The macros' 218 ps clock-to-output (240 ps with the 10% derate) leaves about
+800 ps, so every macro output feeds a register or a few gates. The flow map
+read address is the one exception that follows macro 3's data through a
+multiplexer of the enqueue forward, which is why the read-ahead spends a full
+cycle (stage 2) on it.
+
+Floorplan
+---------
+
+The outline is first estimated from an average placed cell of 0.14 um2 and
+the starting utilizations. ``fakeregfile_128x64`` is 8.36 by 33.6 um
+(281 um2) and ``fakeregfile_64x64`` 8.36 by 28.0 um (234 um2).
+
+==================  ======  =========  ==========  ===========  ==========
+Partition           Cells   Cell area  Macro area  Utilization  Core area
+==================  ======  =========  ==========  ===========  ==========
+Queue slice         21,000  2,940 um2  1,405 um2   48%          9,050 um2
+Delivery partition  19,000  2,660 um2  2,200 um2   46%          10,570 um2
+==================  ======  =========  ==========  ===========  ==========
+
+The strip is about 112 um high. A south band of 12 um holds the top logic and
+carries the enqueue broadcast, the credit return and the ring, and a north
+band of 10 um above the slices carries the slice buses toward the centre,
+interleaved with the release bus running outward. A slice is therefore
+90 um high and about 100 um wide. The delivery partition reaches the north
+edge, so it is 100 um high and about 106 um wide. Four vertical channels of
+at most 12 um separate the five partitions, which gives a strip of about
+4 x 100 + 106 + 4 x 12 = 554 um, or about 560 by 112 um with the edge margins
+(5:1).
+
+::
+
+     north: dlv_*, cmp_* above the delivery partition
+     +----------------------------------------------------------------------+
+     | north band              |          |              north band         |
+     | [ S0 ] [ S1 ]           | delivery |           [ S2 MY ] [ S3 MY ]   |
+     | south band: ingest, credit return, broadcast, ring, clock trunk      |
+     +----------------------------------------------------------------------+
+     south: enq_*, crd_*, clk, rst_n at the centre   west: ring_*, scan_*
+
+Each slice bus crosses at most one other slice. The slice buses enter the
+delivery partition through its west and east edges, and its delivery and
+completion pins lie on its north edge under the top's pins.
+
+Macros stand flush with the partition edges, with their pin edge toward the
+logic that they serve. In a slice the four ring macros form a block against
+the edge away from the delivery partition and the flow map macro sits against
+the north edge beside the pick logic. In the delivery partition the history
+macros line the north edge next to the completion pins and the reorder macros
+line the south edge.
+
+Partitions route signals on M2 to M6, with M1 and M2 rails, M5 and M6 straps
+and supply pins on M6. The top routes signals up to M7, which runs north to
+south and is the only top layer over the partitions, so every east-west top
+wire stays in a band. M8 and M9 carry the top's power mesh, fed at bump
+points. Of the 3% static drop allowed on each rail, the top takes 2.5% and
+each partition 0.5%.
