@@ -1,0 +1,166 @@
+# Camas-EVS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+LEVEL ?= camas_slice
+PARTITIONS := camas_slice camas_delivery
+LEVELS := $(PARTITIONS) camas_evs
+THREADS ?= 4
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(LEVEL)
+SDC_camas_slice ?= flow/sdc/camas_slice_func.sdc
+SDC_camas_delivery ?= flow/sdc/camas_delivery_func.sdc
+SDC_camas_evs ?= flow/sdc/camas_evs_func.sdc
+SDC := $(SDC_$(LEVEL))
+export LEVEL BUILD BUILD_ROOT SDC
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STAMP := flow/stamp
+empty :=
+space := $(empty) $(empty)
+
+# RTL of each level
+RTL_camas_slice := $(sort $(wildcard rtl/slice/*.v rtl/common/*.v))
+RTL_camas_delivery := $(sort $(wildcard rtl/delivery/*.v rtl/common/*.v))
+RTL_camas_evs := $(sort $(wildcard rtl/top/*.v rtl/slice/*.v rtl/delivery/*.v rtl/common/*.v))
+RTL_FILES ?= $(RTL_$(LEVEL))
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+
+# The platform's list without ICG*, because the RTL instantiates its clock
+# gates, plus DFFHQx4, which has no scan twin, and every RVT flop and latch
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* *DFF*_ASAP7_75t_R *DHL*_ASAP7_75t_R *DLL*_ASAP7_75t_R
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
+
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth
+	@echo "== $(LEVEL): synthesis"
+	@rm -rf $(BUILD)/orfs
+	@mkdir -p $(BUILD)/logs
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD)/orfs \
+	    NUM_CORES=$(THREADS) SDC_FILE=$(SDC) VERILOG_FILES="$(RTL_FILES)" \
+	    DONT_USE_CELLS="$(DONT_USE)" $(ORFS_RESULTS)/1_2_yosys.v \
+	    > $(BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(BUILD)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@grep -E "Chip area|cells$$" $(BUILD)/orfs/reports/asap7/$(LEVEL)/base/synth_stat.txt | tail -2
+
+$(BUILD)/stamps/synth: $(RTL_FILES) $(SDC) FORCE
+	@$(STAMP) $@ --text "$(DONT_USE)" $(RTL_FILES) flow/$(LEVEL)/config.mk flow/synth.mk
+
+# Physical stages, each an OpenROAD session from the previous database. A
+# level's own script of a stage's name replaces the shared one.
+COMMON_TCL := flow/scripts/load.tcl flow/scripts/util.tcl flow/$(LEVEL)/settings.tcl
+stage_name = $(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1))))
+stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(call stage_name,$(1)).tcl) flow/scripts/$(call stage_name,$(1)).tcl)
+
+# stage, previous stage, further inputs
+define stage_rule
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	@echo "== $(LEVEL): $(1)"
+	@mkdir -p $(BUILD)/logs
+	$(if $(2),STAGE_IN=$(BUILD)/$(2).odb) STAGE_OUT=$$@ $(OPENROAD) $(call stage_script,$(1)) \
+	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+
+$(BUILD)/stamps/$(1): $(if $(2),$(BUILD)/$(2).odb) $(3) FORCE
+	@$(STAMP) $$@ $(if $(2),$(BUILD)/$(2).odb) $(3) $(call stage_script,$(1)) $(COMMON_TCL)
+endef
+
+# The top reads the partitions' abstracts
+FIRST_INPUTS := $(BUILD)/synth.v
+ifeq ($(LEVEL),camas_evs)
+ABSTRACT_VIEWS := $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD_ROOT)/$(partition)/$(partition),.lef _slow.lib _fast.lib))
+FIRST_INPUTS += $(ABSTRACT_VIEWS)
+$(ABSTRACT_VIEWS): abstracts
+endif
+
+$(eval $(call stage_rule,2_1_floorplan,,$(FIRST_INPUTS)))
+$(eval $(call stage_rule,2_2_macros,2_1_floorplan,))
+$(eval $(call stage_rule,2_3_pins,2_2_macros,))
+$(eval $(call stage_rule,2_4_tapcell,2_3_pins,))
+$(eval $(call stage_rule,2_5_pdn,2_4_tapcell,))
+$(eval $(call stage_rule,3_1_global_place,2_5_pdn,$(SDC)))
+$(eval $(call stage_rule,3_2_resize,3_1_global_place,$(SDC)))
+$(eval $(call stage_rule,3_3_detail_place,3_2_resize,))
+
+.PHONY: floorplan place
+floorplan: $(BUILD)/2_5_pdn.odb
+place: $(BUILD)/place_figures.txt
+
+# Early timing of the placed database
+$(BUILD)/place_figures.txt: $(BUILD)/stamps/report_place
+	@echo "== $(LEVEL): placed timing"
+	STAGE_IN=$(BUILD)/3_3_detail_place.odb $(OPENROAD) flow/scripts/report_place.tcl \
+	    > $(BUILD)/logs/3_4_report.log 2>&1 || { tail -40 $(BUILD)/logs/3_4_report.log; exit 1; }
+	@cat $@
+
+$(BUILD)/stamps/report_place: $(BUILD)/3_3_detail_place.odb $(SDC) FORCE
+	@$(STAMP) $@ $(BUILD)/3_3_detail_place.odb $(SDC) flow/scripts/report_place.tcl $(COMMON_TCL)
+
+# Partition abstracts, one corner a session
+.PHONY: abstract abstracts
+abstract: $(BUILD)/$(LEVEL).lef
+
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typical.lib $(BUILD)/$(LEVEL)_fast.lib &: $(BUILD)/stamps/abstract
+	@echo "== $(LEVEL): abstract"
+	for corner in slow typical fast; do \
+	    CORNERS=$$corner STAGE_IN=$(BUILD)/3_3_detail_place.odb $(OPENROAD) flow/scripts/abstract.tcl \
+	        > $(BUILD)/logs/abstract_$$corner.log 2>&1 || { tail -40 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/stamps/abstract: $(BUILD)/3_3_detail_place.odb $(SDC) FORCE
+	@$(STAMP) $@ $(BUILD)/3_3_detail_place.odb $(SDC) flow/scripts/abstract.tcl $(COMMON_TCL)
+
+abstracts:
+	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory abstract LEVEL=$(partition) &&) true
+
+# Top level on the partitions' abstracts
+.PHONY: top
+top:
+	$(MAKE) --no-print-directory place LEVEL=camas_evs
+
+# Floorplan checks of the placed levels
+CHECK_LEVELS ?= $(LEVELS)
+
+.PHONY: check-floorplan
+check-floorplan:
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	    LEVEL=$$level openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+# What CI runs. Each part runs to its end, and the target fails if any did.
+# The top's early check needs both partitions' abstracts, so it follows
+# their placement.
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: ci ci-bench ci-slice ci-delivery ci-top
+ci: ci-bench ci-slice ci-delivery ci-top
+	@echo "== every CI step passed"
+
+ci-bench:
+	status=0; \
+	for level in $(LEVELS); do \
+	    echo "== $$level: lock, design and bench"; \
+	    $(SIGNOFF) signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || status=1; \
+	done; \
+	exit $$status
+
+ci-slice ci-delivery: ci-%:
+	$(MAKE) --no-print-directory place LEVEL=camas_$*
+	$(SIGNOFF) signoff/camas_$*.toml --early $(BUILD_ROOT)/camas_$*/3_3_detail_place.odb --out build/signoff/camas_$*.early
+	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=camas_$*
+
+ci-top: ci-slice ci-delivery
+	$(MAKE) --no-print-directory abstracts
+	$(MAKE) --no-print-directory synth LEVEL=camas_evs
+	$(SIGNOFF) signoff/camas_evs.toml --early $(BUILD_ROOT)/camas_evs/synth.v --out build/signoff/camas_evs.early

@@ -1,0 +1,88 @@
+{
+  "top": "camas_delivery",
+  "files": [
+    "rtl/delivery/*.v",
+    "rtl/common/camas_clock_gate.v",
+    "rtl/common/camas_rf_128x64.v",
+    "rtl/common/camas_rf_64x64.v",
+    "rtl/common/camas_ring_node.v",
+    "rtl/common/camas_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_reset",
+      "active": "high",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "camas_tb",
+    "files": [
+      "rtl/top/*.v",
+      "rtl/slice/*.v",
+      "rtl/common/camas_reset_sync.v",
+      "tb/camas_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_delivery",
+    "plusargs": [
+      "+test=workload",
+      "+test=single_parallel",
+      "+test=single_atomic",
+      "+test=atomic_pins",
+      "+test=ordered",
+      "+test=ordered_slow",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=shares",
+      "+test=config",
+      "+test=orphan",
+      "+test=full_lists"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/camas_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_128x64",
+      "model": "sim/fakeregfile_128x64.v"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "sim/fakeregfile_64x64.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/camas_delivery/config.mk",
+    "sdc": [
+      "flow/sdc/camas_delivery_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

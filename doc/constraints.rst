@@ -1,0 +1,274 @@
+Timing constraints
+==================
+
+Camas-EVS is timed on two clocks, the core clock ``clk`` and the ring clock
+``ring_clk``, in two modes. Each of the three levels (``camas_slice``,
+``camas_delivery`` and ``camas_evs``) has one SDC file for each mode in
+``flow/sdc``, named ``<level>_func.sdc`` and ``<level>_shift.sdc``. The flow
+reads the functional file, and sign-off reads both through the ``[[mode]]``
+entries of ``signoff/<level>.toml``. Times are in ps and capacitances in fF,
+because those are the units of the ASAP7 libraries.
+
+Clocks and modes
+----------------
+
+=========  ============  ============  ============  ===================
+Mode       ``clk``       ``ring_clk``  ``scan_en``   Use
+=========  ============  ============  ============  ===================
+``func``   1111 ps       10000 ps      0             normal operation
+``shift``  10000 ps      10000 ps      1             scan chain shift
+=========  ============  ============  ============  ===================
+
+Both clocks are created on their ports. ``scan_en`` is held by case analysis
+in each mode, so every clock gate is timed with its test enable at the value
+that the mode gives it.
+
+Every file sets the same margins:
+
+* setup uncertainty 33 ps and hold uncertainty 8 ps on both clocks,
+* a derate of 5% early and late on every cell and net, for clock and data,
+* 10% early and late on the cell delays of ``fakeregfile_128x64`` and
+  ``fakeregfile_64x64``, because the kit gives these macros only a typical
+  view,
+* ``BUFx4_ASAP7_75t_R`` driving each clock port and ``BUFx2_ASAP7_75t_R``
+  every other input, and 5 fF on every output.
+
+The top's file also derates the register files, although they sit inside
+the hardened partitions. It has no effect on the hierarchical run and is
+there for a flat timing run of the whole strip.
+
+Port budgets
+------------
+
+A budget is the time spent outside the level. It counts from the mean clock
+arrival at the level's registers. An input arrives at most its budget after
+that edge, and an output must be stable its budget before the next edge. The
+SDC gets the clock and its reference pin from ``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``. Before the clock tree that returns ``-clock clk``
+alone. After it, with ``clock_tree_built`` set to 1, it adds the register
+closest to the mean arrival as the reference pin. You must therefore source
+the SDC again between clock tree synthesis and timing repair, with
+``clock_tree_built`` set.
+
+Top ports
+~~~~~~~~~
+
+The top's budgets are the specification's and stand in
+``signoff/camas_evs.limits.toml``.
+
+=================================================  ======  ===============  ===============  ==========
+Ports                                              Clock   Input (max)      Output (max)     Left inside
+=================================================  ======  ===============  ===============  ==========
+``enq_valid``, ``enq_data``                        clk     500 ps                            578 ps
+``crd_valid``, ``crd_port``, ``crd_queue``         clk                      450 ps           628 ps
+``dlv_valid``, ``dlv_cq``, ``dlv_data``            clk                      500 ps           578 ps
+``cmp_valid``, ``cmp_token``                       clk     450 ps                            628 ps
+``ring_in_valid``, ``ring_in_data``                ring    4000 ps                           5967 ps
+``ring_out_valid``, ``ring_out_data``              ring                     4000 ps          5967 ps
+``scan_in[15:0]``, ``scan_out[15:0]`` (shift)      clk     4000 ps          4000 ps          5967 ps
+``scan_in[16]``, ``scan_out[16]`` (shift)          ring    4000 ps          4000 ps          5967 ps
+=================================================  ======  ===============  ===============  ==========
+
+Every minimum delay is 0. "Left inside" is the period less the budget and the
+33 ps of setup uncertainty. ``rst_n`` and ``ring_rst_n`` are asynchronous
+and have no budget (see Exceptions).
+
+In ``func`` the scan ports keep their 4 ns delays, so that every port has a
+clock, and are then cut by a false path. In ``shift`` every functional port
+of the top takes 4 ns each way against its own clock, like the scan ports.
+Those shift budgets are the project's choice and are listed in
+``signoff/camas_evs.toml``.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition input and output is registered inside the partition, so
+each core-clock path across the top starts at a flip-flop in one partition
+(or in the top's own logic) and ends at a flip-flop in another. The top's
+wire, with its repeaters, must have at least 60% of the period. The rest is
+shared equally by the two ends:
+
+=================================  ==============================
+Item                               Value
+=================================  ==============================
+Core period T                      1111 ps
+Top wire, 0.6 T                    667 ps
+Each partition's side, 0.2 T       222 ps
+Input delay, T - 222 ps            889 ps after the mean clock
+Output delay, T - 222 ps           889 ps before the next edge
+Left inside after 33 ps            189 ps
+=================================  ==============================
+
+A partition input therefore has to reach its register within 189 ps of the
+port, and an output has to reach its port within 189 ps of the clock. The
+two sides and the wire add up to the period, so a path from one partition to
+another closes at the top when each partition meets its own budget and the
+top wire meets 667 ps. The same budget holds for ``dlv_*``, ``cmp_*`` and
+``crd_*`` of the delivery partition, which leaves the top 389 ps (``dlv_*``)
+and 439 ps (``cmp_*``) for the wire between the partition's north edge and
+the pins.
+
+===========================================================  ============  =======  =======
+Ports                                                        Clock         func     shift
+===========================================================  ============  =======  =======
+core-clock ports, scan chains 0 to 2                         ``clk``       889 ps   4000 ps
+``ring_reset``, ``ring_in_*``, ``ring_out_*``, scan chain 3  ``ring_clk``  4000 ps  4000 ps
+===========================================================  ============  =======  =======
+
+``core_reset`` and ``ring_reset`` come from a register in the top, so they
+are ordinary inputs of their clocks. The scan ports of a partition are timed
+in ``func`` as well, with the budget of their chain's clock, so the scan
+stitching must start and end each chain near its ports. The partition
+budgets stand in ``[[timing.port]]`` entries of
+``signoff/camas_slice.toml`` and ``signoff/camas_delivery.toml``.
+
+Exceptions
+----------
+
+Every exception has a comment right above it in the SDC that gives its
+reason. There is no clock group and no false path between the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Exception
+     - Levels
+     - Reason
+     - Proof or coverage
+   * - ``set_case_analysis`` on ``scan_en``, 0 in ``func`` and 1 in
+       ``shift``
+     - all
+     - ``scan_en`` is static in each mode.
+     - ``func`` holds 0 and ``shift`` holds 1, so both values are timed. The
+       ``held`` item of sign-off's ``constrained`` check fails if one of
+       them is lost.
+   * - ``set_max_delay 1111 -ignore_clock_latency`` and
+       ``set_false_path -hold`` to ``u_ring_node.u_request_sync.stage1*/D``
+     - all
+     - The request level crosses from ``ring_clk`` to ``clk``.
+     - Sign-off's ``crossings`` check proves the two-stage synchronizer
+       (scheme ``synchroniser``).
+   * - The same pair from ``u_ring_node.request_write``, ``request_addr``
+       and ``request_wdata`` to ``clk``
+     - all
+     - The held request is read by the core side.
+     - The ring side loads these registers one ring cycle or more before it
+       raises the request level, and does not load them again while the
+       level is high. The core side reads them two core edges or more after
+       the level reaches the first synchronizer stage. Both paths are bounded to
+       1111 ps, so the data has settled long before it is used. The
+       ``crossings`` check proves that every capture is enabled by logic
+       that follows from the synchronizer (scheme ``qualified``).
+   * - The same pair to ``u_ring_node.u_ack_sync.stage1*/D``
+     - all
+     - The acknowledge level crosses from ``clk`` to ``ring_clk``.
+     - Proved like the request level.
+   * - The same pair from ``u_ring_node.core_error`` and ``core_data`` to
+       ``ring_clk``
+     - all
+     - The held response is read by the ring side.
+     - The response and the acknowledge leave on the same core edge. The
+       ring side loads the response two ring edges or more after the first
+       synchronizer stage has seen the acknowledge, 20 ns later at the
+       earliest, so the 1111 ps bound leaves a wide margin. Proved
+       ``qualified`` like the request.
+   * - ``set_max_delay 1111 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - top
+     - The raw resets are asynchronous and enter only the first stage of
+       ``u_core_reset_sync`` and ``u_ring_reset_sync``.
+     - The ``crossings`` check proves the reset synchronizers (scheme
+       ``reset``).
+   * - ``set_false_path`` from ``scan_in[*]`` and to ``scan_out[*]``, in
+       ``func`` only
+     - top
+     - The chains carry nothing that the function uses while ``scan_en`` is
+       0, and the west pins reach the farthest slice across the whole
+       strip.
+     - With ``scan_en`` at 0 every scan flip-flop takes its functional
+       input. The ``rtl`` and ``equiv`` checks compare the layout with the
+       RTL, which never reads ``scan_in``, with ``scan_en`` held at 0
+       (``[[inserted]]``). The ``shift`` mode times the same paths with 4 ns
+       budgets.
+
+The handshake itself is exercised by the bench runs ``config``,
+``core_reset`` and ``ring_reset``. The bench starts ``ring_clk`` 3.7 ns after
+``clk``, and because 10 ns is 9.0009 core periods the phase between the
+clocks drifts by only 1 ps a ring cycle. These runs check the protocol in
+zero-delay simulation, not the timing. The bounds are checked by the timer,
+and the synchronizer structure by the ``crossings`` check.
+
+Names in the SDC
+~~~~~~~~~~~~~~~~
+
+Sign-off times the layout flat, so the SDC names ports and leaf pins only.
+Synthesis flattens the hierarchy with ``.`` as the separator and names each
+flip-flop after the register that it holds, with the cell type appended
+(``u_ring_node.u_request_sync.stage1$_DFF_P_``). The patterns therefore end
+in ``*`` before the pin name. Scan insertion must keep these instance names,
+as a swap of the cell master does.
+
+The ``[[crossing]]`` entries in ``signoff/<level>.toml`` use the same register
+names. The reset entries of the top come twice: once for ``func`` and once
+for ``shift``, because the crossings check takes test modes separately.
+
+Checking the constraints
+------------------------
+
+Run the early check on each level's synthesized netlist, one level at a
+time:
+
+.. code-block:: sh
+
+   signoff run signoff/camas_slice.toml --early build/camas_slice/synth.v
+   signoff run signoff/camas_delivery.toml --early build/camas_delivery/synth.v
+   signoff run signoff/camas_evs.toml --early build/camas_evs/synth.v
+
+Each run reads both modes at the slow, typical and fast corners with ideal
+clocks, and judges the ``sdc``, ``constrained`` and ``exceptions`` checks.
+The best verdict is ``SIGNOFF PARTIAL``. It does not judge slack, the clock
+tree or the reference pins, which need the whole run on the routed database.
+
+The partitions were checked on the flow's netlists. The top has no flow
+netlist yet, so it was checked on a Yosys synthesis of its RTL with the LVT
+cells and the partitions as black boxes.
+
+==================  ===========  ==========  ===========  ===============
+Level               Verdict      Checks      Exceptions   Timed endpoints
+==================  ===========  ==========  ===========  ===============
+``camas_slice``     PARTIAL      4 passed    18           17,870
+``camas_delivery``  PARTIAL      4 passed    18           16,508
+``camas_evs``       PARTIAL      4 passed    24           not counted
+==================  ===========  ==========  ===========  ===============
+
+At the top the partitions have no Liberty view yet, so paths into and out of
+them are not judged, and the two scan false paths match no path until the
+views exist. A second early run of the top used timing models written by
+OpenSTA from Yosys netlists of the partitions, with a typical view only. It
+passed ``constrained`` and ``exceptions`` with 4,384 timed endpoints, and
+``sdc`` failed only because those models were typical views with a 5%
+derate. The top's configuration names a slow, a typical and a fast view of
+each partition, which need no more than 5%.
+
+The ``crossings`` check needs the final netlist, which does not exist yet.
+It was run on Yosys netlists of each level, loaded into a database without
+placement:
+
+==================  ===========  ===========================================
+Level               Result       Crossings found
+==================  ===========  ===========================================
+``camas_slice``     pass         45,054, all listed
+``camas_delivery``  pass         733, all listed
+``camas_evs``       fail         433 listed, 15 unlisted
+==================  ===========  ===========================================
+
+The 15 unlisted crossings at the top start at the scan outputs of the
+partitions, which the RTL ties low, so the timing models gave them no clock.
+Views written from the stitched partitions give those outputs a clock, which
+should remove them, but this has not been checked. The reset, synchronizer
+and qualified entries of the top matched their crossings in both modes.
+
+Slack, clock latency, the reference pins of the port budgets and the
+crossings on the routed layout are judged only by the whole run of each
+level, which has not been made yet.

@@ -1,0 +1,17 @@
+# Queue slice settings
+
+# Floorplan
+set utilization 0.48
+set die_height 90.0
+set core_margin 1.08
+set macro_halo 1.0
+set logic_channel 18.0
+
+# Power grid
+set ring_strap_pitch 1.08
+
+# Placement
+set place_density 0.60
+
+# Routing
+set routing_layers {M2 M6}

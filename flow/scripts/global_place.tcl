@@ -1,0 +1,12 @@
+# Global placement
+
+source flow/scripts/load.tcl
+read_sdc $::env(SDC)
+
+# Replace the synthesis buffers, and buffer every port
+remove_buffers
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+write_db $::env(STAGE_OUT)

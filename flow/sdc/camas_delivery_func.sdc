@@ -1,0 +1,95 @@
+# Delivery partition, functional mode
+
+# Clocks
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan enable is a static pin, held low while the partition runs its function.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register files have only a typical timing view, so they take 10%
+# in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Core clock interfaces
+
+# Reset and picked entries from the slices
+set_input_delay {*}$core_clock -max 889 [get_ports {core_reset slice_valid[*] slice_cq[*] slice_successor[*] slice_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {core_reset slice_valid[*] slice_cq[*] slice_successor[*] slice_data[*]}]
+
+# Credits and releases to the slices
+set_output_delay {*}$core_clock -max 889 [get_ports {fifo_credit[*] rel_valid[*] rel_cq[*] rob_credit[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {fifo_credit[*] rel_valid[*] rel_cq[*] rob_credit[*]}]
+
+# Delivery link to the top's pins
+set_output_delay {*}$core_clock -max 889 [get_ports {dlv_valid dlv_cq[*] dlv_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {dlv_valid dlv_cq[*] dlv_data[*]}]
+
+# Completion link from the top's pins
+set_input_delay {*}$core_clock -max 889 [get_ports {cmp_valid cmp_token[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {cmp_valid cmp_token[*]}]
+
+# Credit return to the top's register
+set_output_delay {*}$core_clock -max 889 [get_ports {crd_valid crd_port[*] crd_queue[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {crd_valid crd_port[*] crd_queue[*]}]
+
+# Scan chains 0 to 2
+set_input_delay {*}$core_clock -max 889 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$core_clock -max 889 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+
+# Ring clock interfaces
+
+# Reset and flits
+set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_reset ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_reset ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Scan chain 3
+set_input_delay {*}$ring_clock -max 4000 [get_ports scan_in[3]]
+set_input_delay {*}$ring_clock -min 0 [get_ports scan_in[3]]
+set_output_delay {*}$ring_clock -max 4000 [get_ports scan_out[3]]
+set_output_delay {*}$ring_clock -min 0 [get_ports scan_out[3]]
+
+# Ring node crossings. The clocks are asynchronous, so each crossing is
+# bounded to one core period in place of an edge-to-edge check, and its hold
+# check, which would compare unrelated edges, is removed.
+
+# Bound the request level like the held request, so that the request is
+# stable before the synchronized level starts the access.
+set_max_delay 1111 -ignore_clock_latency -to [get_pins {u_ring_node.u_request_sync.stage1*/D}]
+set_false_path -hold -to [get_pins {u_ring_node.u_request_sync.stage1*/D}]
+
+# Bound the held request. It is loaded a ring cycle before its level rises
+# and read two core edges or more after the level arrives.
+set_max_delay 1111 -ignore_clock_latency -from [get_pins {u_ring_node.request_write*/CLK u_ring_node.request_addr*/CLK u_ring_node.request_wdata*/CLK}] -to [get_clocks clk]
+set_false_path -hold -from [get_pins {u_ring_node.request_write*/CLK u_ring_node.request_addr*/CLK u_ring_node.request_wdata*/CLK}] -to [get_clocks clk]
+
+# Bound the acknowledge level like the held response, so that the response
+# is stable before the synchronized acknowledge loads it.
+set_max_delay 1111 -ignore_clock_latency -to [get_pins {u_ring_node.u_ack_sync.stage1*/D}]
+set_false_path -hold -to [get_pins {u_ring_node.u_ack_sync.stage1*/D}]
+
+# Bound the held response. It leaves with the acknowledge and is loaded two
+# ring edges or more after the acknowledge arrives.
+set_max_delay 1111 -ignore_clock_latency -from [get_pins {u_ring_node.core_error*/CLK u_ring_node.core_data*/CLK}] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_pins {u_ring_node.core_error*/CLK u_ring_node.core_data*/CLK}] -to [get_clocks ring_clk]

@@ -1,0 +1,251 @@
+// Read-ahead pipeline
+
+module camas_slice_readahead #(
+    parameter QUEUES = 32
+) (
+    input  wire                clk,
+    input  wire                reset,
+    input  wire [QUEUES-1:0]   fetch_request,
+    input  wire [QUEUES-1:0]   fetch_fourth,
+    input  wire [QUEUES*7-1:0] fetch_slot,
+    input  wire                record_valid,
+    input  wire [QUEUES-1:0]   last_queue,
+    output wire [QUEUES-1:0]   issue,
+    output wire                copy_read_enable,
+    output wire [6:0]          copy_read_addr,
+    input  wire [10:0]         copy_read_data,
+    input  wire                last_valid,
+    input  wire [6:0]          last_slot,
+    input  wire [1:0]          last_type,
+    input  wire [8:0]          last_flow,
+    input  wire                record_atomic,
+    input  wire [8:0]          record_flow,
+    input  wire [4:0]          record_consumer,
+    input  wire [10:0]         record_number,
+    output wire                map_read_enable,
+    output wire [6:0]          map_read_addr,
+    input  wire [63:0]         map_read_data,
+    output wire                map_write_enable,
+    output wire [6:0]          map_write_addr,
+    output wire [63:0]         map_write_data,
+    output wire [63:0]         map_write_mask,
+    input  wire [32*11-1:0]    completion_next,
+    input  wire [32*11-1:0]    pick_count,
+    output wire                map_ready,
+    output wire                land_valid,
+    output wire [5:0]          land_queue,
+    output wire [6:0]          land_slot,
+    output wire [1:0]          land_type,
+    output wire [8:0]          land_flow,
+    output wire                land_pinned,
+    output wire [4:0]          land_consumer,
+    output wire [5:0]          land_number
+);
+
+    localparam [1:0] ATOMIC = 2'd1;
+
+    // Stage 1: choose the slot to read ahead
+    reg  [QUEUES-1:0] last_fetch;
+    wire [QUEUES-1:0] fetch_grant;
+    wire              fetch_granted;
+
+    camas_slice_arbiter #(
+        .WIDTH (QUEUES)
+    ) u_fetch_arbiter (
+        .request (fetch_request),
+        .last    (last_fetch),
+        .grant   (fetch_grant),
+        .granted (fetch_granted)
+    );
+
+    // Without a round-robin choice, the queue picked in the previous cycle
+    // may read its fourth entry ahead
+    wire [QUEUES-1:0] fourth;
+    wire [QUEUES-1:0] issue_onehot;
+    wire              issue_valid;
+    wire [5:0]        issue_queue;
+
+    assign fourth = last_queue & fetch_fourth & {QUEUES{record_valid}};
+    assign issue_onehot = fetch_granted ? fetch_grant : fourth;
+    assign issue_valid = fetch_granted | (|fourth);
+
+    camas_slice_encode #(
+        .WIDTH       (QUEUES),
+        .INDEX_WIDTH (6)
+    ) u_issue_encode (
+        .onehot (issue_onehot),
+        .index  (issue_queue)
+    );
+
+    camas_slice_select #(
+        .COUNT (QUEUES),
+        .WIDTH (7)
+    ) u_issue_select (
+        .select (issue_onehot),
+        .words  (fetch_slot),
+        .word   (copy_read_addr)
+    );
+
+    assign issue = issue_onehot;
+    assign copy_read_enable = issue_valid;
+
+    reg       stage2_valid;
+    reg [5:0] stage2_queue;
+    reg [6:0] stage2_slot;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            last_fetch <= {QUEUES{1'b0}};
+            stage2_valid <= 1'b0;
+            stage2_queue <= 6'd0;
+            stage2_slot <= 7'd0;
+        end else begin
+            stage2_valid <= issue_valid;
+            if (fetch_granted) begin
+                last_fetch <= fetch_grant;
+            end
+            if (issue_valid) begin
+                stage2_queue <= issue_queue;
+                stage2_slot <= copy_read_addr;
+            end
+        end
+    end
+
+    // Stage 2: type and flow. The macro returns unknown bits for a slot that
+    // the enqueue register wrote on the same edge, so that write is forwarded.
+    wire       forward_write;
+    wire [1:0] stage2_type;
+    wire [8:0] stage2_flow;
+    wire       stage2_capture;
+
+    assign forward_write = last_valid & (last_slot == stage2_slot);
+    assign stage2_type = forward_write ? last_type : copy_read_data[1:0];
+    assign stage2_flow = forward_write ? last_flow : copy_read_data[10:2];
+    assign map_read_enable = stage2_valid & (stage2_type == ATOMIC);
+    assign map_read_addr = stage2_flow[8:2];
+
+    // The recorded pick writes the flow map on the edge that reads it here
+    assign stage2_capture = record_atomic & (record_flow == stage2_flow);
+
+    reg        stage3_valid;
+    reg [5:0]  stage3_queue;
+    reg [6:0]  stage3_slot;
+    reg [1:0]  stage3_type;
+    reg [8:0]  stage3_flow;
+    reg        stage3_capture;
+    reg [4:0]  capture_consumer;
+    reg [10:0] capture_number;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            stage3_valid <= 1'b0;
+            stage3_queue <= 6'd0;
+            stage3_slot <= 7'd0;
+            stage3_type <= 2'd0;
+            stage3_flow <= 9'd0;
+            stage3_capture <= 1'b0;
+            capture_consumer <= 5'd0;
+            capture_number <= 11'd0;
+        end else begin
+            stage3_valid <= stage2_valid;
+            if (stage2_valid) begin
+                stage3_queue <= stage2_queue;
+                stage3_slot <= stage2_slot;
+                stage3_type <= stage2_type;
+                stage3_flow <= stage2_flow;
+                stage3_capture <= stage2_capture;
+                capture_consumer <= record_consumer;
+                capture_number <= record_number;
+            end
+        end
+    end
+
+    // Clear the flow map row by row after reset, so that it holds no
+    // unknown words. Atomic entries wait until the clear is done, and words
+    // are trusted from the cycle after its last write.
+    reg       clearing;
+    reg [6:0] clear_row;
+    reg       map_valid;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            clearing <= 1'b1;
+            clear_row <= 7'd0;
+            map_valid <= 1'b0;
+        end else begin
+            if (clear_row == 7'd127) begin
+                clearing <= 1'b0;
+            end
+            if (clearing) begin
+                clear_row <= clear_row + 7'd1;
+            end
+            map_valid <= ~clearing;
+        end
+    end
+
+    assign map_ready = map_valid;
+
+    // Write the recorded pick into its flow map word
+    assign map_write_enable = clearing | record_atomic;
+    assign map_write_addr = clearing ? clear_row : record_flow[8:2];
+    assign map_write_data = clearing ? 64'd0 : {4{record_consumer, record_number}};
+    assign map_write_mask = clearing ? {64{1'b1}} : ({48'd0, 16'hffff} << (16 * record_flow[1:0]));
+
+    // Stage 3: pin state. The recorded pick of this cycle overrides the
+    // captured one, which overrides the flow map word.
+    wire [15:0] map_word;
+    wire        record_now;
+    wire        source_known;
+    wire [4:0]  source_consumer;
+    wire [10:0] source_number;
+
+    assign map_word = stage3_flow[1] ? (stage3_flow[0] ? map_read_data[63:48] : map_read_data[47:32])
+                                     : (stage3_flow[0] ? map_read_data[31:16] : map_read_data[15:0]);
+    assign record_now = record_atomic & (record_flow == stage3_flow);
+    assign source_known = stage3_capture | map_valid;
+    assign source_consumer = stage3_capture ? capture_consumer : map_word[15:11];
+    assign source_number = stage3_capture ? capture_number : map_word[10:0];
+
+    // Pinned while the number lies after the consumer's completions and at
+    // or before its picks, modulo 2048, counting this cycle's completion
+    wire [31:0] source_onehot;
+    wire [10:0] window_low;
+    wire [10:0] window_high;
+    wire        above_low;
+    wire        within_high;
+    wire        in_window;
+
+    assign source_onehot = 32'd1 << source_consumer;
+
+    camas_slice_select #(
+        .COUNT (32),
+        .WIDTH (11)
+    ) u_low_select (
+        .select (source_onehot),
+        .words  (completion_next),
+        .word   (window_low)
+    );
+
+    camas_slice_select #(
+        .COUNT (32),
+        .WIDTH (11)
+    ) u_high_select (
+        .select (source_onehot),
+        .words  (pick_count),
+        .word   (window_high)
+    );
+
+    assign above_low = source_number > window_low;
+    assign within_high = source_number <= window_high;
+    assign in_window = (window_low <= window_high) ? (above_low & within_high) : (above_low | within_high);
+
+    assign land_valid = stage3_valid;
+    assign land_queue = stage3_queue;
+    assign land_slot = stage3_slot;
+    assign land_type = stage3_type;
+    assign land_flow = stage3_flow;
+    assign land_pinned = (stage3_type == ATOMIC) & (record_now | (source_known & in_window));
+    assign land_consumer = record_now ? record_consumer : source_consumer;
+    assign land_number = record_now ? record_number[5:0] : source_number[5:0];
+
+endmodule

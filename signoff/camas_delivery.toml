@@ -1,0 +1,99 @@
+# Camas-EVS delivery partition
+include = "signoff/camas_delivery.limits.toml"
+design = "designs/camas_delivery.json"
+
+[files]
+synth = "build/camas_delivery/synth.v"
+odb = "build/camas_delivery/final.odb"
+gds = "build/camas_delivery/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/camas_delivery_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/camas_delivery_shift.sdc"]
+
+# Port budgets. Every partition port is registered inside, and the top keeps
+# 60% of the core period for its wire, so each side of a core-clock path
+# across the top has 20% (222 ps) and the outside takes the other 889 ps.
+
+[[timing.port]]
+name = "*clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ring_reset", "ring_in_*", "scan_in[3]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[3]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.889]
+output_ns = [0.0, 0.889]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Register files of the kit, simulated by the project's own models
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Ring node crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_level"]
+reason = "request level of the four-phase handshake, into u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ack_level"]
+reason = "acknowledge level of the four-phase handshake, into u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_wdata"]
+reason = "request held stable while its level crosses, and used only once the synchronized level starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_error", "u_ring_node.core_data"]
+reason = "response held stable while the acknowledge crosses, and loaded only once the synchronized acknowledge arrives"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan ports are declared in the RTL and the chains are stitched after placement"
