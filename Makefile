@@ -164,3 +164,8 @@ ci-top: ci-slice ci-delivery
 	$(MAKE) --no-print-directory abstracts
 	$(MAKE) --no-print-directory synth LEVEL=camas_evs
 	$(SIGNOFF) signoff/camas_evs.toml --early $(BUILD_ROOT)/camas_evs/synth.v --out build/signoff/camas_evs.early
+
+# Rumur models of the protocol and the slice pick pipeline
+.PHONY: model
+model:
+	model/murphi/check.sh $(BUILD_ROOT)/model

@@ -9,9 +9,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# Keep the large modules, the queues and the consumer table among them,
-# which shortens mapping from 23 minutes to 2 on the slice
-export SYNTH_HIERARCHICAL = 1
+# Synthesize flat. Keeping the queue modules maps the slice ten times
+# faster, but its placed timing is 130 ps worse.
+export SYNTH_HIERARCHICAL = 0
 
 # The RTL instantiates ICGx1_ASAP7_75t_R, so the RVT sequential cells are
 # read as well. The Makefile bars every RVT flop and latch from mapping.

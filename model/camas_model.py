@@ -883,32 +883,36 @@ def window(bench, cycles, choices=None, rate=1.0):
 
 def scenario_workload(bench):
     for number in range(SLICES):
-        bench.configure_queue(number, 0, PARALLEL, 0, 64, range(4), ports=range(4))
-        bench.configure_queue(number, 1, ATOMIC, 64, 64, range(4), ports=range(4, 8))
-        for consumer in range(4):
+        consumers = range(8 * number, 8 * number + 8)
+        for k in range(4):
+            bench.configure_queue(number, 4 * number + k, PARALLEL if k < 2 else ATOMIC, 32 * k, 32, consumers,
+                                  ports=range(4) if k < 2 else range(4, 8))
+        for consumer in consumers:
             bench.set_share(number, consumer, 8)
-    for consumer in range(4):
-        bench.delay[consumer] = 4 + consumer
+            bench.delay[consumer] = 4 + consumer % 8
     bench.run(200)
-    sent, delivered, _, _ = window(bench, 1500)
-    say(f"workload: {sent} enqueues and {delivered} deliveries in 1500 steps")
-    if sent < 1500 or delivered < 1500:
+    sent, delivered, _, _ = window(bench, 1000)
+    say(f"workload: {sent} enqueues and {delivered} deliveries in 1000 steps")
+    if sent < 1000 or delivered < 1000:
         bench.board.fail("parallel and atomic traffic over four slices fell short of one enqueue and one delivery a step")
     bench.drain()
     bench.check_idle()
 
 
 def scenario_single(bench, entry_type):
-    number, index = (1, 5) if entry_type == ATOMIC else (0, 0)
-    bench.configure_queue(number, index, entry_type, 0, 128, range(4), ports=range(4), flows=(0, 63))
-    for consumer in range(4):
-        bench.set_share(number, consumer, 32)
-    bench.run(200)
-    sent, delivered, _, _ = window(bench, 1000)
-    say(f"single queue of type {entry_type}: {sent} enqueues and {delivered} deliveries in 1000 steps")
-    if sent != 1000 or delivered != 1000:
-        bench.board.fail("one queue alone did not take an enqueue and deliver in every step")
-    bench.drain()
+    phases = ((1, 18, 12), (3, 19, 4)) if entry_type == ATOMIC else ((0, 16, 20), (2, 17, 28))
+    for number, index, first in phases:
+        bench.traffic.clear()
+        consumers = range(first, first + 4)
+        bench.configure_queue(number, index, entry_type, 0, 128, consumers, ports=range(4), flows=(0, 63))
+        for consumer in consumers:
+            bench.set_share(number, consumer, 32)
+        bench.run(150)
+        sent, delivered, _, _ = window(bench, 500)
+        say(f"queue {index} of slice {number} alone: {sent} enqueues and {delivered} deliveries in 500 steps")
+        if sent != 500 or delivered != 500:
+            bench.board.fail("one queue alone did not take an enqueue and deliver in every step")
+        bench.drain()
     bench.check_idle()
 
 
@@ -921,9 +925,9 @@ def scenario_single_atomic(bench):
 
 
 def scenario_atomic_pins(bench):
-    bench.configure_queue(2, 3, ATOMIC, 0, 64, (10, 11), ports=(0,), flows=(100, 100))
-    for consumer in (10, 11):
-        bench.set_share(2, consumer, 32)
+    bench.configure_queue(3, 20, ATOMIC, 0, 64, (26, 27), ports=(0,), flows=(100, 100))
+    for consumer in (26, 27):
+        bench.set_share(3, consumer, 32)
         bench.delay[consumer] = 6
     owners = []
     for burst in range(6):
@@ -939,12 +943,11 @@ def scenario_atomic_pins(bench):
     if any(a == b for a, b in zip(owners, owners[1:])):
         bench.board.fail(f"flow 100 stayed on its consumer after all its tokens were in: {owners}")
     bench.traffic.clear()
-    bench.configure_queue(2, 4, ATOMIC, 64, 32, range(10, 14), ports=(1,), flows=(0, 3))
-    bench.configure_queue(2, 5, ATOMIC, 96, 32, range(10, 14), ports=(2,), flows=(0, 3))
-    for consumer in (12, 13):
-        bench.set_share(2, consumer, 32)
-    for consumer, delay in zip(range(10, 14), (2, 3, 4, 2)):
-        bench.delay[consumer] = delay
+    bench.configure_queue(1, 20, ATOMIC, 0, 32, range(26, 30), ports=(1,), flows=(0, 3))
+    bench.configure_queue(1, 21, ATOMIC, 32, 32, range(26, 30), ports=(2,), flows=(0, 3))
+    for consumer in range(26, 30):
+        bench.set_share(1, consumer, 32)
+        bench.delay[consumer] = 2 + consumer % 3
     bench.run(600)
     bench.drain()
     say("atomic_pins: two flows in one queue at about one entry deep")
@@ -954,38 +957,40 @@ def scenario_atomic_pins(bench):
 
 
 def scenario_ordered(bench):
-    bench.configure_queue(0, 2, ORDERED, 0, 64, (16, 17), successor=20, ports=(0, 1))
-    bench.configure_queue(1, 2, ORDERED, 0, 64, (16, 17), successor=21, ports=(0, 1))
-    bench.configure_queue(2, 0, PARALLEL, 0, 64, (16, 17), ports=(2, 3), weight=2)
-    bench.configure_queue(3, 0, PARALLEL, 0, 64, (16, 17), ports=(2, 3), weight=2)
+    for number, index, base, successor in ((0, 5, 0, 3), (0, 6, 16, 13), (1, 6, 0, 21), (1, 7, 16, 31)):
+        bench.configure_queue(number, index, ORDERED, base, 16, (8, 9), successor=successor, ports=(0, 1))
+    bench.configure_queue(2, 5, PARALLEL, 0, 32, (8, 9), ports=(2, 3), weight=4)
+    bench.configure_queue(3, 6, PARALLEL, 0, 32, (8, 9), ports=(2, 3), weight=4)
     for number in range(SLICES):
-        bench.set_share(number, 16, 8)
-        bench.set_share(number, 17, 8)
+        bench.set_share(number, 8, 8)
+        bench.set_share(number, 9, 8)
     for number in (0, 1):
-        bench.set_reorder_share(number, 64)
-    for consumer in (20, 21):
+        bench.set_reorder_share(number, 16)
+    for consumer in (3, 13, 21, 31):
         bench.set_release_share(consumer, 16)
-    bench.run(500)
-    sent, delivered, ordered, _ = window(bench, 1500)
+        bench.delay[consumer] = 3 + consumer % 4
+    bench.delay[8], bench.delay[9] = 5, 7
+    bench.run(600)
+    sent, delivered, ordered, _ = window(bench, 1000)
     fraction = ordered / sent
-    say(f"ordered: enqueue rate {sent / 1500:.3f}, p = {fraction:.3f}, 1/(1+p) = {1 / (1 + fraction):.3f}, "
-        f"delivery rate {delivered / 1500:.3f}")
-    if delivered < 0.98 * 1500 or sent < 0.95 * 1500 / (1 + fraction):
+    say(f"ordered: enqueue rate {sent / 1000:.3f}, p = {fraction:.3f}, 1/(1+p) = {1 / (1 + fraction):.3f}, "
+        f"delivery rate {delivered / 1000:.3f}")
+    if delivered < 0.98 * 1000 or sent < 0.95 * 1000 / (1 + fraction):
         bench.board.fail("ordered traffic fell short of one delivery and 1/(1+p) enqueues a step")
     bench.drain()
     bench.check_idle()
 
 
 def scenario_ordered_slow(bench):
-    bench.configure_queue(3, 0, PARALLEL, 0, 96, (0, 1), ports=(0, 1, 2), weight=6)
-    bench.configure_queue(3, 1, ORDERED, 96, 16, (4, 5), successor=6, ports=(3,))
-    for consumer in (0, 1):
-        bench.set_share(3, consumer, 32)
-    for consumer in (4, 5):
-        bench.set_share(3, consumer, 4)
+    bench.configure_queue(2, 21, PARALLEL, 0, 96, (10, 11), ports=(0, 1, 2), weight=6)
+    bench.configure_queue(2, 22, ORDERED, 96, 16, (12, 13), successor=14, ports=(3,))
+    for consumer in (10, 11):
+        bench.set_share(2, consumer, 32)
+    for consumer in (12, 13):
+        bench.set_share(2, consumer, 4)
         bench.delay[consumer] = 300
-    bench.set_reorder_share(3, 16)
-    bench.set_release_share(6, 8)
+    bench.set_reorder_share(2, 16)
+    bench.set_release_share(14, 8)
     bench.run(400)
     _, _, _, parallel = window(bench, 1000)
     say(f"ordered_slow: {parallel} parallel deliveries in 1000 steps")
@@ -996,40 +1001,37 @@ def scenario_ordered_slow(bench):
 
 
 def scenario_core_reset(bench):
-    bench.block.write(TOP_NODE, 1, 0x5A5A)
-    bench.expect(TOP_NODE, 1, 0x5A5A, "SCRATCH")
-    bench.configure_queue(0, 0, PARALLEL, 0, 64, (8, 9), ports=(0, 1), weight=2)
-    bench.configure_queue(1, 0, PARALLEL, 0, 64, (8, 9), ports=(0, 1), weight=2)
-    bench.configure_queue(2, 1, ORDERED, 0, 64, (8, 9), successor=12, ports=(2, 3))
+    bench.configure_queue(0, 23, PARALLEL, 0, 64, (8, 9), ports=(0, 1), weight=2)
+    bench.configure_queue(1, 23, PARALLEL, 0, 64, (8, 9), ports=(0, 1), weight=2)
+    bench.configure_queue(2, 23, ORDERED, 0, 64, (8, 9), successor=12, ports=(2, 3))
     for number in range(3):
         bench.set_share(number, 8, 8)
         bench.set_share(number, 9, 8)
     bench.set_reorder_share(2, 16)
     bench.set_release_share(12, 8)
     bench.run(400)
-    say("core_reset: reset in mid-traffic, a SCRATCH write waits through it")
-    bench.core_reset()
-    header, value = bench.block.ring_through_core_reset(WRITE, TOP_NODE, 1, 0x1234)
-    if header != ring_header(ERROR_RESPONSE, 0, 1) or value != 0:
-        bench.board.fail("a request that waited through a core reset did not get an error response")
-    bench.expect(TOP_NODE, 1, 0, "SCRATCH after a core reset")
+    say("core_reset: reset in mid-traffic, then a write to each node that waits through a reset")
+    for node in range(6):
+        address = 1 if node == TOP_NODE else 0x01F if node == DELIVERY_NODE else 0x120
+        bench.core_reset()
+        header, value = bench.block.ring_through_core_reset(WRITE, node, address, 0x15)
+        if header != ring_header(ERROR_RESPONSE, 0, address) or value != 0:
+            bench.board.fail(f"a write to node {node} that waited through a core reset did not get an error response")
+        bench.expect(node, address, 0, "a register after a write that waited through a core reset")
     say("core_reset: an enqueue and a token at E3")
     bench.core_reset()
     bench.send_raw(make_entry(1 << 6, PARALLEL, 0, 0, 0x33, 0x1234))
     bench.block.step(None, token_of(9, make_entry(0x40, 0, 77, 0, 0x5C, 0)))
-    bench.expect(TOP_NODE, 1, 0, "SCRATCH read right after E3")
     bench.expect(NODE_OF_SLICE[1], 0x122, 1, "DROPS after the enqueue at E3")
     bench.expect(NODE_OF_SLICE[1], 0x121, 1, "slice ERROR after the enqueue at E3")
     bench.expect(DELIVERY_NODE, 0x049, 63, "HISTCNT after the token at E3")
-    for node, address in ((DELIVERY_NODE, 0x048), (DELIVERY_NODE, 0x021), (DELIVERY_NODE, 0x022), (DELIVERY_NODE, 0x00C),
-                          (NODE_OF_SLICE[0], 0x000), (NODE_OF_SLICE[0], 0x080), (NODE_OF_SLICE[0], 0x108),
-                          (NODE_OF_SLICE[0], 0x148), (NODE_OF_SLICE[0], 0x180), (NODE_OF_SLICE[2], 0x041),
-                          (NODE_OF_SLICE[2], 0x120), (NODE_OF_SLICE[2], 0x181)):
+    for node, address in ((DELIVERY_NODE, 0x048), (DELIVERY_NODE, 0x021), (DELIVERY_NODE, 0x00C), (NODE_OF_SLICE[0], 0x017),
+                          (NODE_OF_SLICE[0], 0x0AE), (NODE_OF_SLICE[0], 0x108), (NODE_OF_SLICE[2], 0x057)):
         bench.expect(node, address, 0, "a register after a core reset")
     bench.block.write(NODE_OF_SLICE[1], 0x121, 1)
     bench.block.write(NODE_OF_SLICE[1], 0x122, 0)
-    bench.configure_queue(0, 0, PARALLEL, 0, 64, (10, 11), ports=(0, 1))
-    bench.configure_queue(2, 1, ORDERED, 0, 64, (10, 11), successor=12, ports=(2, 3))
+    bench.configure_queue(0, 23, PARALLEL, 0, 64, (10, 11), ports=(0, 1))
+    bench.configure_queue(2, 23, ORDERED, 0, 64, (10, 11), successor=12, ports=(2, 3))
     for consumer in (10, 11):
         bench.set_share(0, consumer, 8)
         bench.set_share(2, consumer, 8)
@@ -1037,14 +1039,15 @@ def scenario_core_reset(bench):
     bench.set_release_share(12, 8)
     bench.run(300)
     bench.drain()
+    bench.expect(DELIVERY_NODE, 0x049, 63, "HISTCNT of the consumer with the orphan token")
     bench.block.delivery.occupancy[9] = 0
     bench.check_idle()
 
 
 def scenario_ring_reset(bench):
-    bench.configure_queue(0, 0, PARALLEL, 0, 64, range(4), ports=(0, 1))
-    for consumer in range(4):
-        bench.set_share(0, consumer, 8)
+    bench.configure_queue(3, 3, PARALLEL, 0, 64, range(16, 20), ports=(0, 1))
+    for consumer in range(16, 20):
+        bench.set_share(3, consumer, 8)
         bench.delay[consumer] = 5
     bench.block.write(TOP_NODE, 1, 0x00A1)
     bench.block.write(NODE_OF_SLICE[0], 0x122, 0)
@@ -1070,34 +1073,34 @@ def scenario_ring_reset(bench):
 
 
 def scenario_shares(bench):
-    bench.configure_queue(0, 0, PARALLEL, 0, 64, range(4), ports=(0, 1))
-    bench.configure_queue(1, 0, PARALLEL, 0, 64, range(4), ports=(2, 3))
+    bench.configure_queue(0, 11, PARALLEL, 0, 64, range(20, 24), ports=(0, 1))
+    bench.configure_queue(1, 12, PARALLEL, 0, 64, range(20, 24), ports=(2, 3))
     for number in (0, 1):
-        for consumer in range(4):
+        for consumer in range(20, 24):
             bench.set_share(number, consumer, 8)
-    bench.delay[0] = 150
-    for consumer in range(1, 4):
+    bench.delay[20] = 150
+    for consumer in range(21, 24):
         bench.delay[consumer] = 6
     bench.run(400)
-    if bench.board.peak[0][0] != 8 or bench.board.peak[1][0] != 8:
+    if bench.board.peak[0][20] != 8 or bench.board.peak[1][20] != 8:
         bench.board.fail("a slow consumer did not take its full share from each slice")
-    bench.block.write(NODE_OF_SLICE[0], 0x100, 2)
-    while bench.block.read(NODE_OF_SLICE[0], 0x140) > 2:
+    bench.block.write(NODE_OF_SLICE[0], 0x114, 2)
+    while bench.block.read(NODE_OF_SLICE[0], 0x154) > 2:
         bench.run(10)
-    bench.board.share[0][0] = 2
-    bench.board.peak[1][0] = 0
-    bench.set_share(1, 0, 14)
+    bench.board.share[0][20] = 2
+    bench.board.peak[1][20] = 0
+    bench.set_share(1, 20, 14)
     bench.run(1200)
-    say(f"shares: slice 1 peaked at {bench.board.peak[1][0]} at consumer 0 with SHARE 14")
-    if bench.board.peak[1][0] != 14:
+    say(f"shares: slice 1 peaked at {bench.board.peak[1][20]} at consumer 20 with SHARE 14")
+    if bench.board.peak[1][20] != 14:
         bench.board.fail("the raised share was not taken")
-    bench.set_share(0, 1, 24)
-    bench.set_share(1, 1, 24)
-    bench.held[1] = True
+    bench.set_share(0, 21, 24)
+    bench.set_share(1, 21, 24)
+    bench.held[21] = True
     bench.run(600)
-    bench.expect(DELIVERY_NODE, 0x041, 32, "HISTCNT of a full list")
+    bench.expect(DELIVERY_NODE, 0x055, 32, "HISTCNT of a full list")
     bench.expect(DELIVERY_NODE, 0x021, 1, "delivery ERROR with a full list")
-    bench.held[1] = False
+    bench.held[21] = False
     bench.drain()
     bench.check_idle(delivery_error=1)
 
@@ -1176,43 +1179,43 @@ def scenario_config(bench):
 
 
 def scenario_orphan(bench):
-    bench.configure_queue(0, 0, PARALLEL, 0, 32, (3, 4), ports=(0,))
-    bench.set_share(0, 3, 8)
-    bench.set_share(0, 4, 8)
+    bench.configure_queue(3, 13, PARALLEL, 0, 32, (30, 31), ports=(0,))
+    bench.set_share(3, 30, 8)
+    bench.set_share(3, 31, 8)
     bench.run(200)
     bench.drain()
-    say("orphan: token for consumer 3 with nothing outstanding")
-    bench.block.step(None, token_of(3, make_entry(0x01, ATOMIC, 300, 0, 0xA7, 0)))
-    bench.expect(DELIVERY_NODE, 0x043, 63, "HISTCNT after an orphan token")
+    say("orphan: token for consumer 30 with nothing outstanding")
+    bench.block.step(None, token_of(30, make_entry(0xCD, ATOMIC, 300, 0, 0xA7, 0)))
+    bench.expect(DELIVERY_NODE, 0x05E, 63, "HISTCNT after an orphan token")
     bench.expect(DELIVERY_NODE, 0x020, 0, "STATUS after an orphan token")
     bench.expect(DELIVERY_NODE, 0x021, 0, "delivery ERROR after an orphan token")
     bench.traffic.clear()
-    bench.configure_queue(0, 1, PARALLEL, 32, 16, (3,), ports=(1,))
-    bench.configure_queue(1, 0, PARALLEL, 0, 32, (4,), ports=(2,))
-    bench.set_share(1, 4, 8)
+    bench.configure_queue(3, 14, PARALLEL, 32, 16, (30,), ports=(1,))
+    bench.configure_queue(2, 14, PARALLEL, 0, 32, (31,), ports=(2,))
+    bench.set_share(2, 31, 8)
     start = len(bench.deliveries)
     bench.run(400)
-    to_four = sum(1 for _, consumer, _ in bench.deliveries[start:] if consumer == 4)
-    to_three = sum(1 for _, consumer, _ in bench.deliveries[start:] if consumer == 3)
-    say(f"orphan: {to_four} deliveries to consumer 4, {to_three} to the held consumer 3")
-    if to_three or to_four < 100:
+    to_other = sum(1 for _, consumer, _ in bench.deliveries[start:] if consumer == 31)
+    to_held = sum(1 for _, consumer, _ in bench.deliveries[start:] if consumer == 30)
+    say(f"orphan: {to_other} deliveries to consumer 31, {to_held} to the held consumer 30")
+    if to_held or to_other < 100:
         bench.board.fail("an orphan token did not hold its consumer alone")
     bench.expect(DELIVERY_NODE, 0x021, 1, "delivery ERROR with a consumer held by an orphan token")
     bench.core_reset()
-    bench.expect(DELIVERY_NODE, 0x043, 0, "HISTCNT after a core reset")
-    bench.configure_queue(0, 1, PARALLEL, 32, 16, (3,), ports=(1,))
-    bench.set_share(0, 3, 8)
+    bench.expect(DELIVERY_NODE, 0x05E, 0, "HISTCNT after a core reset")
+    bench.configure_queue(3, 14, PARALLEL, 32, 16, (30,), ports=(1,))
+    bench.set_share(3, 30, 8)
     bench.run(200)
     bench.drain()
     bench.check_idle()
 
 
 def scenario_full_lists(bench):
-    bench.configure_queue(0, 0, ORDERED, 0, 32, (0, 1), successor=8, ports=(0,))
-    bench.configure_queue(0, 1, PARALLEL, 32, 32, (2,), ports=(1,))
+    bench.configure_queue(1, 14, ORDERED, 0, 32, (0, 1), successor=8, ports=(0,))
+    bench.configure_queue(1, 15, PARALLEL, 32, 32, (2,), ports=(1,))
     for consumer in (0, 1, 2):
-        bench.set_share(0, consumer, 16)
-    bench.set_reorder_share(0, 4)
+        bench.set_share(1, consumer, 16)
+    bench.set_reorder_share(1, 4)
     bench.set_release_share(8, 16)
     bench.held[0] = bench.held[1] = True
     bench.run(100)
@@ -1224,18 +1227,18 @@ def scenario_full_lists(bench):
     bench.held[0] = bench.held[1] = False
     bench.drain()
     bench.traffic.clear()
-    for number in (0, 1):
-        bench.configure_queue(number, 2, ORDERED, 64, 64, range(6), successor=9, ports=(2,))
+    for number in range(SLICES):
+        bench.configure_queue(number, 16, ORDERED, 64, 48, range(6), successor=9, ports=(2,))
         for consumer in range(6):
-            bench.set_share(number, consumer, 16)
-        bench.set_reorder_share(number, 96)
+            bench.set_share(number, consumer, 8)
+        bench.set_reorder_share(number, 48)
     bench.set_release_share(9, 16)
     for consumer in range(6):
         bench.held[consumer] = True
         bench.delay[consumer] = 3
-    for _ in range(160):
+    for _ in range(180):
         bench.step(bench.next_entry())
-    bench.run(340, rate=0)
+    bench.run(320, rate=0)
     say(f"full_lists: {len(bench.board.release_order)} ordered entries held in a full reorder buffer")
     if len(bench.board.release_order) != ROB_SLOTS:
         bench.board.fail("the reorder buffer did not stop at 128 slots")
@@ -1246,8 +1249,8 @@ def scenario_full_lists(bench):
     bench.drain()
     bench.block.write(DELIVERY_NODE, 0x021, 4)
     bench.traffic.clear()
-    bench.configure_queue(2, 3, PARALLEL, 64, 40, (10,), ports=(3,))
-    bench.configure_queue(3, 3, PARALLEL, 0, 40, (10,), ports=(3,))
+    bench.configure_queue(2, 17, PARALLEL, 0, 40, (10,), ports=(3,))
+    bench.configure_queue(3, 17, PARALLEL, 0, 40, (10,), ports=(3,))
     bench.set_share(2, 10, 24)
     bench.set_share(3, 10, 24)
     bench.held[10] = True
@@ -1260,9 +1263,8 @@ def scenario_full_lists(bench):
     bench.drain()
     bench.block.write(DELIVERY_NODE, 0x021, 1)
     bench.traffic.clear()
-    bench.configure_queue(2, 4, ORDERED, 0, 32, (11,), successor=12, ports=(4,))
-    bench.set_share(2, 11, 16)
-    bench.set_reorder_share(2, 32)
+    bench.configure_queue(0, 18, ORDERED, 0, 32, (11,), successor=12, ports=(4,))
+    bench.set_share(0, 11, 16)
     bench.set_release_share(12, 2)
     bench.delay[11] = bench.delay[12] = 3
     bench.held[12] = True

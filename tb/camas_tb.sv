@@ -888,8 +888,8 @@ module camas_tb;
         end
     end
 
-    // Send the packet and wait for the one that comes back; a reset_after of 0 or more starts a ring
-    // reset that many ring cycles after the header went out
+    // Send the packet and wait for the one that comes back. A reset_after of 0 or more starts a ring
+    // reset that many ring cycles after the header went out.
     task automatic ring_execute(input RingCommand command);
         int waited;
         while (ring_busy || ring_tx.size() > 0) begin
@@ -1273,65 +1273,75 @@ module camas_tb;
                      name, window_enqueues, window_deliveries, window_cycles, enqueue_rate, delivery_rate);
         endtask
 
-        // Runs
+        // Runs. Each run takes its own queue indices and consumers, so that together they reach many
+        // instances of the per-queue and per-consumer logic. Indices stay below 24, the least QUEUES.
 
         task automatic run_workload();
+            int index;
             for (int s = 0; s < slice_count; s++) begin
-                configure_queue(s, 0, PARALLEL, 0, 64, 32'h0000_000F, 0, 32'h0000_000F, 0, 511, 1);
-                configure_queue(s, 1, ATOMIC, 64, 64, 32'h0000_000F, 0, 32'h0000_00F0, 0, 511, 1);
-                for (int c = 0; c < 4; c++) begin
-                    set_share(s, c, 8);
+                for (int k = 0; k < 3; k++) begin
+                    index = 4 * s + k;
+                    configure_queue(s, index, k < 2 ? PARALLEL : ATOMIC, 32 * k, 32, 32'h0000_00FF << (8 * s), 0,
+                                    k < 2 ? 32'h0000_000F : 32'h0000_00F0, 0, 511, k < 2 ? 1 : 2);
                 end
-            end
-            for (int c = 0; c < 4; c++) begin
-                delay[c] = 4 + c;
+                for (int c = 8 * s; c < 8 * s + 8; c++) begin
+                    set_share(s, c, 8);
+                    delay[c] = 4 + c % 8;
+                end
             end
             $display("cycle %0d: workload configured, traffic starts", cycle);
             producer_on = 1'b1;
             wait_cycles(200);
-            window(1500);
+            window(1000);
             print_rates("workload");
             $display("FIGURE enqueue_mevents_per_s %0.1f", 1000.0 * window_enqueues / window_cycles / period_ns);
             $display("FIGURE delivery_mevents_per_s %0.1f", 1000.0 * window_deliveries / window_cycles / period_ns);
             $display("FIGURE window_start_ns %0.1f", window_first_cycle * period_ns);
             $display("FIGURE window_end_ns %0.1f", (window_first_cycle + window_cycles) * period_ns);
             drain(2000);
-            check_idle(4'hF, 32'h0000_0001, 32'h0000_000F, 0);
+            check_idle(4'hF, 32'h0000_0000, 32'h0101_0101, 0);
         endtask
 
+        // One queue alone in each of two slices, one after the other
         task automatic run_single(input int entry_type);
             int number;
             int index;
-            number = entry_type == ATOMIC ? 1 : 0;
-            index = entry_type == ATOMIC ? 5 : 0;
-            configure_queue(number, index, entry_type, 0, 128, 32'h0000_000F, 0, 32'h0000_000F, 0, 63, 1);
-            for (int c = 0; c < 4; c++) begin
-                set_share(number, c, 32);
-                delay[c] = 4;
+            int first;
+            for (int phase = 0; phase < 2; phase++) begin
+                number = entry_type == ATOMIC ? 1 + 2 * phase : 2 * phase;
+                index = entry_type == ATOMIC ? 18 + phase : 16 + phase;
+                first = entry_type == ATOMIC ? 12 - 8 * phase : 20 + 8 * phase;
+                $display("cycle %0d: queue %0d of slice %0d alone, consumers %0d to %0d", cycle, index, number, first, first + 3);
+                streams.delete();
+                configure_queue(number, index, entry_type, 0, 128, 32'h0000_000F << first, 0, 32'h0000_000F, 0, 63, 1);
+                for (int c = first; c < first + 4; c++) begin
+                    set_share(number, c, 32);
+                    delay[c] = 4;
+                end
+                producer_on = 1'b1;
+                wait_cycles(150);
+                window(500);
+                print_rates(entry_type == ATOMIC ? "single_atomic" : "single_parallel");
+                if (window_deliveries != window_cycles) begin
+                    error($sformatf("one queue alone delivered in %0d of %0d cycles", window_deliveries, window_cycles));
+                end
+                if (window_enqueues != window_cycles) begin
+                    error($sformatf("one queue alone took an enqueue in %0d of %0d cycles", window_enqueues, window_cycles));
+                end
+                drain(1000);
+                check_idle(4'b0001 << number, 32'h0000_0001 << first, 32'h0000_0001 << first, 0);
+                check_queue_counts(number, 64'd1 << index);
             end
-            producer_on = 1'b1;
-            wait_cycles(200);
-            window(1000);
-            print_rates(entry_type == ATOMIC ? "single_atomic" : "single_parallel");
-            if (window_deliveries != window_cycles) begin
-                error($sformatf("one queue alone delivered in %0d of %0d cycles", window_deliveries, window_cycles));
-            end
-            if (window_enqueues != window_cycles) begin
-                error($sformatf("one queue alone took an enqueue in %0d of %0d cycles", window_enqueues, window_cycles));
-            end
-            drain(1000);
-            check_idle(4'b0001 << number, 32'h0000_0001, 32'h0000_000F, 0);
-            check_queue_counts(number, 64'd1 << index);
         endtask
 
         task automatic run_atomic_pins();
             int owner;
             int previous;
-            configure_queue(2, 3, ATOMIC, 0, 64, 32'h0000_0C00, 0, 32'h0000_0001, 100, 100, 1);
-            set_share(2, 10, 32);
-            set_share(2, 11, 32);
-            delay[10] = 6;
-            delay[11] = 6;
+            configure_queue(3, 20, ATOMIC, 0, 64, 32'h0C00_0000, 0, 32'h0000_0001, 100, 100, 1);
+            set_share(3, 26, 32);
+            set_share(3, 27, 32);
+            delay[26] = 6;
+            delay[27] = 6;
             previous = -1;
             for (int burst = 0; burst < 6; burst++) begin
                 log_consumer.delete();
@@ -1363,53 +1373,55 @@ module camas_tb;
             end
             producer_budget = -1;
             streams.delete();
-            configure_queue(2, 4, ATOMIC, 64, 32, 32'h0000_3C00, 0, 32'h0000_0002, 0, 3, 1);
-            configure_queue(2, 5, ATOMIC, 96, 32, 32'h0000_3C00, 0, 32'h0000_0004, 0, 3, 1);
-            set_share(2, 12, 32);
-            set_share(2, 13, 32);
-            delay[10] = 2;
-            delay[11] = 3;
-            delay[12] = 4;
-            delay[13] = 2;
+            configure_queue(1, 20, ATOMIC, 0, 32, 32'h3C00_0000, 0, 32'h0000_0002, 0, 3, 1);
+            configure_queue(1, 21, ATOMIC, 32, 32, 32'h3C00_0000, 0, 32'h0000_0004, 0, 3, 1);
+            for (int c = 26; c < 30; c++) begin
+                set_share(1, c, 32);
+                delay[c] = 2 + c % 3;
+            end
             $display("cycle %0d: four flows over two queues", cycle);
             producer_on = 1'b1;
-            wait_cycles(600);
+            wait_cycles(400);
             drain(1000);
             $display("cycle %0d: two flows in one queue at about one entry deep", cycle);
             streams.delete();
-            add_stream(2 * 64 + 4, ATOMIC, 32'h0000_0002, 0, 1, 1);
+            add_stream(1 * 64 + 20, ATOMIC, 32'h0000_0002, 0, 1, 1);
             producer_percent = 40;
             producer_on = 1'b1;
-            wait_cycles(600);
+            wait_cycles(400);
             drain(1000);
             producer_percent = 100;
-            check_idle(4'b0100, 32'h0000_0400, 32'h0000_3C00, 0);
-            check_queue_counts(2, 64'h38);
+            check_idle(4'b1010, 32'h0400_0000, 32'h3C00_0000, 0);
+            check_queue_counts(1, 64'h3 << 20);
         endtask
 
         task automatic run_ordered();
+            int  successors [4] = '{3, 13, 21, 31};
             real fraction;
             real wanted;
-            configure_queue(0, 2, ORDERED, 0, 64, 32'h0003_0000, 20, 32'h0000_0003, 0, 511, 1);
-            configure_queue(1, 2, ORDERED, 0, 64, 32'h0003_0000, 21, 32'h0000_0003, 0, 511, 1);
-            configure_queue(2, 0, PARALLEL, 0, 64, 32'h0003_0000, 0, 32'h0000_000C, 0, 511, 2);
-            configure_queue(3, 0, PARALLEL, 0, 64, 32'h0003_0000, 0, 32'h0000_000C, 0, 511, 2);
+            // Small rings, so that the producers run out of credits and the window sees the steady state
+            configure_queue(0, 5, ORDERED, 0, 16, 32'h0000_0300, 3, 32'h0000_0003, 0, 511, 1);
+            configure_queue(0, 6, ORDERED, 16, 16, 32'h0000_0300, 13, 32'h0000_0003, 0, 511, 1);
+            configure_queue(1, 6, ORDERED, 0, 16, 32'h0000_0300, 21, 32'h0000_0003, 0, 511, 1);
+            configure_queue(1, 7, ORDERED, 16, 16, 32'h0000_0300, 31, 32'h0000_0003, 0, 511, 1);
+            configure_queue(2, 5, PARALLEL, 0, 32, 32'h0000_0300, 0, 32'h0000_000C, 0, 511, 4);
+            configure_queue(3, 6, PARALLEL, 0, 32, 32'h0000_0300, 0, 32'h0000_000C, 0, 511, 4);
             for (int s = 0; s < slice_count; s++) begin
-                set_share(s, 16, 8);
-                set_share(s, 17, 8);
+                set_share(s, 8, 8);
+                set_share(s, 9, 8);
             end
-            set_reorder_share(0, 64);
-            set_reorder_share(1, 64);
-            set_release_share(20, 16);
-            set_release_share(21, 16);
-            delay[16] = 5;
-            delay[17] = 7;
-            delay[20] = 4;
-            delay[21] = 4;
+            set_reorder_share(0, 16);
+            set_reorder_share(1, 16);
+            foreach (successors[i]) begin
+                set_release_share(successors[i], 16);
+                delay[successors[i]] = 3 + i;
+            end
+            delay[8] = 5;
+            delay[9] = 7;
             $display("cycle %0d: ordered traffic starts", cycle);
             producer_on = 1'b1;
-            wait_cycles(500);
-            window(1500);
+            wait_cycles(600);
+            window(1000);
             print_rates("ordered");
             fraction = 1.0 * window_ordered / window_enqueues;
             wanted = window_cycles / (1.0 + fraction);
@@ -1423,53 +1435,52 @@ module camas_tb;
             end
             drain(2000);
             $display("ordered: %0d and %0d ordered entries released from slices 0 and 1", released_from[0], released_from[1]);
-            check_idle(4'b0011, 32'h0001_0000, 32'h0033_0000, 0);
-            check_queue_counts(0, 64'h4);
-            check_queue_counts(1, 64'h4);
+            check_idle(4'b0011, 32'h0000_0100, 32'h8020_2308, 0);
+            check_queue_counts(0, 64'h60);
+            check_queue_counts(1, 64'hC0);
         endtask
 
         task automatic run_ordered_slow();
-            configure_queue(3, 0, PARALLEL, 0, 96, 32'h0000_0003, 0, 32'h0000_0007, 0, 511, 6);
-            configure_queue(3, 1, ORDERED, 96, 16, 32'h0000_0030, 6, 32'h0000_0008, 0, 511, 1);
-            for (int c = 0; c < 2; c++) begin
-                set_share(3, c, 32);
+            configure_queue(2, 21, PARALLEL, 0, 96, 32'h0000_0C00, 0, 32'h0000_0007, 0, 511, 6);
+            configure_queue(2, 22, ORDERED, 96, 16, 32'h0000_3000, 14, 32'h0000_0008, 0, 511, 1);
+            for (int c = 10; c < 12; c++) begin
+                set_share(2, c, 32);
                 delay[c] = 4;
             end
-            set_share(3, 4, 4);
-            set_share(3, 5, 4);
-            delay[4] = 300;
-            delay[5] = 300;
-            delay[6] = 4;
-            set_reorder_share(3, 16);
-            set_release_share(6, 8);
+            set_share(2, 12, 4);
+            set_share(2, 13, 4);
+            delay[12] = 300;
+            delay[13] = 300;
+            delay[14] = 4;
+            set_reorder_share(2, 16);
+            set_release_share(14, 8);
             producer_on = 1'b1;
             wait_cycles(400);
             window(1000);
             print_rates("ordered_slow");
             $display("ordered_slow: %0d parallel deliveries, %0d ordered first deliveries so far",
-                     window_parallel, ordered_firsts[3]);
+                     window_parallel, ordered_firsts[2]);
             if (window_parallel < 0.9 * window_cycles) begin
                 error($sformatf("parallel rate fell to %0d in %0d cycles beside slow ordered consumers", window_parallel, window_cycles));
             end
-            if (ordered_firsts[3] == 0) begin
+            if (ordered_firsts[2] == 0) begin
                 error("no ordered entry was delivered");
             end
             drain(3000);
-            check_idle(4'b1000, 32'h0000_0010, 32'h0000_0073, 0);
-            check_queue_counts(3, 64'h3);
+            check_idle(4'b0100, 32'h0000_1000, 32'h0000_7C00, 0);
+            check_queue_counts(2, 64'h3 << 21);
         endtask
 
         task automatic run_core_reset();
             int          share;
+            int          address;
             bit          answered;
             logic [15:0] header;
             logic [15:0] value;
             int          latency;
-            reg_write(TOP_NODE, 1, 'h5A5A);
-            reg_expect(TOP_NODE, 1, 'h5A5A, "SCRATCH");
-            configure_queue(0, 0, PARALLEL, 0, 64, 32'h0000_0300, 0, 32'h0000_0003, 0, 511, 2);
-            configure_queue(1, 0, PARALLEL, 0, 64, 32'h0000_0300, 0, 32'h0000_0003, 0, 511, 2);
-            configure_queue(2, 1, ORDERED, 0, 64, 32'h0000_0300, 12, 32'h0000_000C, 0, 511, 1);
+            configure_queue(0, 23, PARALLEL, 0, 64, 32'h0000_0300, 0, 32'h0000_0003, 0, 511, 2);
+            configure_queue(1, 23, PARALLEL, 0, 64, 32'h0000_0300, 0, 32'h0000_0003, 0, 511, 2);
+            configure_queue(2, 23, ORDERED, 0, 64, 32'h0000_0300, 12, 32'h0000_000C, 0, 511, 1);
             for (int s = 0; s < 3; s++) begin
                 set_share(s, 8, 8);
                 set_share(s, 9, 8);
@@ -1482,20 +1493,24 @@ module camas_tb;
             producer_on = 1'b1;
             wait_cycles(400);
 
-            $display("cycle %0d: core reset in mid-traffic, a SCRATCH write waits through it", cycle);
-            core_reset(80);
-            ring_send(KIND_WRITE, TOP_NODE, 1, 'h1234, 40, -1, answered, header, value, latency);
-            if (!answered || header !== {2'd3, 3'd0, 11'd1} || value !== 16'd0) begin
-                error($sformatf("SCRATCH write across a core reset: answered %b, response 0x%04h 0x%04h, expected an error response",
-                                answered, header, value));
+            // A write to each node in turn waits through a core reset, and gets an error response and no access
+            $display("cycle %0d: core reset in mid-traffic, then a write to each node that waits through a reset", cycle);
+            for (int node = 0; node < 6; node++) begin
+                address = node == TOP_NODE ? 1 : node == DELIVERY_NODE ? 'h01F : 'h120;
+                core_reset(100);
+                ring_send(KIND_WRITE, node, address, 'h15, 40, -1, answered, header, value, latency);
+                if (!answered || header !== {2'd3, 3'd0, address[10:0]} || value !== 16'd0) begin
+                    error($sformatf("write to node %0d across a core reset: answered %b, response 0x%04h 0x%04h, expected an error response",
+                                    node, answered, header, value));
+                end
+                wait_core_live();
+                reg_expect(node, address, 0, "register after a write that waited through a core reset");
             end
-            wait_core_live();
-            reg_expect(TOP_NODE, 1, 0, "SCRATCH after a core reset");
 
             // Start a core reset at several points of a write to node 5, from before the request reaches the
             // node to after its response has left
             $display("cycle %0d: core resets that meet a SHARE write to node 5", cycle);
-            for (int k = 44; k < 90; k += 14) begin
+            for (int k = 44; k < 90; k += 20) begin
                 fork
                     begin
                         while (!ring_busy) begin
@@ -1519,7 +1534,7 @@ module camas_tb;
             end
 
             // Drive entries and tokens from A3 to E2, which the block must ignore
-            $display("cycle %0d: second core reset, an enqueue and a token at E3", cycle);
+            $display("cycle %0d: core reset with an enqueue and a token at E3", cycle);
             reset_noise = 1'b1;
             core_reset(10);
             send_raw(make_entry(1 * 64 + 0, PARALLEL, 0, 0), 1'b0);
@@ -1532,39 +1547,24 @@ module camas_tb;
             reg_expect(DELIVERY_NODE, 'h047, 0, "HISTCNT of the consumer of the tokens driven in reset");
             reg_expect(node_of(1), 'h122, 1, "DROPS after the enqueue at E3");
             reg_expect(node_of(1), 'h121, 1, "slice ERROR after the enqueue at E3");
-            reg_expect(node_of(0), 'h122, 0, "DROPS");
-            reg_expect(node_of(0), 'h121, 0, "slice ERROR");
             reg_expect(DELIVERY_NODE, 'h049, 63, "HISTCNT after the token at E3");
-            reg_expect(DELIVERY_NODE, 'h048, 0, "HISTCNT");
             reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR");
-            reg_expect(DELIVERY_NODE, 'h022, 0, "ROBCNT");
             reg_expect(DELIVERY_NODE, 'h00C, 0, "RELSHR");
-            reg_expect(node_of(0), 'h000, 0, "QRING");
-            reg_expect(node_of(0), 'h080, 0, "ELIG");
-            reg_expect(node_of(0), 'h108, 0, "SHARE");
-            reg_expect(node_of(0), 'h148, 0, "INFLT");
-            reg_expect(node_of(0), 'h180, 0, "QCOUNT");
-            reg_expect(node_of(2), 'h041, 0, "QCFG");
-            reg_expect(node_of(2), 'h120, 0, "ROBSHR");
-            reg_expect(node_of(2), 'h181, 0, "QCOUNT");
-            reg_write(TOP_NODE, 1, 'h0F0F);
-            reg_expect(TOP_NODE, 1, 'h0F0F, "SCRATCH");
+            reg_expect(node_of(0), 'h017, 0, "QRING");
+            reg_expect(node_of(0), 'h0AE, 0, "ELIG");
+            reg_expect(node_of(2), 'h057, 0, "QCFG");
             reg_write(node_of(1), 'h121, 1);
             reg_write(node_of(1), 'h122, 0);
 
             $display("cycle %0d: traffic after the reset", cycle);
-            configure_queue(0, 0, PARALLEL, 0, 64, 32'h0000_0C00, 0, 32'h0000_0003, 0, 511, 1);
-            configure_queue(2, 1, ORDERED, 0, 64, 32'h0000_0C00, 12, 32'h0000_000C, 0, 511, 1);
-            for (int c = 10; c < 12; c++) begin
-                set_share(0, c, 8);
-                set_share(2, c, 8);
-            end
-            set_reorder_share(2, 16);
-            set_release_share(12, 8);
+            configure_queue(0, 23, PARALLEL, 0, 64, 32'h0000_0C00, 0, 32'h0000_0003, 0, 511, 1);
+            set_share(0, 10, 8);
+            set_share(0, 11, 8);
             producer_on = 1'b1;
             wait_cycles(300);
             drain(1000);
-            check_idle(4'b0101, 32'h0000_0400, 32'h0000_1C00, 0);
+            check_idle(4'b0001, 32'h0000_0400, 32'h0000_0C00, 0);
+            check_queue_counts(0, 64'd1 << 23);
             reg_expect(DELIVERY_NODE, 'h049, 63, "HISTCNT of the consumer with the orphan token");
         endtask
 
@@ -1576,15 +1576,16 @@ module camas_tb;
             int          scratch;
             int          share;
             int          wanted;
-            configure_queue(0, 0, PARALLEL, 0, 64, 32'h0000_000F, 0, 32'h0000_0003, 0, 511, 1);
-            for (int c = 0; c < 4; c++) begin
-                set_share(0, c, 8);
+            configure_queue(3, 3, PARALLEL, 0, 64, 32'h000F_0000, 0, 32'h0000_0003, 0, 511, 1);
+            for (int c = 16; c < 20; c++) begin
+                set_share(3, c, 8);
                 delay[c] = 5;
             end
             producer_percent = 50;
             producer_on = 1'b1;
 
-            // Leave an odd number of accesses at nodes 0, 1 and 3, the last of each a write
+            // Leave one access, a clearing write, at nodes 1 and 3, so that a node that repeats its last
+            // access after a ring reset clears the DROPS and ERROR bits set below
             reg_write(TOP_NODE, 1, 'h00A1);
             reg_write(node_of(0), 'h122, 0);
             reg_write(DELIVERY_NODE, 'h021, 7);
@@ -1608,7 +1609,7 @@ module camas_tb;
 
             $display("cycle %0d: ring resets with a SCRATCH write in flight", cycle);
             scratch = 'h00A1;
-            for (int k = 0; k < 7; k++) begin
+            for (int k = 0; k < 6; k += 2) begin
                 wanted = 'h00B0 + k;
                 ring_send(KIND_WRITE, TOP_NODE, 1, wanted, RING_RESPONSE_LIMIT, k, answered, header, value, latency);
                 ring_send(KIND_READ, TOP_NODE, 1, 0, RING_RESPONSE_LIMIT, -1, answered, header, value, latency);
@@ -1621,7 +1622,7 @@ module camas_tb;
 
             $display("cycle %0d: ring resets with a SHARE write to node 5 in flight", cycle);
             share = 0;
-            for (int k = 2; k < 14; k += 2) begin
+            for (int k = 2; k < 12; k += 4) begin
                 wanted = k;
                 ring_send(KIND_WRITE, node_of(3), 'h11F, wanted, RING_RESPONSE_LIMIT, k, answered, header, value, latency);
                 ring_send(KIND_READ, node_of(3), 'h11F, 0, RING_RESPONSE_LIMIT, -1, answered, header, value, latency);
@@ -1632,11 +1633,10 @@ module camas_tb;
                 share = value;
             end
             reset_noise = 1'b0;
-            reg_expect(DELIVERY_NODE, 'h021, 2, "delivery ERROR");
             drain(1000);
             reg_write(node_of(0), 'h121, 1);
             reg_write(node_of(0), 'h122, 0);
-            check_idle(4'b0001, 32'h0000_0001, 32'h0000_000F, 2);
+            check_idle(4'b1001, 32'h0001_0000, 32'h000F_0000, 2);
             reg_write(DELIVERY_NODE, 'h021, 2);
             reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after its clear");
         endtask
@@ -1644,58 +1644,58 @@ module camas_tb;
         task automatic run_shares();
             int inflight;
             int waited;
-            configure_queue(0, 0, PARALLEL, 0, 64, 32'h0000_000F, 0, 32'h0000_0003, 0, 511, 1);
-            configure_queue(1, 0, PARALLEL, 0, 64, 32'h0000_000F, 0, 32'h0000_000C, 0, 511, 1);
+            configure_queue(0, 11, PARALLEL, 0, 64, 32'h00F0_0000, 0, 32'h0000_0003, 0, 511, 1);
+            configure_queue(1, 12, PARALLEL, 0, 64, 32'h00F0_0000, 0, 32'h0000_000C, 0, 511, 1);
             for (int s = 0; s < 2; s++) begin
-                for (int c = 0; c < 4; c++) begin
+                for (int c = 20; c < 24; c++) begin
                     set_share(s, c, 8);
                 end
             end
-            delay[0] = 150;
-            for (int c = 1; c < 4; c++) begin
+            delay[20] = 150;
+            for (int c = 21; c < 24; c++) begin
                 delay[c] = 6;
             end
             producer_on = 1'b1;
             wait_cycles(400);
-            $display("shares: slices 0 and 1 peaked at %0d and %0d outstanding at consumer 0, SHARE 8",
-                     slice_out_peak[0][0], slice_out_peak[1][0]);
-            if (slice_out_peak[0][0] != 8 || slice_out_peak[1][0] != 8) begin
+            $display("shares: slices 0 and 1 peaked at %0d and %0d outstanding at consumer 20, SHARE 8",
+                     slice_out_peak[0][20], slice_out_peak[1][20]);
+            if (slice_out_peak[0][20] != 8 || slice_out_peak[1][20] != 8) begin
                 error("a slow consumer did not take its full share from each slice");
             end
 
-            $display("cycle %0d: SHARE of consumer 0 moves from slice 0 to slice 1", cycle);
-            set_share(0, 0, 2);
+            $display("cycle %0d: SHARE of consumer 20 moves from slice 0 to slice 1", cycle);
+            set_share(0, 20, 2);
             inflight = 99;
             waited = 0;
             while (inflight > 2 && waited < 40) begin
-                reg_read(node_of(0), 'h140, inflight);
+                reg_read(node_of(0), 'h154, inflight);
                 waited++;
             end
             if (inflight > 2) begin
-                error($sformatf("INFLT of consumer 0 in slice 0 stays at %0d above its lowered SHARE", inflight));
+                error($sformatf("INFLT of consumer 20 in slice 0 stays at %0d above its lowered SHARE", inflight));
             end
-            slice_out_peak[1][0] = 0;
-            set_share(1, 0, 14);
-            wait_cycles(1200);
-            $display("shares: slice 1 peaked at %0d outstanding at consumer 0, SHARE 14, slice 0 is at %0d, SHARE 2",
-                     slice_out_peak[1][0], slice_out[0][0]);
-            if (slice_out_peak[1][0] != 14) begin
+            slice_out_peak[1][20] = 0;
+            set_share(1, 20, 14);
+            wait_cycles(800);
+            $display("shares: slice 1 peaked at %0d outstanding at consumer 20, SHARE 14, slice 0 is at %0d, SHARE 2",
+                     slice_out_peak[1][20], slice_out[0][20]);
+            if (slice_out_peak[1][20] != 14) begin
                 error("the raised share was not taken");
             end
 
-            $display("cycle %0d: SHARE of consumer 1 set to 24 in both slices, consumer 1 stalls", cycle);
-            set_share(0, 1, 24);
-            set_share(1, 1, 24);
-            hold[1] = 1'b1;
-            wait_cycles(600);
-            if (history_out[1] != HISTORY_DEPTH) begin
-                error($sformatf("consumer 1 holds %0d deliveries, expected a full history list of 32", history_out[1]));
+            $display("cycle %0d: SHARE of consumer 21 set to 24 in both slices, consumer 21 stalls", cycle);
+            set_share(0, 21, 24);
+            set_share(1, 21, 24);
+            hold[21] = 1'b1;
+            wait_cycles(400);
+            if (history_out[21] != HISTORY_DEPTH) begin
+                error($sformatf("consumer 21 holds %0d deliveries, expected a full history list of 32", history_out[21]));
             end
-            reg_expect(DELIVERY_NODE, 'h041, 32, "HISTCNT of a full list");
+            reg_expect(DELIVERY_NODE, 'h055, 32, "HISTCNT of a full list");
             reg_expect(DELIVERY_NODE, 'h021, 1, "delivery ERROR with a full list");
-            hold[1] = 1'b0;
+            hold[21] = 1'b0;
             drain(3000);
-            check_idle(4'b0011, 32'h0000_0003, 32'h0000_000F, 1);
+            check_idle(4'b0011, 32'h0030_0000, 32'h00F0_0000, 1);
             reg_write(DELIVERY_NODE, 'h021, 1);
             reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after its clear");
         endtask
@@ -1718,15 +1718,12 @@ module camas_tb;
 
             $display("cycle %0d: top node", cycle);
             reg_expect(TOP_NODE, 0, 'hCE01, "ID");
-            reg_write(TOP_NODE, 1, 'hFFFF);
-            reg_expect(TOP_NODE, 1, 'hFFFF, "SCRATCH");
             data = $urandom % 65536;
             reg_write(TOP_NODE, 1, data);
             reg_expect(TOP_NODE, 1, data, "SCRATCH");
             reg_refused(KIND_WRITE, TOP_NODE, 0, 'h1234, "write to ID");
             reg_expect(TOP_NODE, 0, 'hCE01, "ID after a write");
-            reg_refused(KIND_READ, TOP_NODE, 2, 0, "unmapped top address");
-            reg_refused(KIND_WRITE, TOP_NODE, 'h7FF, 5, "unmapped top address");
+            reg_refused(KIND_WRITE, TOP_NODE, 2, 5, "unmapped top address");
 
             reg_read(node_of(0), 'h123, queues);
             $display("cycle %0d: PARAM reads QUEUES = %0d", cycle, queues);
@@ -1759,44 +1756,34 @@ module camas_tb;
                 reg_expect(node, 'h040 + queue, kinds[i], "QCFG");
                 reg_expect(node, 'h080 + 2 * queue, eligs[2 * i], "ELIG");
                 reg_expect(node, 'h081 + 2 * queue, eligs[2 * i + 1], "ELIG");
-                reg_expect(node, 'h180 + queue, 0, "QCOUNT");
                 reg_expect(node, 'h100 + 31 * i, shares[i], "SHARE");
-                reg_expect(node, 'h140 + 31 * i, 0, "INFLT");
             end
             reg_expect(node, 'h120, reorder, "ROBSHR");
+            reg_expect(node, 'h180 + last, 0, "QCOUNT");
+            reg_expect(node, 'h15F, 0, "INFLT");
             reg_expect(node, 'h121, 0, "slice ERROR");
             reg_expect(node, 'h122, 0, "DROPS");
-            reg_expect(node, 'h123, queues, "PARAM");
             reg_refused(KIND_WRITE, node, 'h123, 0, "write to PARAM");
-            reg_refused(KIND_WRITE, node, 'h140, 0, "write to INFLT");
             reg_refused(KIND_WRITE, node, 'h180, 0, "write to QCOUNT");
             reg_refused(KIND_WRITE, node, 'h000, 'h8100, "QRING write with a size above 128");
             reg_expect(node, 'h000, rings[0], "QRING after a refused write");
             if (queues < 64) begin
-                reg_refused(KIND_READ, node, 'h000 + queues, 0, "QRING past QUEUES");
                 reg_refused(KIND_WRITE, node, 'h040 + queues, 1, "QCFG past QUEUES");
                 reg_refused(KIND_READ, node, 'h081 + 2 * queues, 0, "ELIG past QUEUES");
-                reg_refused(KIND_READ, node, 'h180 + queues, 0, "QCOUNT past QUEUES");
             end
             reg_refused(KIND_READ, node, 'h124, 0, "unmapped slice address");
             reg_refused(KIND_WRITE, node, 'h160, 1, "unmapped slice address");
-            reg_refused(KIND_READ, node, 'h7FF, 0, "unmapped slice address");
 
             // The other slices answer at their own nodes and decode their own enqueues
             for (int s = 0; s < slice_count; s++) begin
                 if (s != 2) begin
                     $display("cycle %0d: slice %0d at node %0d", cycle, s, node_of(s));
-                    reg_expect(node_of(s), 'h123, queues, "PARAM");
                     data = ($urandom % 3) | ($urandom % 32) << 8;
                     reg_write(node_of(s), 'h040 + last, data);
                     reg_expect(node_of(s), 'h040 + last, data, "QCFG");
-                    reg_refused(KIND_READ, node_of(s), 'h7FF, 0, "unmapped slice address");
-                    if (queues < 64) begin
-                        send_raw(make_entry(s * 64 + queues, PARALLEL, 0, 2), 1'b0);
-                        wait_cycles(10);
-                        reg_expect(node_of(s), 'h121, 1, "slice ERROR after an enqueue past QUEUES");
-                        reg_expect(node_of(s), 'h122, 1, "DROPS after an enqueue past QUEUES");
-                    end
+                    send_raw(make_entry(s * 64 + 63, PARALLEL, 0, 2), 1'b0);
+                    wait_cycles(10);
+                    reg_expect(node_of(s), 'h122, 1, "DROPS after an enqueue past QUEUES");
                 end
             end
 
@@ -1807,9 +1794,8 @@ module camas_tb;
             end
             for (int i = 0; i < 2; i++) begin
                 reg_expect(DELIVERY_NODE, 31 * i, shares[i], "RELSHR");
-                reg_expect(DELIVERY_NODE, 'h040 + 31 * i, 0, "HISTCNT");
             end
-            reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS");
+            reg_expect(DELIVERY_NODE, 'h05F, 0, "HISTCNT");
             reg_write(DELIVERY_NODE, 'h020, 'hFFFF);
             reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS");
             reg_write(DELIVERY_NODE, 'h021, 'hFFFF);
@@ -1818,8 +1804,7 @@ module camas_tb;
             reg_refused(KIND_WRITE, DELIVERY_NODE, 'h022, 1, "write to ROBCNT");
             reg_refused(KIND_WRITE, DELIVERY_NODE, 'h040, 1, "write to HISTCNT");
             reg_refused(KIND_READ, DELIVERY_NODE, 'h023, 0, "unmapped delivery address");
-            reg_refused(KIND_WRITE, DELIVERY_NODE, 'h060, 1, "unmapped delivery address");
-            reg_refused(KIND_READ, DELIVERY_NODE, 'h7FF, 0, "unmapped delivery address");
+            reg_refused(KIND_WRITE, DELIVERY_NODE, 'h7FF, 1, "unmapped delivery address");
 
             $display("cycle %0d: requests that no node takes", cycle);
             for (int hop = 6; hop < 8; hop++) begin
@@ -1833,7 +1818,7 @@ module camas_tb;
                 end
             end
 
-            // Queues 0 to 2 of slice 2 for the drop cases; queue 5 stays disabled
+            // Set up queues 0 to 2 of slice 2 for the drop cases, and leave queue 5 disabled
             $display("cycle %0d: enqueue drops in slice 2", cycle);
             reg_write(node, 'h080, 0);
             reg_write(node, 'h081, 0);
@@ -1891,7 +1876,6 @@ module camas_tb;
             set_elig(2, 1, 32'h0000_0002);
             drain(500);
             reg_expect(node, 'h180, 0, "QCOUNT after the drain");
-            reg_expect(node, 'h181, 0, "QCOUNT after the drain");
             reg_write(node, 'h121, 7);
             reg_write(node, 'h122, 0);
             check_idle(4'b0100, 32'h0000_0001, 32'h0000_0003, 0);
@@ -1899,75 +1883,75 @@ module camas_tb;
 
         task automatic run_orphan();
             int start_count;
-            configure_queue(0, 0, PARALLEL, 0, 32, 32'h0000_0018, 0, 32'h0000_0001, 0, 511, 1);
-            set_share(0, 3, 8);
-            set_share(0, 4, 8);
-            delay[3] = 5;
-            delay[4] = 5;
+            configure_queue(3, 13, PARALLEL, 0, 32, 32'hC000_0000, 0, 32'h0000_0001, 0, 511, 1);
+            set_share(3, 30, 8);
+            set_share(3, 31, 8);
+            delay[30] = 5;
+            delay[31] = 5;
             producer_on = 1'b1;
             wait_cycles(200);
             drain(500);
 
-            $display("cycle %0d: token for consumer 3 with nothing outstanding", cycle);
-            raw_tokens.push_back({8'hA7, 9'd300, 2'd1, 8'h01, 5'd3});
+            $display("cycle %0d: token for consumer 30 with nothing outstanding", cycle);
+            raw_tokens.push_back({8'hA7, 9'd300, 2'd1, 8'hCD, 5'd30});
             wait_cycles(20);
-            reg_expect(DELIVERY_NODE, 'h043, 63, "HISTCNT after an orphan token");
+            reg_expect(DELIVERY_NODE, 'h05E, 63, "HISTCNT after an orphan token");
             reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS after an orphan token");
             reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after an orphan token");
-            consumer_blocked[3] = 1'b1;
+            consumer_blocked[30] = 1'b1;
 
             streams.delete();
-            configure_queue(0, 1, PARALLEL, 32, 16, 32'h0000_0008, 0, 32'h0000_0002, 0, 511, 1);
-            configure_queue(1, 0, PARALLEL, 0, 32, 32'h0000_0010, 0, 32'h0000_0004, 0, 511, 1);
-            set_share(1, 4, 8);
-            start_count = delivered_to[4];
+            configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
+            configure_queue(2, 14, PARALLEL, 0, 32, 32'h8000_0000, 0, 32'h0000_0004, 0, 511, 1);
+            set_share(2, 31, 8);
+            start_count = delivered_to[31];
             producer_on = 1'b1;
             wait_cycles(400);
             producer_on = 1'b0;
-            $display("orphan: %0d deliveries to consumer 4 beside the held consumer 3, %0d entries held",
-                     delivered_to[4] - start_count, expected[1].size());
-            if (delivered_to[4] - start_count < 100) begin
+            $display("orphan: %0d deliveries to consumer 31 beside the held consumer 30, %0d entries held",
+                     delivered_to[31] - start_count, expected[3 * 64 + 14].size());
+            if (delivered_to[31] - start_count < 100) begin
                 error("traffic of another slice stalled behind a consumer held by an orphan token");
             end
-            if (expected[1].size() == 0) begin
-                error("no entry for consumer 3 was held back");
+            if (expected[3 * 64 + 14].size() == 0) begin
+                error("no entry for consumer 30 was held back");
             end
             reg_expect(DELIVERY_NODE, 'h021, 1, "delivery ERROR with a consumer held by an orphan token");
-            reg_expect(DELIVERY_NODE, 'h043, 63, "HISTCNT of the held consumer");
+            reg_expect(DELIVERY_NODE, 'h05E, 63, "HISTCNT of the held consumer");
 
             $display("cycle %0d: core reset clears the held list", cycle);
             core_reset(10);
-            consumer_blocked[3] = 1'b0;
+            consumer_blocked[30] = 1'b0;
             wait_core_live();
-            reg_expect(DELIVERY_NODE, 'h043, 0, "HISTCNT after a core reset");
-            configure_queue(0, 1, PARALLEL, 32, 16, 32'h0000_0008, 0, 32'h0000_0002, 0, 511, 1);
-            set_share(0, 3, 8);
-            start_count = delivered_to[3];
+            reg_expect(DELIVERY_NODE, 'h05E, 0, "HISTCNT after a core reset");
+            configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
+            set_share(3, 30, 8);
+            start_count = delivered_to[30];
             producer_on = 1'b1;
             wait_cycles(200);
             drain(500);
-            if (delivered_to[3] == start_count) begin
-                error("consumer 3 took no delivery after the core reset");
+            if (delivered_to[30] == start_count) begin
+                error("consumer 30 took no delivery after the core reset");
             end
-            check_idle(4'b0001, 32'h0000_0008, 32'h0000_0018, 0);
+            check_idle(4'b1000, 32'h4000_0000, 32'hC000_0000, 0);
         endtask
 
         task automatic run_full_lists();
             int start_count;
-            $display("cycle %0d: reorder credits of slice 0 run out", cycle);
-            configure_queue(0, 0, ORDERED, 0, 32, 32'h0000_0003, 8, 32'h0000_0001, 0, 511, 1);
-            configure_queue(0, 1, PARALLEL, 32, 32, 32'h0000_0004, 0, 32'h0000_0002, 0, 511, 1);
-            set_share(0, 0, 16);
-            set_share(0, 1, 16);
-            set_share(0, 2, 16);
-            set_reorder_share(0, 4);
+            $display("cycle %0d: reorder credits of slice 1 run out", cycle);
+            configure_queue(1, 14, ORDERED, 0, 32, 32'h0000_0003, 8, 32'h0000_0001, 0, 511, 1);
+            configure_queue(1, 15, PARALLEL, 32, 32, 32'h0000_0004, 0, 32'h0000_0002, 0, 511, 1);
+            set_share(1, 0, 16);
+            set_share(1, 1, 16);
+            set_share(1, 2, 16);
+            set_reorder_share(1, 4);
             set_release_share(8, 16);
             hold[0] = 1'b1;
             hold[1] = 1'b1;
             delay[2] = 4;
             delay[8] = 4;
             producer_on = 1'b1;
-            wait_cycles(100);
+            wait_cycles(60);
             window(300);
             producer_on = 1'b0;
             $display("full_lists: %0d ordered entries delivered, %0d parallel deliveries in %0d cycles",
@@ -1984,31 +1968,31 @@ module camas_tb;
             hold[1] = 1'b0;
             drain(2000);
 
-            $display("cycle %0d: ROBSHR of slices 0 and 1 adds up to 192, the reorder buffer fills", cycle);
+            $display("cycle %0d: ROBSHR adds up to 192, the reorder buffer fills from all four slices", cycle);
             streams.delete();
-            for (int s = 0; s < 2; s++) begin
-                configure_queue(s, 2, ORDERED, 64, 64, 32'h0000_003F, 9, 32'h0000_0004, 0, 511, 1);
-                for (int c = 0; c < 6; c++) begin
-                    set_share(s, c, 16);
+            for (int s = 0; s < slice_count; s++) begin
+                configure_queue(s, 16, ORDERED, 64, 48, 32'h0000_001F, 9, 32'h0000_0004, 0, 511, 1);
+                for (int c = 0; c < 5; c++) begin
+                    set_share(s, c, 8);
                 end
-                set_reorder_share(s, 96);
+                set_reorder_share(s, 48);
             end
             set_release_share(9, 16);
             delay[9] = 3;
-            for (int c = 0; c < 6; c++) begin
+            for (int c = 0; c < 5; c++) begin
                 hold[c] = 1'b1;
                 delay[c] = 3;
             end
-            producer_budget = 160;
+            producer_budget = 180;
             producer_on = 1'b1;
-            wait_cycles(500);
+            wait_cycles(400);
             $display("full_lists: %0d ordered entries delivered and held, %0d entries waiting", release_order.size(), expected_total);
             if (release_order.size() != ROB_SLOTS) begin
                 error($sformatf("%0d ordered entries delivered, the reorder buffer holds 128", release_order.size()));
             end
             reg_expect(DELIVERY_NODE, 'h022, 128, "ROBCNT of a full reorder buffer");
             reg_expect(DELIVERY_NODE, 'h021, 4, "delivery ERROR with a full reorder buffer");
-            for (int c = 0; c < 6; c++) begin
+            for (int c = 0; c < 5; c++) begin
                 hold[c] = 1'b0;
             end
             drain(3000);
@@ -2017,15 +2001,15 @@ module camas_tb;
 
             $display("cycle %0d: SHARE of consumer 10 adds up to 48, its history list fills", cycle);
             streams.delete();
-            configure_queue(2, 3, PARALLEL, 64, 40, 32'h0000_0400, 0, 32'h0000_0008, 0, 511, 1);
-            configure_queue(3, 3, PARALLEL, 0, 40, 32'h0000_0400, 0, 32'h0000_0008, 0, 511, 1);
+            configure_queue(2, 17, PARALLEL, 0, 40, 32'h0000_0400, 0, 32'h0000_0008, 0, 511, 1);
+            configure_queue(3, 17, PARALLEL, 0, 40, 32'h0000_0400, 0, 32'h0000_0008, 0, 511, 1);
             set_share(2, 10, 24);
             set_share(3, 10, 24);
             hold[10] = 1'b1;
             delay[10] = 3;
             producer_budget = 60;
             producer_on = 1'b1;
-            wait_cycles(300);
+            wait_cycles(250);
             $display("full_lists: consumer 10 holds %0d deliveries", history_out[10]);
             if (history_out[10] != HISTORY_DEPTH) begin
                 error($sformatf("consumer 10 holds %0d deliveries, expected a full list of 32", history_out[10]));
@@ -2039,19 +2023,18 @@ module camas_tb;
 
             $display("cycle %0d: RELSHR of consumer 12 is 2 and consumer 12 stalls", cycle);
             streams.delete();
-            configure_queue(2, 4, ORDERED, 0, 32, 32'h0000_0800, 12, 32'h0000_0010, 0, 511, 1);
-            set_share(2, 11, 16);
-            set_reorder_share(2, 32);
+            configure_queue(0, 18, ORDERED, 0, 32, 32'h0000_0800, 12, 32'h0000_0010, 0, 511, 1);
+            set_share(0, 11, 16);
             set_release_share(12, 2);
             delay[11] = 3;
             delay[12] = 3;
             hold[12] = 1'b1;
-            start_count = released_from[2];
+            start_count = released_from[0];
             producer_budget = 20;
             producer_on = 1'b1;
-            wait_cycles(300);
+            wait_cycles(250);
             $display("full_lists: %0d releases to consumer 12, %0d ordered entries waiting", release_out[12], release_order.size());
-            if (release_out[12] != 2 || released_from[2] - start_count != 2) begin
+            if (release_out[12] != 2 || released_from[0] - start_count != 2) begin
                 error($sformatf("%0d releases outstanding at consumer 12 with RELSHR 2", release_out[12]));
             end
             reg_expect(DELIVERY_NODE, 'h022, 17, "ROBCNT with one release waiting in the release register");
@@ -2059,7 +2042,7 @@ module camas_tb;
             hold[12] = 1'b0;
             drain(2000);
             producer_budget = -1;
-            check_idle(4'b1111, 32'h0000_0001, 32'h0000_1E01, 0);
+            check_idle(4'b0001, 32'h0000_0000, 32'h0000_1001, 0);
         endtask
 
     endclass

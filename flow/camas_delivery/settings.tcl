@@ -9,6 +9,7 @@ set logic_channel 18.0
 
 # Placement
 set place_density 0.60
+set max_wire_length 150
 
 # Routing
 set routing_layers {M2 M6}

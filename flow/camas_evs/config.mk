@@ -5,7 +5,5 @@ export VERILOG_FILES = $(sort $(wildcard rtl/top/*.v rtl/slice/*.v rtl/delivery/
 
 include flow/synth.mk
 
-# Keep the hardened partitions as black boxes, and flatten the rest, which
-# is small and which the hierarchical flow cannot cost around a black box
+# Keep the hardened partitions as black boxes
 export SYNTH_BLACKBOXES = camas_slice camas_delivery
-export SYNTH_HIERARCHICAL = 0

@@ -10,6 +10,7 @@ set macro_halo 1.0
 
 # Placement
 set place_density 0.60
+set max_wire_length 150
 
 # Routing
 set routing_layers {M2 M7}

@@ -6,7 +6,7 @@ set width [expr {$right + $left}]
 
 # Output bus, credits and releases on the north edge toward the delivery end
 set north [port_names {out_valid out_cq* out_successor* out_data* fifo_credit rel_valid rel_cq* rob_credit}]
-set north_start [expr {$width * 0.35}]
+set north_start [expr {$width * 0.75}]
 set north_end [expr {$width - 2.0}]
 set_io_pin_constraint -pin_names $north -region top:$north_start-$north_end -group -order
 

@@ -12,6 +12,7 @@ set ring_strap_pitch 1.08
 
 # Placement
 set place_density 0.60
+set max_wire_length 150
 
 # Routing
 set routing_layers {M2 M6}

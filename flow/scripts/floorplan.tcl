@@ -36,6 +36,7 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
     $die_width $die_height $core_width $core_height $rows]
 
+# Create the rows and the kit's tracks
 set core_top [expr {$core_margin + $core_height}]
 set core_right [expr {$core_margin + $core_width}]
 initialize_floorplan -site asap7sc7p5t \

@@ -3,6 +3,9 @@
 source flow/scripts/load.tcl
 read_sdc $::env(SDC)
 
+# Leave the scan enable free, so that repair buffers its net for shift mode
+unset_case_analysis [get_ports scan_en]
+
 # Replace the synthesis buffers, and buffer every port
 remove_buffers
 buffer_ports

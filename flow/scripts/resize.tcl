@@ -2,9 +2,12 @@
 
 source flow/scripts/load.tcl
 read_sdc $::env(SDC)
-estimate_parasitics -placement
 
-repair_design
+# Leave the scan enable free, so that repair buffers its net for shift mode
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
 
 # Give each tied input its own tie cell
 foreach cell {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} port {L H} {

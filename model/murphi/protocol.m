@@ -18,9 +18,10 @@ const
   HISTORY_DEPTH: 3;
 
   -- pick and completion numbers
-  NUMBER_MOD: 4;
+  NUMBER_MOD: 3;
 
-  -- 0 is the design as specified, 1 and 2 each break one rule on purpose
+  -- 0 is the design as specified. 1 writes the pick number before the
+  -- increment into the flow map, 2 retires into a full release register.
   MUTATION: 0;
 
 type
@@ -70,6 +71,7 @@ type
   end;
 
   Slice: record
+    -- pick number of each consumer, equal to its count in flight
     pick: array [ConsumerId] of 0..MAX_SHARE;
     flow_map: array [FlowId] of FlowWord;
     fifo_credits: FifoCount;
@@ -134,11 +136,14 @@ var
 
 -- Configuration
 
-function configured_kind(n: 0..2): Kind;
+-- Queue type pairs: both parallel, or each atomic or ordered. A parallel
+-- entry follows the rules of an ordered one less the reorder credit, so the
+-- pairs that mix it with the other types are left out.
+function configured_kind(pair: 0..4; q: QueueId): Kind;
 begin
-  if n = 0 then
+  if pair = 0 then
     return PARALLEL;
-  elsif n = 1 then
+  elsif pair = 1 | (pair = 2 & q = 0) | (pair = 3 & q = 1) then
     return ATOMIC;
   end;
   return ORDERED;
@@ -210,29 +215,48 @@ begin
   return true;
 end;
 
--- True when no atomic flow is in flight at two consumers
-function one_owner_per_flow(): boolean;
+-- One pass over every entry that has been picked, checking ownership and
+-- every credit loop
+function census(): boolean;
 var
   owned: array [SliceId] of array [FlowId] of boolean;
   owner: array [SliceId] of array [FlowId] of ConsumerId;
+  held: array [QueueId] of FifoCount;
+  picked: array [SliceId] of array [ConsumerId] of 0..FIFO_DEPTH + HISTORY_DEPTH;
+  reorder: array [SliceId] of 0..FIFO_DEPTH + ROB_SLOTS;
+  waiting: RobCount;
+  owing: 0..CONSUMERS * HISTORY_DEPTH;
+  owed_releases: HistoryCount;
   s: SliceId;
 begin
+  for q: QueueId do
+    held[q] := 0;
+  end;
   for t: SliceId do
+    reorder[t] := 0;
+    for c: ConsumerId do
+      picked[t][c] := 0;
+    end;
     for f: FlowId do
       owned[t][f] := false;
       owner[t][f] := 0;
     end;
   end;
+  waiting := 0;
+  owing := 0;
 
   -- picked entries on their way to the merge
   for t: SliceId do
     for i: FifoIndex do
       if i < fifo[t].count then
         alias e: fifo[t].item[i] do
+          held[e.queue] := held[e.queue] + 1;
+          picked[t][e.consumer] := picked[t][e.consumer] + 1;
+          if e.kind = ORDERED then
+            reorder[t] := reorder[t] + 1;
+          end;
           if e.kind = ATOMIC then
-            if owned[t][e.flow] & owner[t][e.flow] != e.consumer then
-              return false;
-            end;
+            assert "atomic flow in flight at two consumers" !owned[t][e.flow] | owner[t][e.flow] = e.consumer;
             owned[t][e.flow] := true;
             owner[t][e.flow] := e.consumer;
           end;
@@ -243,19 +267,53 @@ begin
 
   -- deliveries that owe a token
   for c: ConsumerId do
+    owed_releases := 0;
     for i: HistoryIndex do
       if i < consumer[c].count then
         alias e: consumer[c].item[i] do
+          s := slice_of(e.queue);
+          if e.kind = RELEASE then
+            owed_releases := owed_releases + 1;
+          else
+            picked[s][c] := picked[s][c] + 1;
+          end;
+          if e.kind = ORDERED then
+            owing := owing + 1;
+          end;
           if e.kind = ATOMIC then
-            s := slice_of(e.queue);
-            if owned[s][e.flow] & owner[s][e.flow] != c then
-              return false;
-            end;
+            assert "atomic flow in flight at two consumers" !owned[s][e.flow] | owner[s][e.flow] = c;
             owned[s][e.flow] := true;
             owner[s][e.flow] := c;
           end;
         end;
       end;
+    end;
+    assert "history list follows the consumer" history[c].count = consumer[c].count;
+    assert "release count balances" releases[c] = owed_releases;
+  end;
+
+  -- reorder slots
+  for i: RobIndex do
+    if i < rob.count then
+      alias slot: rob.slot[(rob.head + i) % ROB_SLOTS] do
+        reorder[slot.source] := reorder[slot.source] + 1;
+        if !slot.done then
+          waiting := waiting + 1;
+        end;
+      end;
+    end;
+  end;
+  assert "reorder slots wait for their completions" waiting = owing;
+
+  for q: QueueId do
+    assert "producer credits balance"
+      credits[q] + ring[q].count + held[q] + credit_msgs[port_of(q)][q] = PORT_CREDITS;
+  end;
+  for t: SliceId do
+    assert "FIFO credits balance" slice[t].fifo_credits + fifo[t].count + fifo_credit_msgs[t] = FIFO_DEPTH;
+    assert "reorder credits balance" slice[t].rob_credits + reorder[t] + rob_credit_msgs[t] = ROB_SHARE;
+    for c: ConsumerId do
+      assert "in-flight count balances" in_flight(t, c) = picked[t][c] + completion_msgs[t][c];
     end;
   end;
   return true;
@@ -278,17 +336,21 @@ begin
   return false;
 end;
 
--- Every credit counter is back at its reset value in a drained block
+-- Nothing is held or on its way, and every credit is back home
 function drained(): boolean;
 begin
   return rob.count = 0
        & !release.valid
-       & (forall q: QueueId do credits[q] = PORT_CREDITS & sequence[q] = 0 end)
-       & (forall s: SliceId do
-            slice[s].fifo_credits = FIFO_DEPTH & slice[s].rob_credits = ROB_SHARE
-            & forall c: ConsumerId do in_flight(s, c) = 0 end
+       & (forall q: QueueId do
+            ring[q].count = 0 & credits[q] = PORT_CREDITS & sequence[q] = 0
+            & forall p: PortId do credit_msgs[p][q] = 0 end
           end)
-       & (forall c: ConsumerId do history[c].count = 0 & releases[c] = 0 end);
+       & (forall s: SliceId do
+            fifo[s].count = 0 & fifo_credit_msgs[s] = 0 & rob_credit_msgs[s] = 0
+            & slice[s].fifo_credits = FIFO_DEPTH & slice[s].rob_credits = ROB_SHARE
+            & forall c: ConsumerId do in_flight(s, c) = 0 & completion_msgs[s][c] = 0 end
+          end)
+       & (forall c: ConsumerId do consumer[c].count = 0 & history[c].count = 0 & releases[c] = 0 end);
 end;
 
 -- Merge steps
@@ -325,15 +387,16 @@ begin
   consumer[c].count := consumer[c].count + 1;
 end;
 
--- Start states, one for every pair of queue types and every flow map content.
+-- Start states, one for every pair of queue types and flow map content.
 -- Macro contents are never reset, so a core reset returns to one of them too.
 
-ruleset kind0: 0..2; kind1: 0..2; consumer0: ConsumerId; number0: Number; consumer1: ConsumerId; number1: Number do
+ruleset pair: 0..4; consumer0: ConsumerId; number0: Number; consumer1: ConsumerId; number1: Number do
 startstate "reset"
 begin
   assert QUEUES = 2 & FLOWS = 2;
-  queue_kind[0] := configured_kind(kind0);
-  queue_kind[1] := configured_kind(kind1);
+  for q: QueueId do
+    queue_kind[q] := configured_kind(pair, q);
+  end;
 
   for s: SliceId do
     for c: ConsumerId do
@@ -661,8 +724,9 @@ end;
 
 -- Properties
 
-invariant "atomic flow in flight at two consumers"
-  one_owner_per_flow();
+-- The census reports the property that fails
+invariant "ownership and credits"
+  census();
 
 -- Collisions that the run must reach
 

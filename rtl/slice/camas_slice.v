@@ -140,7 +140,7 @@ module camas_slice #(
     );
 
     // Enqueue
-    wire [QUEUES*7-1:0] tail;
+    wire [QUEUES*7-1:0] head;
     wire                write_valid;
     wire [6:0]          write_slot;
     wire [159:0]        write_entry;
@@ -160,7 +160,8 @@ module camas_slice #(
         .size        (size),
         .queue_type  (queue_type),
         .count       (count),
-        .tail        (tail),
+        .base        (base),
+        .head        (head),
         .enqueue     (enqueue),
         .drop_valid  (drop_valid),
         .drop_reason (drop_reason),
@@ -258,6 +259,8 @@ module camas_slice #(
     wire [4:0]          land_consumer;
     wire [5:0]          land_number;
     wire                map_ready;
+    wire                release_valid;
+    wire [5:0]          release_queue;
 
     camas_slice_readahead #(
         .QUEUES (QUEUES)
@@ -267,8 +270,6 @@ module camas_slice #(
         .fetch_request    (fetch_request),
         .fetch_fourth     (fetch_fourth),
         .fetch_slot       (fetch),
-        .record_valid     (record_valid),
-        .last_queue       (last_queue),
         .issue            (issue),
         .copy_read_enable (copy_read_enable),
         .copy_read_addr   (copy_read_addr),
@@ -298,13 +299,14 @@ module camas_slice #(
         .land_flow        (land_flow),
         .land_pinned      (land_pinned),
         .land_consumer    (land_consumer),
-        .land_number      (land_number)
+        .land_number      (land_number),
+        .release_valid    (release_valid),
+        .release_queue    (release_queue)
     );
 
     // Queues
     wire [QUEUES-1:0]   eligible;
     wire [QUEUES*5-1:0] consumer;
-    wire [QUEUES*7-1:0] head;
     wire [QUEUES*2-1:0] head_type;
     wire [QUEUES*9-1:0] head_flow;
     wire [QUEUES*9-1:0] sequence_number;
@@ -334,10 +336,12 @@ module camas_slice #(
                 .land_consumer     (land_consumer),
                 .land_number       (land_number),
                 .record_atomic     (record_atomic),
+                .record_here       (record_valid & last_queue[q]),
                 .record_flow       (record_flow),
                 .record_consumer   (last_consumer),
                 .record_onehot     (last_consumer_onehot),
                 .record_number     (record_number[5:0]),
+                .release_last      (release_valid & (release_queue == QUEUE)),
                 .complete_valid    (complete_valid),
                 .complete_consumer (complete_consumer),
                 .complete_number   (complete_low),
@@ -349,7 +353,6 @@ module camas_slice #(
                 .eligible          (eligible[q]),
                 .consumer          (consumer[5*q +: 5]),
                 .head              (head[7*q +: 7]),
-                .tail              (tail[7*q +: 7]),
                 .fetch             (fetch[7*q +: 7]),
                 .count             (count[8*q +: 8]),
                 .fetch_request     (fetch_request[q]),

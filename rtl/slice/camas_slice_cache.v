@@ -4,6 +4,7 @@ module camas_slice_cache (
     input  wire        clk,
     input  wire        reset,
     input  wire        scan_en,
+    input  wire        may_pick,
     input  wire        picked,
     input  wire        land_valid,
     input  wire [1:0]  land_type,
@@ -15,99 +16,134 @@ module camas_slice_cache (
     input  wire [8:0]  record_flow,
     input  wire [4:0]  record_consumer,
     input  wire [5:0]  record_number,
+    input  wire        release_last,
     input  wire        complete_valid,
     input  wire [4:0]  complete_consumer,
     input  wire [5:0]  complete_number,
-    output wire        full,
+    output wire        pair,
     output wire        land_dropped,
     output wire        head_valid,
     output wire [1:0]  head_type,
     output wire [8:0]  head_flow,
     output wire        head_pinned,
-    output wire [4:0]  head_consumer
+    output wire [4:0]  head_consumer,
+    output wire        head_same
 );
 
     localparam [1:0] ATOMIC = 2'd1;
 
     // Entry 0 is the head. A pinned entry keeps the low six bits of its pick
     // number, which tell apart every number in flight at one consumer
-    // because no share exceeds 63.
+    // because no share exceeds 63. Same marks an entry whose flow equals
+    // that of the entry ahead of it, or of the entry picked last from this
+    // queue for the head.
     reg  [2:0]  valid;
     reg  [5:0]  entry_type;
     reg  [26:0] flow;
     reg  [2:0]  pinned;
     reg  [14:0] consumer;
     reg  [17:0] number;
+    reg  [2:0]  same;
+    reg         landed;
+    reg  [2:0]  last_entry;
 
     reg  [2:0]  pin_hit;
     reg  [2:0]  unpin_hit;
     reg  [2:0]  updated_pinned;
     reg  [14:0] updated_consumer;
     reg  [17:0] updated_number;
-    reg  [2:0]  kept_valid;
-    reg  [5:0]  kept_type;
-    reg  [26:0] kept_flow;
-    reg  [2:0]  kept_pinned;
-    reg  [14:0] kept_consumer;
-    reg  [17:0] kept_number;
-    reg  [2:0]  land_here;
-    reg  [2:0]  next_valid;
-    reg  [5:0]  next_type;
-    reg  [26:0] next_flow;
-    reg  [2:0]  next_pinned;
-    reg  [14:0] next_consumer;
-    reg  [17:0] next_number;
+    reg  [8:0]  last_flow;
+    reg         land_same;
+    reg  [2:0]  stay_here;
+    reg  [2:0]  shift_here;
+    reg  [2:0]  stay_valid;
+    reg  [5:0]  stay_type;
+    reg  [26:0] stay_flow;
+    reg  [2:0]  stay_pinned;
+    reg  [14:0] stay_consumer;
+    reg  [17:0] stay_number;
+    reg  [2:0]  stay_same;
+    reg  [2:0]  shift_valid;
+    reg  [5:0]  shift_type;
+    reg  [26:0] shift_flow;
+    reg  [2:0]  shift_pinned;
+    reg  [14:0] shift_consumer;
+    reg  [17:0] shift_number;
+    reg  [2:0]  shift_same;
 
     integer k;
 
     always @(*) begin
-        // Pin entries of the recorded pick's flow, unpin on the completion
+        // The entry that landed on the last edge is the last valid one
+        last_entry[0] = valid[0] & ~valid[1];
+        last_entry[1] = valid[1] & ~valid[2];
+        last_entry[2] = valid[2];
+
+        // Pin entries of the recorded pick's flow. Unpin on the completion
+        // and release a landed entry whose word lay outside the window.
         for (k = 0; k < 3; k = k + 1) begin
             pin_hit[k] = record_atomic & valid[k] & (entry_type[2*k +: 2] == ATOMIC) & (flow[9*k +: 9] == record_flow);
-            unpin_hit[k] = complete_valid & pinned[k] & (consumer[5*k +: 5] == complete_consumer) & (number[6*k +: 6] == complete_number);
+            unpin_hit[k] = (complete_valid & valid[k] & pinned[k] & (consumer[5*k +: 5] == complete_consumer) & (number[6*k +: 6] == complete_number))
+                         | (release_last & landed & last_entry[k] & pinned[k]);
             updated_pinned[k] = pin_hit[k] | (pinned[k] & ~unpin_hit[k]);
             updated_consumer[5*k +: 5] = pin_hit[k] ? record_consumer : consumer[5*k +: 5];
             updated_number[6*k +: 6] = pin_hit[k] ? record_number : number[6*k +: 6];
         end
 
-        // Drop the head when it is picked
-        if (picked) begin
-            kept_valid = {1'b0, valid[2:1]};
-            kept_type = {2'b00, entry_type[5:2]};
-            kept_flow = {9'd0, flow[26:9]};
-            kept_pinned = {1'b0, updated_pinned[2:1]};
-            kept_consumer = {5'd0, updated_consumer[14:5]};
-            kept_number = {6'd0, updated_number[17:6]};
+        // Compare the landing flow with the last entry that went ahead of it,
+        // which is the last valid one whether or not the head leaves now
+        if (valid[2]) begin
+            last_flow = flow[26:18];
+        end else if (valid[1]) begin
+            last_flow = flow[17:9];
         end else begin
-            kept_valid = valid;
-            kept_type = entry_type;
-            kept_flow = flow;
-            kept_pinned = updated_pinned;
-            kept_consumer = updated_consumer;
-            kept_number = updated_number;
+            last_flow = flow[8:0];
+        end
+        land_same = valid[0] & (land_flow == last_flow);
+
+        // Without a pick, land in the first free position
+        stay_here[0] = land_valid & ~valid[0];
+        stay_here[1] = land_valid & valid[0] & ~valid[1];
+        stay_here[2] = land_valid & valid[1] & ~valid[2];
+        stay_valid = valid | stay_here;
+        for (k = 0; k < 3; k = k + 1) begin
+            stay_type[2*k +: 2] = stay_here[k] ? land_type : entry_type[2*k +: 2];
+            stay_flow[9*k +: 9] = stay_here[k] ? land_flow : flow[9*k +: 9];
+            stay_pinned[k] = stay_here[k] ? land_pinned : updated_pinned[k];
+            stay_consumer[5*k +: 5] = stay_here[k] ? land_consumer : updated_consumer[5*k +: 5];
+            stay_number[6*k +: 6] = stay_here[k] ? land_number : updated_number[6*k +: 6];
+            stay_same[k] = stay_here[k] ? land_same : same[k];
         end
 
-        // Land the read-ahead entry in the first free position. An entry
-        // that finds no free position is dropped and read again later.
-        land_here[0] = land_valid & ~kept_valid[0];
-        land_here[1] = land_valid & kept_valid[0] & ~kept_valid[1];
-        land_here[2] = land_valid & kept_valid[1] & ~kept_valid[2];
-        next_valid = kept_valid | land_here;
-        for (k = 0; k < 3; k = k + 1) begin
-            next_type[2*k +: 2] = land_here[k] ? land_type : kept_type[2*k +: 2];
-            next_flow[9*k +: 9] = land_here[k] ? land_flow : kept_flow[9*k +: 9];
-            next_pinned[k] = land_here[k] ? land_pinned : kept_pinned[k];
-            next_consumer[5*k +: 5] = land_here[k] ? land_consumer : kept_consumer[5*k +: 5];
-            next_number[6*k +: 6] = land_here[k] ? land_number : kept_number[6*k +: 6];
+        // With a pick, move every entry up by one and land behind them
+        shift_here[0] = land_valid & ~valid[1];
+        shift_here[1] = land_valid & valid[1] & ~valid[2];
+        shift_here[2] = land_valid & valid[2];
+        shift_valid = {1'b0, valid[2:1]} | shift_here;
+        for (k = 0; k < 2; k = k + 1) begin
+            shift_type[2*k +: 2] = shift_here[k] ? land_type : entry_type[2*k+2 +: 2];
+            shift_flow[9*k +: 9] = shift_here[k] ? land_flow : flow[9*k+9 +: 9];
+            shift_pinned[k] = shift_here[k] ? land_pinned : updated_pinned[k+1];
+            shift_consumer[5*k +: 5] = shift_here[k] ? land_consumer : updated_consumer[5*k+5 +: 5];
+            shift_number[6*k +: 6] = shift_here[k] ? land_number : updated_number[6*k+6 +: 6];
+            shift_same[k] = shift_here[k] ? land_same : same[k+1];
         end
+        shift_type[5:4] = land_type;
+        shift_flow[26:18] = land_flow;
+        shift_pinned[2] = shift_here[2] & land_pinned;
+        shift_consumer[14:10] = land_consumer;
+        shift_number[17:12] = land_number;
+        shift_same[2] = land_same;
     end
 
-    // Clock the entries only when something changes
+    // Clock the entries when something may change. A queue that may be
+    // picked is clocked whether or not the pick takes it, so that the late
+    // pick decision stays off the clock gate.
     wire gated_clk;
 
     camas_clock_gate u_gate (
         .clk       (clk),
-        .enable    (reset | picked | land_valid | (|pin_hit) | (|unpin_hit)),
+        .enable    (reset | may_pick | land_valid | (|pin_hit) | (|unpin_hit)),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
     );
@@ -120,22 +156,44 @@ module camas_slice_cache (
             pinned <= 3'd0;
             consumer <= 15'd0;
             number <= 18'd0;
+            same <= 3'd0;
+        end else if (picked) begin
+            valid <= shift_valid;
+            entry_type <= shift_type;
+            flow <= shift_flow;
+            pinned <= shift_pinned;
+            consumer <= shift_consumer;
+            number <= shift_number;
+            same <= shift_same;
         end else begin
-            valid <= next_valid;
-            entry_type <= next_type;
-            flow <= next_flow;
-            pinned <= next_pinned;
-            consumer <= next_consumer;
-            number <= next_number;
+            valid <= stay_valid;
+            entry_type <= stay_type;
+            flow <= stay_flow;
+            pinned <= stay_pinned;
+            consumer <= stay_consumer;
+            number <= stay_number;
+            same <= stay_same;
         end
     end
 
-    assign full = valid[2];
-    assign land_dropped = land_valid & kept_valid[2];
+    // Remember whether an entry landed on this edge
+    always @(posedge clk) begin
+        if (reset) begin
+            landed <= 1'b0;
+        end else begin
+            landed <= land_valid & ~land_dropped;
+        end
+    end
+
+    // A fourth read-ahead entry finds the cache full only when no pick made
+    // room for it
+    assign pair = valid[1];
+    assign land_dropped = land_valid & valid[2] & ~picked;
     assign head_valid = valid[0];
     assign head_type = entry_type[1:0];
     assign head_flow = flow[8:0];
     assign head_pinned = pinned[0];
     assign head_consumer = consumer[4:0];
+    assign head_same = same[0];
 
 endmodule

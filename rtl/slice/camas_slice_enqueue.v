@@ -11,7 +11,8 @@ module camas_slice_enqueue #(
     input  wire [QUEUES*8-1:0] size,
     input  wire [QUEUES*2-1:0] queue_type,
     input  wire [QUEUES*8-1:0] count,
-    input  wire [QUEUES*7-1:0] tail,
+    input  wire [QUEUES*7-1:0] base,
+    input  wire [QUEUES*7-1:0] head,
     output wire [QUEUES-1:0]   enqueue,
     output wire                drop_valid,
     output wire [2:0]          drop_reason,
@@ -57,7 +58,8 @@ module camas_slice_enqueue #(
     wire [7:0] target_size;
     wire [1:0] target_type;
     wire [7:0] target_count;
-    wire [6:0] target_tail;
+    wire [6:0] target_base;
+    wire [6:0] target_head;
 
     camas_slice_select #(
         .COUNT (QUEUES),
@@ -89,11 +91,32 @@ module camas_slice_enqueue #(
     camas_slice_select #(
         .COUNT (QUEUES),
         .WIDTH (7)
-    ) u_tail_select (
+    ) u_base_select (
         .select (target),
-        .words  (tail),
-        .word   (target_tail)
+        .words  (base),
+        .word   (target_base)
     );
+
+    camas_slice_select #(
+        .COUNT (QUEUES),
+        .WIDTH (7)
+    ) u_head_select (
+        .select (target),
+        .words  (head),
+        .word   (target_head)
+    );
+
+    // Find the tail slot, count entries past the head, wrapping back by the
+    // size where the ring ends. The ring may also wrap from slot 127 to 0.
+    wire [6:0] head_offset;
+    wire [7:0] tail_offset;
+    wire [6:0] tail_direct;
+    wire [6:0] tail_slot;
+
+    assign head_offset = target_head - target_base;
+    assign tail_offset = {1'b0, head_offset} + target_count;
+    assign tail_direct = target_head + target_count[6:0];
+    assign tail_slot = (tail_offset >= target_size) ? tail_direct - target_size[6:0] : tail_direct;
 
     // Check the entry. Only the first failed check is reported.
     wire missing;
@@ -124,7 +147,7 @@ module camas_slice_enqueue #(
             write_slot <= 7'd0;
             write_entry <= 160'd0;
         end else begin
-            write_slot <= target_tail;
+            write_slot <= tail_slot;
             write_entry <= boundary_entry;
         end
     end

@@ -20,10 +20,12 @@ module camas_slice_queue (
     input  wire [4:0]  land_consumer,
     input  wire [5:0]  land_number,
     input  wire        record_atomic,
+    input  wire        record_here,
     input  wire [8:0]  record_flow,
     input  wire [4:0]  record_consumer,
     input  wire [31:0] record_onehot,
     input  wire [5:0]  record_number,
+    input  wire        release_last,
     input  wire        complete_valid,
     input  wire [4:0]  complete_consumer,
     input  wire [5:0]  complete_number,
@@ -35,7 +37,6 @@ module camas_slice_queue (
     output wire        eligible,
     output wire [4:0]  consumer,
     output reg  [6:0]  head,
-    output reg  [6:0]  tail,
     output reg  [6:0]  fetch,
     output reg  [7:0]  count,
     output wire        fetch_request,
@@ -51,16 +52,18 @@ module camas_slice_queue (
     // Entries cached or in the read-ahead pipeline, up to four
     reg  [2:0] pending;
 
-    wire       cache_full;
+    wire       cache_pair;
     wire       land_dropped;
     wire       head_valid;
     wire       head_pinned;
     wire [4:0] head_consumer;
+    wire       head_same;
 
     camas_slice_cache u_cache (
         .clk               (clk),
         .reset             (reset),
         .scan_en           (scan_en),
+        .may_pick          (eligible),
         .picked            (picked),
         .land_valid        (land_valid),
         .land_type         (land_type),
@@ -72,27 +75,27 @@ module camas_slice_queue (
         .record_flow       (record_flow),
         .record_consumer   (record_consumer),
         .record_number     (record_number),
+        .release_last      (release_last),
         .complete_valid    (complete_valid),
         .complete_consumer (complete_consumer),
         .complete_number   (complete_number),
-        .full              (cache_full),
+        .pair              (cache_pair),
         .land_dropped      (land_dropped),
         .head_valid        (head_valid),
         .head_type         (head_type),
         .head_flow         (head_flow),
         .head_pinned       (head_pinned),
-        .head_consumer     (head_consumer)
+        .head_consumer     (head_consumer),
+        .head_same         (head_same)
     );
 
     // Step the ring pointers. A size of 128 wraps at base itself.
     wire [6:0] ring_end;
     wire [6:0] head_step;
-    wire [6:0] tail_step;
     wire [6:0] fetch_step;
 
     assign ring_end = base + size;
     assign head_step = (head + 7'd1 == ring_end) ? base : head + 7'd1;
-    assign tail_step = (tail + 7'd1 == ring_end) ? base : tail + 7'd1;
     assign fetch_step = (fetch + 7'd1 == ring_end) ? base : fetch + 7'd1;
 
     wire head_ordered;
@@ -102,7 +105,6 @@ module camas_slice_queue (
     always @(posedge clk) begin
         if (reset) begin
             head <= 7'd0;
-            tail <= 7'd0;
             fetch <= 7'd0;
             count <= 8'd0;
             pending <= 3'd0;
@@ -110,14 +112,10 @@ module camas_slice_queue (
         end else begin
             if (ring_write) begin
                 head <= ring_base;
-                tail <= ring_base;
                 fetch <= ring_base;
             end else begin
                 if (picked) begin
                     head <= head_step;
-                end
-                if (enqueue) begin
-                    tail <= tail_step;
                 end
                 if (land_dropped) begin
                     fetch <= land_slot;
@@ -134,15 +132,19 @@ module camas_slice_queue (
     end
 
     // Ask for a read-ahead while fewer than three entries are on their way.
-    // A fourth may follow while one of them is still in flight, so that a
-    // queue picked in every cycle keeps its cache filled.
+    // A queue that is drained fast, with two of them still in flight, may
+    // ask for a fourth, so that it can be picked in every cycle.
     assign fetch_request = (count > {5'd0, pending}) & (pending < 3'd3);
-    assign fetch_fourth = (count > 8'd3) & (pending == 3'd3) & ~cache_full;
+    assign fetch_fourth = (count > 8'd3) & (pending == 3'd3) & ~cache_pair;
 
     // Consumers that may take the head. A pick recorded in the previous
-    // cycle has not reached the cached pin yet, so it is applied here.
+    // cycle reaches the cached pins one cycle late. When it took the entry
+    // ahead of the head in this queue and the flows match, the head follows
+    // its consumer now. A head of the same flow in another queue waits for
+    // one cycle, which keeps the flow compare out of the pick.
     wire        head_atomic;
-    wire        record_match;
+    wire        follow;
+    wire        wait_pin;
     wire [31:0] pin_onehot;
     wire [31:0] pin_allowed;
     wire [31:0] allowed;
@@ -150,12 +152,13 @@ module camas_slice_queue (
     wire        queue_ready;
 
     assign head_atomic = head_type == ATOMIC;
-    assign record_match = record_atomic & (head_flow == record_flow);
+    assign follow = record_atomic & record_here & head_same;
+    assign wait_pin = record_atomic & ~follow & (head_flow == record_flow);
     assign pin_onehot = 32'd1 << head_consumer;
     assign pin_allowed = head_pinned ? pin_onehot : 32'hffffffff;
-    assign allowed = ~head_atomic ? 32'hffffffff : (record_match ? record_onehot : pin_allowed);
+    assign allowed = ~head_atomic ? 32'hffffffff : (follow ? record_onehot : pin_allowed);
     assign request = eligible_row & room & allowed;
-    assign queue_ready = head_valid & fifo_ready & (~head_ordered | reorder_ready) & (~head_atomic | map_ready);
+    assign queue_ready = head_valid & fifo_ready & (~head_ordered | reorder_ready) & (~head_atomic | (map_ready & ~wait_pin));
     assign eligible = queue_ready & (|request);
 
     // Choose the consumer after the last one picked

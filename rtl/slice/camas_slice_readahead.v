@@ -8,8 +8,6 @@ module camas_slice_readahead #(
     input  wire [QUEUES-1:0]   fetch_request,
     input  wire [QUEUES-1:0]   fetch_fourth,
     input  wire [QUEUES*7-1:0] fetch_slot,
-    input  wire                record_valid,
-    input  wire [QUEUES-1:0]   last_queue,
     output wire [QUEUES-1:0]   issue,
     output wire                copy_read_enable,
     output wire [6:0]          copy_read_addr,
@@ -39,41 +37,35 @@ module camas_slice_readahead #(
     output wire [8:0]          land_flow,
     output wire                land_pinned,
     output wire [4:0]          land_consumer,
-    output wire [5:0]          land_number
+    output wire [5:0]          land_number,
+    output reg                 release_valid,
+    output reg  [5:0]          release_queue
 );
 
     localparam [1:0] ATOMIC = 2'd1;
 
-    // Stage 1: choose the slot to read ahead
+    // Stage 1: choose the slot to read ahead. Fourth entries are read only
+    // when no queue has fewer than three on their way.
     reg  [QUEUES-1:0] last_fetch;
-    wire [QUEUES-1:0] fetch_grant;
-    wire              fetch_granted;
+    wire [QUEUES-1:0] fetch_candidates;
+    wire [5:0]        issue_queue;
+
+    assign fetch_candidates = (|fetch_request) ? fetch_request : fetch_fourth;
 
     camas_slice_arbiter #(
         .WIDTH (QUEUES)
     ) u_fetch_arbiter (
-        .request (fetch_request),
+        .request (fetch_candidates),
         .last    (last_fetch),
-        .grant   (fetch_grant),
-        .granted (fetch_granted)
+        .grant   (issue),
+        .granted (copy_read_enable)
     );
-
-    // Without a round-robin choice, the queue picked in the previous cycle
-    // may read its fourth entry ahead
-    wire [QUEUES-1:0] fourth;
-    wire [QUEUES-1:0] issue_onehot;
-    wire              issue_valid;
-    wire [5:0]        issue_queue;
-
-    assign fourth = last_queue & fetch_fourth & {QUEUES{record_valid}};
-    assign issue_onehot = fetch_granted ? fetch_grant : fourth;
-    assign issue_valid = fetch_granted | (|fourth);
 
     camas_slice_encode #(
         .WIDTH       (QUEUES),
         .INDEX_WIDTH (6)
     ) u_issue_encode (
-        .onehot (issue_onehot),
+        .onehot (issue),
         .index  (issue_queue)
     );
 
@@ -81,13 +73,10 @@ module camas_slice_readahead #(
         .COUNT (QUEUES),
         .WIDTH (7)
     ) u_issue_select (
-        .select (issue_onehot),
+        .select (issue),
         .words  (fetch_slot),
         .word   (copy_read_addr)
     );
-
-    assign issue = issue_onehot;
-    assign copy_read_enable = issue_valid;
 
     reg       stage2_valid;
     reg [5:0] stage2_queue;
@@ -100,11 +89,9 @@ module camas_slice_readahead #(
             stage2_queue <= 6'd0;
             stage2_slot <= 7'd0;
         end else begin
-            stage2_valid <= issue_valid;
-            if (fetch_granted) begin
-                last_fetch <= fetch_grant;
-            end
-            if (issue_valid) begin
+            stage2_valid <= copy_read_enable;
+            if (copy_read_enable) begin
+                last_fetch <= issue;
                 stage2_queue <= issue_queue;
                 stage2_slot <= copy_read_addr;
             end
@@ -192,7 +179,11 @@ module camas_slice_readahead #(
     assign map_write_mask = clearing ? {64{1'b1}} : ({48'd0, 16'hffff} << (16 * record_flow[1:0]));
 
     // Stage 3: pin state. The recorded pick of this cycle overrides the
-    // captured one, which overrides the flow map word.
+    // captured one, which overrides the flow map word. The entry lands pinned
+    // to the consumer that the word names. The window check below is too
+    // slow to reach every cache in this cycle, so a word outside the window
+    // releases the entry one edge later. For that one cycle the entry can go
+    // only to the named consumer, which is always safe.
     wire [15:0] map_word;
     wire        record_now;
     wire        source_known;
@@ -239,12 +230,22 @@ module camas_slice_readahead #(
     assign within_high = source_number <= window_high;
     assign in_window = (window_low <= window_high) ? (above_low & within_high) : (above_low | within_high);
 
+    always @(posedge clk) begin
+        if (reset) begin
+            release_valid <= 1'b0;
+            release_queue <= 6'd0;
+        end else begin
+            release_valid <= stage3_valid & (stage3_type == ATOMIC) & ~record_now & source_known & ~in_window;
+            release_queue <= stage3_queue;
+        end
+    end
+
     assign land_valid = stage3_valid;
     assign land_queue = stage3_queue;
     assign land_slot = stage3_slot;
     assign land_type = stage3_type;
     assign land_flow = stage3_flow;
-    assign land_pinned = (stage3_type == ATOMIC) & (record_now | (source_known & in_window));
+    assign land_pinned = (stage3_type == ATOMIC) & (record_now | source_known);
     assign land_consumer = record_now ? record_consumer : source_consumer;
     assign land_number = record_now ? record_number[5:0] : source_number[5:0];
 

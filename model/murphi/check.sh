@@ -1,0 +1,83 @@
+#!/bin/bash
+# Rumur model checks
+
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+out=${1:-build/model}
+threads=2
+limit=900
+failures=0
+
+if ! command -v rumur > /dev/null; then
+    echo "FAIL: rumur is not installed (apt-get install rumur)"
+    exit 1
+fi
+mkdir -p "$out"
+
+# Generate, compile and run one verifier, returning its exit status
+verify() {
+    local name=$1 source=$2
+    rumur --deadlock-detection stuck --threads "$threads" --output "$out/$name.c" "$source" > "$out/$name.gen.log" 2>&1 || return 100
+    cc -std=c11 -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || return 101
+    local status=0
+    timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1 || status=$?
+    return "$status"
+}
+
+summary() {
+    grep -E 'states, .* rules fired' "$1" | tr -s ' \t' ' ' | sed 's/^ //' || echo "no summary"
+}
+
+# Check a model as written; it must finish without an error
+check_pass() {
+    local name=$1
+    echo "== $name: running"
+    if verify "$name" "$here/$name.m"; then
+        echo "   pass: $(summary "$out/$name.log")"
+    else
+        echo "   FAIL: see $out/$name.log"
+        grep -A2 'error trace for' "$out/$name.log" | tail -1 || true
+        failures=$((failures + 1))
+    fi
+}
+
+# Break one rule and check that the model reports the expected property
+check_mutation() {
+    local name=$1 number=$2 expected=$3
+    local variant="${name}_m${number}"
+    echo "== $variant: expecting \"$expected\""
+    sed "s/^  MUTATION: 0;/  MUTATION: $number;/" "$here/$name.m" > "$out/$variant.m"
+    if ! grep -q "^  MUTATION: $number;" "$out/$variant.m"; then
+        echo "   FAIL: could not set the mutation"
+        failures=$((failures + 1))
+        return
+    fi
+    if verify "$variant" "$out/$variant.m"; then
+        echo "   FAIL: the broken rule went unnoticed"
+        failures=$((failures + 1))
+    elif grep -qF "$expected" "$out/$variant.log"; then
+        echo "   caught: $(summary "$out/$variant.log")"
+    else
+        echo "   FAIL: stopped for another reason, see $out/$variant.log"
+        failures=$((failures + 1))
+    fi
+}
+
+check_pass protocol
+check_pass pick_pipeline
+
+check_mutation protocol 1 "atomic flow in flight at two consumers"
+check_mutation protocol 2 "release out of sequence order or twice"
+check_mutation pick_pipeline 1 "macro 3 data of a slot written on the reading edge or not in use is used"
+check_mutation pick_pipeline 2 "flow map word read on its writing edge is used"
+check_mutation pick_pipeline 3 "cached atomic entry of a flow in flight is pinned to its consumer"
+check_mutation pick_pipeline 4 "a queue that has held three entries has a valid head in every cycle"
+check_mutation pick_pipeline 5 "cached atomic entry of a flow in flight is pinned to its consumer"
+check_mutation pick_pipeline 6 "cached atomic entry of a flow in flight is pinned to its consumer"
+
+if [ "$failures" -ne 0 ]; then
+    echo "== model checks: $failures failed"
+    exit 1
+fi
+echo "== model checks: all passed"
