@@ -64,6 +64,10 @@
     {
       "name": "fakeregfile_128x64",
       "model": "sim/fakeregfile_128x64.v"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "sim/fakeregfile_64x64.v"
     }
   ],
   "platform": "asap7",

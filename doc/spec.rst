@@ -282,7 +282,9 @@ Queues and rings
 A slice has 128 ring slots. Each queue is a ring of ``size`` slots starting at
 slot ``base``, both set over the configuration ring. A size of 0 disables the
 queue. Software shares each ring's slots among the producer ports that feed
-it, so with correct credits a ring never overflows. An enqueue to a queue
+it, so with correct credits a ring never overflows. Flows belong to a slice:
+flow f of slice 0 and flow f of slice 1 are two flows, each with its own
+flow map word. An enqueue to a queue
 index at or above ``QUEUES``, to a disabled queue, with a type that differs
 from the queue's configured type, or to a full ring is dropped. The slice then
 sets a sticky error bit and counts the drop. A dropped entry returns no
@@ -316,8 +318,10 @@ in the cache through the read-ahead pipeline, in ring order:
 3. Pin (cycle a+2). The flow map word is selected by ``flow[1:0]``. If an
    atomic pick wrote the same flow on edge a+2 or writes it in this cycle,
    the pick's consumer and number are forwarded instead. The pin state is
-   computed against the slice's counters (below) and any completion of this
-   cycle, and the entry is written into the cache on edge a+3.
+   computed against the slice's counters as edge a+3 leaves them, that is
+   with this cycle's pick and completion counted, and the entry is written
+   into the cache on edge a+3. A word forwarded from this cycle's pick is
+   therefore always pinned.
 
 An entry picked in cycle t is therefore replaced by one that can be picked
 in cycle t+3, so that one queue alone can be picked in every cycle with three
@@ -346,7 +350,8 @@ The pick, in the same cycle,
 
 * drives the read address of macros 0 to 2 with the head slot,
 * for an atomic entry, writes ``{consumer, pick number}`` into the flow map
-  word of its flow,
+  word of its flow, with the consumer's pick number after this pick's
+  increment (the number before it would look completed at once),
 * advances the head, decrements the entry count and shifts the cache,
 * increments the pick number of the consumer and spends one FIFO credit,
 * for an ordered entry, stamps the queue's sequence number, increments it
@@ -432,8 +437,10 @@ Reorder buffer
 
 The buffer has 128 slots, allocated in merge order and retired in the same
 order. Done bits and the occupancy are flip-flops. When the oldest slot is
-done, it retires: its data and state are read, the slot is freed, and the
-owning slice gets its reorder credit back. The entry then waits in the
+done and the release register is empty or being emptied, the slot retires:
+its data and state are read, the slot is freed, and the owning slice gets
+its reorder credit back. A done slot waits while the release register is
+full, because retiring into it would lose a release. The entry then waits in the
 release register until the merge takes it, with type 3, to the successor
 consumer. A release takes no slot and is not ordered again.
 
@@ -585,6 +592,20 @@ two completions of one flow          completions never touch the flow map; the c
                                      number alone unpins
 history push and pop on one row      different halves of the row, by the write mask
 ===================================  =======================================================
+
+Configuration rules
+-------------------
+
+Software must keep these rules. The hardware holds traffic back where a rule
+is broken, but it cannot make progress where the third one is broken.
+
+* For every consumer, the four slices' shares plus its release share add up
+  to at most 32, the length of its history list.
+* The four slices' reorder credits add up to at most 128.
+* Every consumer that is the successor of an ordered queue has a release
+  share of at least 1, or its releases wait for ever.
+* A queue's QRING register is written only while the queue is empty and no
+  producer sends to it.
 
 Performance
 -----------

@@ -62,6 +62,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["sim/fakeregfile_128x64.v"]
 
+# The delivery partition's register file, which the bench simulates around the slice
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["sim/fakeregfile_64x64.v"]
+
 # Ring node crossings
 
 [[crossing]]

@@ -25,6 +25,7 @@ verify() {
     return "$status"
 }
 
+# Print the state count and run time of a verifier log
 summary() {
     grep -E 'states, .* rules fired' "$1" | tr -s ' \t' ' ' | sed 's/^ //' || echo "no summary"
 }
@@ -43,13 +44,12 @@ check_pass() {
 }
 
 # Break one rule and check that the model reports the expected property
-check_mutation() {
-    local name=$1 number=$2 expected=$3
-    local variant="${name}_m${number}"
+check_broken() {
+    local name=$1 variant=$2 edit=$3 expected=$4
     echo "== $variant: expecting \"$expected\""
-    sed "s/^  MUTATION: 0;/  MUTATION: $number;/" "$here/$name.m" > "$out/$variant.m"
-    if ! grep -q "^  MUTATION: $number;" "$out/$variant.m"; then
-        echo "   FAIL: could not set the mutation"
+    sed "$edit" "$here/$name.m" > "$out/$variant.m"
+    if cmp -s "$here/$name.m" "$out/$variant.m"; then
+        echo "   FAIL: the edit changed nothing"
         failures=$((failures + 1))
         return
     fi
@@ -64,11 +64,17 @@ check_mutation() {
     fi
 }
 
+# Break the rule that a model's MUTATION constant selects
+check_mutation() {
+    check_broken "$1" "${1}_m$2" "s/^  MUTATION: 0;/  MUTATION: $2;/" "$3"
+}
+
 check_pass protocol
 check_pass pick_pipeline
 
 check_mutation protocol 1 "atomic flow in flight at two consumers"
 check_mutation protocol 2 "release out of sequence order or twice"
+check_broken protocol protocol_no_release_share "s/^  RELEASE_SHARE: 1;/  RELEASE_SHARE: 0;/" "deadlock"
 check_mutation pick_pipeline 1 "macro 3 data of a slot written on the reading edge or not in use is used"
 check_mutation pick_pipeline 2 "flow map word read on its writing edge is used"
 check_mutation pick_pipeline 3 "cached atomic entry of a flow in flight is pinned to its consumer"

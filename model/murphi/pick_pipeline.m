@@ -573,7 +573,8 @@ invariant "cache and read-ahead follow the ring"
          cache[q][i].valid -> ((i = 0 | cache[q][i - 1].valid)
                               & cache[q][i].atomic = atomic_queue(q) & cache[q][i].flow = contents[q][i])
        end)
-    & (pin_stage.valid & pin_stage.queue = q -> pin_stage.slot = cached(q))
+    & (pin_stage.valid & pin_stage.queue = q
+       -> (pin_stage.slot = cached(q) & pin_stage.atomic = atomic_queue(q) & pin_stage.flow = contents[q][pin_stage.slot]))
     & (flow_stage.valid & flow_stage.queue = q -> flow_stage.slot = cached(q) + reading(q) - 1)
   end;
 

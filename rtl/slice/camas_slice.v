@@ -98,6 +98,7 @@ module camas_slice #(
     wire [QUEUES-1:0]    ring_write;
     wire [31:0]          share_write;
     wire                 reorder_share_write;
+    wire [6:0]           ring_base;
     wire [QUEUES*8-1:0]  count;
     wire [QUEUES-1:0]    enqueue;
     wire [32*6-1:0]      pick_low;
@@ -136,6 +137,7 @@ module camas_slice #(
         .ring_write          (ring_write),
         .share_write         (share_write),
         .reorder_share_write (reorder_share_write),
+        .ring_base           (ring_base),
         .flight_selected     (flight_selected)
     );
 
@@ -193,6 +195,7 @@ module camas_slice #(
     assign record_ordered = record_valid & (record_type == ORDERED);
 
     wire [31:0]      room;
+    wire [31:0]      busy;
     wire [10:0]      record_number;
     wire [5:0]       complete_low;
     wire [32*11-1:0] completion_next;
@@ -209,6 +212,7 @@ module camas_slice #(
         .share_data           (access_wdata[5:0]),
         .flight_selected      (flight_selected),
         .room                 (room),
+        .busy                 (busy),
         .record_number        (record_number),
         .complete_low         (complete_low),
         .completion_next      (completion_next),
@@ -291,6 +295,7 @@ module camas_slice #(
         .map_write_mask   (map_write_mask),
         .completion_next  (completion_next),
         .pick_count       (pick_count),
+        .busy             (busy),
         .map_ready        (map_ready),
         .land_valid       (land_valid),
         .land_queue       (land_queue),
@@ -324,7 +329,7 @@ module camas_slice #(
                 .size              (size[8*q +: 7]),
                 .eligible_row      (eligible_row[32*q +: 32]),
                 .ring_write        (ring_write[q]),
-                .ring_base         (access_wdata[6:0]),
+                .ring_base         (ring_base),
                 .enqueue           (enqueue[q]),
                 .picked            (grant[q]),
                 .fetch_issue       (issue[q]),

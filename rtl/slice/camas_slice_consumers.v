@@ -11,6 +11,7 @@ module camas_slice_consumers (
     input  wire [5:0]       share_data,
     input  wire [5:0]       flight_selected,
     output wire [31:0]      room,
+    output wire [31:0]      busy,
     output wire [10:0]      record_number,
     output wire [5:0]       complete_low,
     output wire [32*11-1:0] completion_next,
@@ -51,6 +52,14 @@ module camas_slice_consumers (
     assign complete_number = complete_base + 11'd1;
     assign complete_low = complete_number[5:0];
 
+    // Every counter loads one of these two shared values, so the reset is
+    // applied to them once instead of to each counter
+    wire [10:0] record_load;
+    wire [10:0] complete_load;
+
+    assign record_load = reset ? 11'd0 : record_number;
+    assign complete_load = reset ? 11'd0 : complete_number;
+
     // A share write sets the margin below the share to the new share less
     // the consumer's in-flight count, which the register block selects
     wire [6:0] written_margin;
@@ -68,7 +77,6 @@ module camas_slice_consumers (
 
             wire        picked;
             wire        completed;
-            wire [10:0] picks_next;
             wire [10:0] completions_next;
             wire [6:0]  margin_base;
             wire [6:0]  margin_next;
@@ -78,21 +86,25 @@ module camas_slice_consumers (
             // the second flag.
             assign picked = record_valid & last_consumer_onehot[c];
             assign completed = complete_valid & complete_onehot[c];
-            assign picks_next = picked ? record_number : picks;
             assign completions_next = completed ? complete_number : completions;
             assign margin_base = share_write[c] ? written_margin : room_margin;
             assign margin_next = margin_base - {6'd0, picked} + {6'd0, completed};
 
             always @(posedge clk) begin
+                if (reset | picked) begin
+                    picks <= record_load;
+                end
+                if (reset | completed) begin
+                    completions <= complete_load;
+                end
+            end
+
+            always @(posedge clk) begin
                 if (reset) begin
-                    picks <= 11'd0;
-                    completions <= 11'd0;
                     room_margin <= 7'd0;
                     room_now <= 1'b0;
                     room_after <= 1'b0;
                 end else begin
-                    picks <= picks_next;
-                    completions <= completions_next;
                     room_margin <= margin_next;
                     room_now <= ~margin_next[6] & (margin_next[5:0] != 6'd0);
                     room_after <= ~margin_next[6] & (margin_next[5:1] != 5'd0);
@@ -100,6 +112,7 @@ module camas_slice_consumers (
             end
 
             assign room[c] = picked ? room_after : room_now;
+            assign busy[c] = picks[5:0] != completions_next[5:0];
             assign completion_next[11*c +: 11] = completions_next;
             assign completion_count[11*c +: 11] = completions;
             assign pick_count[11*c +: 11] = picks;

@@ -102,27 +102,30 @@ module camas_slice_queue (
 
     assign head_ordered = head_type == ORDERED;
 
+    // The ring base is zero in reset, so a reset restarts the pointers like
+    // a ring write
+    always @(posedge clk) begin
+        if (reset | ring_write) begin
+            head <= ring_base;
+            fetch <= ring_base;
+        end else begin
+            if (picked) begin
+                head <= head_step;
+            end
+            if (land_dropped) begin
+                fetch <= land_slot;
+            end else if (fetch_issue) begin
+                fetch <= fetch_step;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
-            head <= 7'd0;
-            fetch <= 7'd0;
             count <= 8'd0;
             pending <= 3'd0;
             sequence_number <= 9'd0;
         end else begin
-            if (ring_write) begin
-                head <= ring_base;
-                fetch <= ring_base;
-            end else begin
-                if (picked) begin
-                    head <= head_step;
-                end
-                if (land_dropped) begin
-                    fetch <= land_slot;
-                end else if (fetch_issue) begin
-                    fetch <= fetch_step;
-                end
-            end
             count <= count + {7'd0, enqueue} - {7'd0, picked};
             pending <= pending + {2'd0, fetch_issue} - {2'd0, picked} - {2'd0, land_dropped};
             if (picked & head_ordered) begin

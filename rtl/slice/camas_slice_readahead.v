@@ -29,6 +29,7 @@ module camas_slice_readahead #(
     output wire [63:0]         map_write_mask,
     input  wire [32*11-1:0]    completion_next,
     input  wire [32*11-1:0]    pick_count,
+    input  wire [31:0]         busy,
     output wire                map_ready,
     output wire                land_valid,
     output wire [5:0]          land_queue,
@@ -180,10 +181,11 @@ module camas_slice_readahead #(
 
     // Stage 3: pin state. The recorded pick of this cycle overrides the
     // captured one, which overrides the flow map word. The entry lands pinned
-    // to the consumer that the word names. The window check below is too
-    // slow to reach every cache in this cycle, so a word outside the window
-    // releases the entry one edge later. For that one cycle the entry can go
-    // only to the named consumer, which is always safe.
+    // to the consumer that the word names if that consumer has anything in
+    // flight. The full window check below is too slow to reach every cache
+    // in this cycle, so a word outside the window releases the entry one
+    // edge later. For that one cycle the entry can go only to the named
+    // consumer, which is always safe.
     wire [15:0] map_word;
     wire        record_now;
     wire        source_known;
@@ -200,6 +202,7 @@ module camas_slice_readahead #(
     // Pinned while the number lies after the consumer's completions and at
     // or before its picks, modulo 2048, counting this cycle's completion
     wire [31:0] source_onehot;
+    wire        source_busy;
     wire [10:0] window_low;
     wire [10:0] window_high;
     wire        above_low;
@@ -207,6 +210,7 @@ module camas_slice_readahead #(
     wire        in_window;
 
     assign source_onehot = 32'd1 << source_consumer;
+    assign source_busy = |(source_onehot & busy);
 
     camas_slice_select #(
         .COUNT (32),
@@ -235,7 +239,7 @@ module camas_slice_readahead #(
             release_valid <= 1'b0;
             release_queue <= 6'd0;
         end else begin
-            release_valid <= stage3_valid & (stage3_type == ATOMIC) & ~record_now & source_known & ~in_window;
+            release_valid <= stage3_valid & (stage3_type == ATOMIC) & ~record_now & source_known & source_busy & ~in_window;
             release_queue <= stage3_queue;
         end
     end
@@ -245,7 +249,7 @@ module camas_slice_readahead #(
     assign land_slot = stage3_slot;
     assign land_type = stage3_type;
     assign land_flow = stage3_flow;
-    assign land_pinned = (stage3_type == ATOMIC) & (record_now | source_known);
+    assign land_pinned = (stage3_type == ATOMIC) & (record_now | (source_known & source_busy));
     assign land_consumer = record_now ? record_consumer : source_consumer;
     assign land_number = record_now ? record_number[5:0] : source_number[5:0];
 

@@ -28,6 +28,7 @@ module camas_slice_registers #(
     output wire [QUEUES-1:0]    ring_write,
     output wire [31:0]          share_write,
     output wire                 reorder_share_write,
+    output wire [6:0]           ring_base,
     output wire [5:0]           flight_selected
 );
 
@@ -41,6 +42,7 @@ module camas_slice_registers #(
     // Every gated row loads this value, which is zero in reset
     assign write = access_valid & access_write;
     assign write_value = reset ? 16'd0 : access_wdata;
+    assign ring_base = write_value[6:0];
 
     // Decode the address as a 64-register region and an offset in it
     assign offset = 64'd1 << access_addr[5:0];
