@@ -143,9 +143,13 @@ check-floorplan:
 # their placement.
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-bench ci-slice ci-delivery ci-top
-ci: ci-bench ci-slice ci-delivery ci-top
+.PHONY: ci ci-bench ci-mutants ci-slice ci-delivery ci-top
+ci: ci-bench ci-mutants ci-slice ci-delivery ci-top
 	@echo "== every CI step passed"
+
+# Mutants of every module, drawn over the whole design and caught by the top bench
+ci-mutants:
+	$(SIGNOFF) signoff/camas_evs.toml --only mutants --out build/signoff/camas_evs.mutants
 
 ci-bench:
 	status=0; \
@@ -169,3 +173,14 @@ ci-top: ci-slice ci-delivery
 .PHONY: model
 model:
 	model/murphi/check.sh $(BUILD_ROOT)/model
+
+# Layout picture of the placed top for the README
+.PHONY: picture
+picture:
+	echo "read_db $(BUILD_ROOT)/camas_evs/3_3_detail_place.odb; write_def $(BUILD_ROOT)/camas_evs/place.def" > $(BUILD_ROOT)/camas_evs/write_def.tcl
+	openroad -exit -no_init $(BUILD_ROOT)/camas_evs/write_def.tcl > $(BUILD_ROOT)/camas_evs/logs/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/camas_evs/place.def runs/camas_evs_place.png \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	    $(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/$(partition).lef)

@@ -20,7 +20,9 @@ runs:
 * ``tests/slice_queues.sh``, which elaborates and synthesizes the slice for
   several values of ``QUEUES``
 
-Result gives the outcome of the covering runs. None of them has been run yet.
+Result gives the outcome of the covering runs: the bench runs of
+``signoff run signoff/camas_evs.toml --only bench`` with ``QUEUES`` at 24, and
+the last ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +43,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
      - Each queue caches its first three entries in flip-flops, read ahead
        from macro 3 and the flow map.
      - ``single_parallel`` and ``single_atomic``, at one delivery per cycle
-     - not yet run
+     - single_parallel and single_atomic pass at one delivery per cycle
    * - R2
      - Two entries of one flow complete in consecutive cycles. The second
        release reads the flow map on the edge that the first one writes, gets
@@ -53,7 +55,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        a flow is pinned while that number is in flight.
      - ``atomic_pins`` (completions back to back, then the flow moves),
        ownership in ``pick_pipeline.m``
-     - not yet run
+     - atomic_pins passes; pick_pipeline.m passes
    * - R3
      - A queue holds one entry when the next one is enqueued. The read-ahead
        of macro 3 reads the slot on the edge that writes it and gets the flow
@@ -62,7 +64,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
      - The enqueue register is forwarded when it writes the slot being read
        ahead, and each pick is forwarded to the cached entries of its flow.
      - ``atomic_pins`` (queue depth hovering at one), ``pick_pipeline.m``
-     - not yet run
+     - atomic_pins passes; pick_pipeline.m passes and fails with the enqueue forward removed
    * - R4
      - An ordered entry released to its successor was taken for a first
        delivery when it completed. It took a new reorder slot, was released
@@ -73,7 +75,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        completion only returns its place in the release share.
      - ``ordered`` (each entry released exactly once and in order, credits
        balance), ``protocol.m``
-     - not yet run
+     - ordered passes (every release once, in order; credits balance); protocol.m passes
    * - R5
      - An ordered queue with slow consumers holds all 128 reorder slots. The
        next ordered entry at a slice FIFO head cannot merge, and the parallel
@@ -82,7 +84,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
      - Each slice holds a share of the slots as reorder credits, spent at the
        pick and returned at retirement.
      - ``ordered_slow``, ``full_lists``
-     - not yet run
+     - ordered_slow and full_lists pass
    * - R6
      - With ordered traffic every entry is delivered twice, so one enqueue and
        one delivery per cycle cannot both hold.
@@ -91,7 +93,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        parallel and atomic entries, and ordered traffic is measured against
        1/(1+p) enqueues per cycle.
      - throughput goal of ``workload``, ``ordered``
-     - not yet run
+     - workload gives 900.1 M/s each way; ordered gives 0.750 enqueues per cycle at p = 1/3
    * - R7
      - After power-up or a scan shift the flow map can hold any pin. A bank
        behind a clock gate keeps its old value through a synchronous reset,
@@ -104,7 +106,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        unknown.
      - four-state Icarus simulation from an unknown state, signoff gatesim
        from random starts, ``core_reset``
-     - not yet run
+     - core_reset passes; the four-state simulation and gatesim are not run yet
    * - R8
      - A ring reset alone clears the request toggle after an odd number of
        accesses, so the core performs a phantom access and the ring sees a
@@ -117,7 +119,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
      - ``ring_reset`` and ``core_reset``, each idle after an odd number of
        accesses and with an access in flight, and each followed by an access
        in the first cycle after the reset
-     - not yet run
+     - ring_reset and core_reset pass
    * - R9
      - Software moves the share of 32 for consumer 4 from slice 0 to slice 1
        while the list is full. Slice 1 pushes a 33rd entry over the oldest
@@ -127,7 +129,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        partition holds back a source whose next entry targets a full list
        and sets a sticky error bit.
      - ``shares``
-     - not yet run
+     - shares passes
    * - R10
      - A core reset alone arrives with 10 deliveries outstanding at one
        consumer. Its next token pops an empty list, and the pointers stay one
@@ -137,7 +139,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        credits and consumers drop their outstanding tokens, both in the
        specification and in the bench models.
      - ``core_reset``
-     - not yet run
+     - core_reset passes
    * - R11
      - With ``QUEUES`` = 40, queue 39 of slice 3 is global queue 159, which a
        7-bit credit queue field cannot carry. A 32 by 32 eligibility matrix
@@ -147,7 +149,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        a 6-bit index for every legal ``QUEUES``. The matrix is ``QUEUES`` by
        32 and the queue round-robin is ``QUEUES``-way.
      - ``tests/slice_queues.sh``, elaboration and synthesis at 24, 32 and 48
-     - not yet run
+     - SLICE_QUEUES_RESULT
    * - R12
      - The kit books 1.345 pJ on every macro clock edge, 4.8 mW for a
        free-running macro on top of the specified 1.2 mW. The 28 macros alone
@@ -158,7 +160,7 @@ Result gives the outcome of the covering runs. None of them has been run yet.
        the ring macros.
      - signoff ir at every level, and the project's own check of top plus
        partition drop against 3%
-     - not yet run
+     - not run yet: no power grid analysis exists before routing
    * - R13
      - The orphan-completion change needs to know that the token's consumer
        has an empty list. If the base design does not provide it, the change
@@ -168,4 +170,4 @@ Result gives the outcome of the covering runs. None of them has been run yet.
      - The base design keeps the occupancy of each history list in
        flip-flops.
      - sign-off of the change, which reports the cells that it adds
-     - not yet run
+     - not run yet: the change is made after freeze

@@ -30,8 +30,9 @@ Delivery partition  ``camas_delivery``  ``u_delivery``                19,000    
 The slices are one hardened block. Slices 2 and 3 are placed mirrored about
 the vertical axis (MY), so that every slice faces the delivery partition with
 its output side. The number of queues in a slice is the parameter ``QUEUES``
-of ``camas_slice`` (24 to 48). The top instantiates every partition without a
-parameter override.
+of ``camas_slice`` (24 to 48). It is set to 24, the legal value whose slice
+comes nearest the planned 21,000 cells (54,000 placed cells at 24 and 67,000
+at 32). The top instantiates every partition without a parameter override.
 
 Entry formats
 -------------

@@ -34,7 +34,9 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 15   camas_delivery  placement, hier.  -9.1      -18         -16.0      1.10      n/a  3,787       22,943  ``synthesis_hierarchy``
 16   camas_delivery  placement, flat   +11.0     0           -15.7      1.11      n/a  3,761       22,752  ``synthesis_hierarchy``
 17   camas_slice     placement, flat   -286.5    -345,017    -19.1      1.08      n/a  8,489       68,579  ``ci_run``
+18   camas_slice     placement, Q=32   -340.3    -669,764    -18.2      n/a       n/a  8,386       67,410  ``queues_choice``
+19   camas_slice     placement, Q=24   -191.4    -146,752    -18.7      n/a       n/a  6,776       54,441  ``queues_choice``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
-Runs 16 and 17 are the first run of ``make ci``, in which the delivery
-partition repeated run 16 to the picosecond on the same RTL.
+Run 17 comes from the first run of ``make ci``, in which the delivery
+partition also repeated run 16 to the picosecond on the same RTL.

@@ -6,6 +6,7 @@ set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "bu
 set path [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_root/$level/3_3_detail_place.odb"}]
 set failures 0
 
+# Print one check and count a miss
 proc report {ok name detail} {
     global failures
     if {$ok} {
@@ -16,6 +17,7 @@ proc report {ok name detail} {
     }
 }
 
+# Print the verdict and exit with it
 proc finish {} {
     global failures level
     puts [expr {$failures ? "$level: $failures check(s) failed" : "$level: every check passed"}]
@@ -74,6 +76,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 report 1 input "$path, [llength [$block getInsts]] instances"
 
+# Convert database units to microns
 proc um {value} {
     global dbu
     return [expr {$value / $dbu}]

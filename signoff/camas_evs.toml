@@ -113,3 +113,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan ports are declared in the RTL and the chains are stitched after placement"
+
+# Sweep of every queue, share and register, whose runs count for mutants and coverage
+[[extra_bench]]
+top = "camas_sweep_tb"
+files = ["tests/camas_sweep_tb.sv"]
+plusargs = ["+test=sweep_single", "+test=sweep_pairs", "+test=sweep_wide", "+test=sweep_shares"]

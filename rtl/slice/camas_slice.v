@@ -1,7 +1,7 @@
 // Queue slice
 
 module camas_slice #(
-    parameter QUEUES = 32
+    parameter QUEUES = 24
 ) (
     input  wire         clk,
     input  wire         ring_clk,

@@ -1,0 +1,49 @@
+First run of make ci
+====================
+
+``make -k -j2 ci`` was run once on the working tree with 4 threads a tool, as
+``.ci/run`` runs it with three jobs. Every part ran to its end. The target
+failed on the slice's bench alone::
+
+    ERROR bench        0 of 1 items passed, 20 s
+            error run: the bench does not build: %Error-MODMISSING: rtl/common/camas_rf_64x64.v:33:5:
+            Cannot find file containing module: 'fakeregfile_64x64' (a macro needs its [[macro]] entry, ...)
+
+The slice's sign-off configuration named only the 128x64 macro, while the
+bench builds the whole design with the delivery partition's 64x64 macro too.
+The configuration has since been changed to list that macro, but the bench
+was not run again in this record.
+
+=====================================  ==================  ================================
+Step                                   Result              Time
+=====================================  ==================  ================================
+lock, design, bench: camas_slice       FAIL (bench)        20 s
+lock, design, bench: camas_delivery    PARTIAL, 3 passed   about 5 min
+lock, design, bench: camas_evs         PARTIAL, 3 passed   about 5 min
+camas_slice synthesis                  64,491 cells        12.8 min
+camas_slice floorplan stages                               1.2 min
+camas_slice global placement                               10.2 min
+camas_slice repair, legalization                           1.6 min
+camas_slice ``--early`` on placement   PARTIAL, 5 passed   2.5 min
+camas_slice floorplan check            every check passed  under 1 min
+camas_delivery through placement       22,752 cells        about 8 min
+camas_delivery ``--early``             PARTIAL, 5 passed   1.5 min
+camas_delivery floorplan check         every check passed  under 1 min
+camas_evs ``--early`` on synthesis     PARTIAL, 4 passed   1 min
+=====================================  ==================  ================================
+
+The early runs passed lock, sdc, constrained and exceptions at every level,
+and the tap rule on both placed partitions::
+
+    PASS  placement    2 of 2 items passed, 19 s
+            note: only taps were judged, by the rows and by the 68579 of 68579 cells that lie on one
+
+The whole run took 57 minutes. Of that, about 25 minutes went to building the
+slice a second time, because its RTL was edited while the run went on and
+the abstracts step found the synthesis stamp out of date. On a clean checkout
+that does not happen, and the run takes about 33 minutes, most of it the
+slice's flat synthesis and global placement one after the other. That is
+within the hour but above the 20 minutes that CI aims at.
+
+Not run here: ``.ci/run`` itself on a clean checkout with an empty home, and
+the top's placement, which CI does not do.

@@ -2,7 +2,7 @@
 
 Camas-EVS is the hardware event scheduler of a server processor's compute
 die. Producers enqueue 160-bit entries over a credited link into four queue
-slices of 32 queues each, and the block delivers one entry per cycle to 32
+slices of 24 queues each, and the block delivers one entry per cycle to 32
 consumer queues. Atomic flows stay on one consumer at a time, and ordered
 entries are released again, in their original order, to a successor
 consumer. It is built in ASAP7 at 900 MHz as a 5:1 strip of four hardened
@@ -11,7 +11,8 @@ macros.
 
 ![Placed top level](runs/camas_evs_place.png)
 
-The picture shows the placed top level (run 10 in [runs](runs/README.rst)):
+The picture, drawn by `make picture` (`scripts/layout_picture.py`), shows the
+placed top level (run 10 in [runs](runs/README.rst)):
 slices 0 and 1 on the west, the delivery partition in the centre and the
 mirrored slices 2 and 3 on the east, drawn from the partitions' abstracts.
 
@@ -32,21 +33,21 @@ is an estimate too.
 | Enqueue rate, sustained workload | 900 M/s | 900.1 M/s | `signoff run signoff/camas_evs.toml --only bench`, run `test=workload` | met |
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
-| Core clock, slice | 1.111 ns, WNS >= -55 ps at placement | WNS -286.5 ps, TNS -345 ns | run 17 | missed |
+| Core clock, slice | 1.111 ns, WNS >= -55 ps at placement | WNS -191.4 ps, TNS -147 ns | run 19 (QUEUES = 24) | missed |
 | Core clock, delivery partition | 1.111 ns | WNS +11.0 ps | run 16 | met at placement |
-| Core clock, top | 1.111 ns | WNS +138.2 ps | run 10 (views of run 4 and 3) | met at placement |
-| Hold (fast corner, before repair) | >= 0 | -18.7 ps slice, -15.7 ps delivery | runs 17, 16 | not repaired yet |
-| Cells per slice | about 21,000 | 68,579 placed (QUEUES = 32) | run 17 | 3.3 times the estimate |
+| Core clock, top | 1.111 ns | WNS +138.2 ps | run 10, against the partitions' abstracts of that time | met at placement |
+| Hold (fast corner, before repair) | >= 0 | -18.7 ps slice, -15.7 ps delivery | runs 19, 16 | not repaired yet |
+| Cells per slice | about 21,000 | 54,441 placed at QUEUES = 24, 67,410 at 32 | runs 19, 18 | 2.6 times the estimate |
 | Cells, delivery partition | about 19,000 | 22,752 placed | run 16 | close |
 | Top's own cells | about 10,000 | 4,046 placed | run 10 | below |
-| Placed cells in all | about 113,000 | 301,114 | runs 16, 17, 10 | far above |
-| Utilization | slice 48%, delivery 46% | 51.2%, 46.8% (after repair) | runs 17, 16 | floorplan at 48% and 46% |
-| Channels between partitions | <= 12 um | 12 um | top floorplan, `scripts/check_floorplan.tcl` | met |
+| Placed cells in all | about 113,000 | 244,562 | runs 19, 16, 10 | far above |
+| Utilization | slice 48%, delivery 46% | 49.9%, 46.8% after placement repair | runs 19, 16 | floorplan at 48% and 46% |
+| Channels between partitions | <= 12 um | 10 um set, checked against 12 um | `flow/camas_evs/settings.tcl`, `scripts/check_floorplan.tcl` | met |
 | SLVT cells | <= 25% | 0% (LVT only) | synthesis | met |
 | Signal layers | partitions M6, top M7 | set in the flow; not routed | `scripts/check_floorplan.tcl` | open |
 | Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | not run | | open |
 | Scan, clock tree, routing, sign-off | SIGNOFF PASS at every level | not run | | open |
-| Bench mutants | 26 of 30, 14 of 20 | 17 of 30, 9 of 20 | `signoff --only mutants` | missed, in `tb/pending` |
+| Bench mutants | 26 of 30, 14 of 20 | 21 of 30, 17 of 20 (with the sweep bench) | `signoff run signoff/camas_evs.toml --only mutants` | all-modules figure missed, in `signoff/pending` |
 
 ## What is where
 
@@ -75,7 +76,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff` on the RTL, bench and mutants of each level, takes the
+It runs `signoff` on the RTL and bench of each level and on the mutants of
+the whole design, takes the
 slice and the delivery partition through global and detailed placement, runs
 `signoff run --early` on every level and holds the placed databases to the
 floorplan targets with `scripts/check_floorplan.tcl`. `make place
@@ -84,8 +86,8 @@ Rumur models (about seven minutes, outside CI).
 
 ## Open items
 
-Every miss is listed in `tb/pending` or `signoff/pending` with its figure.
-The main ones are the slice's placed timing (about -290 ps), the slice's size
-(over three times the plan's estimate at every legal `QUEUES`), the bench's
+Every miss is listed in `signoff/pending` with its figure.
+The main ones are the slice's placed timing (-191 ps), the slice's size
+(2.6 times the plan's estimate at the smallest legal `QUEUES`), the bench's
 mutant score, and everything after placement: scan insertion, clock trees,
 routing, GDS and the full `signoff run` at each level.
