@@ -149,7 +149,7 @@ the last ``make model``.
        a 6-bit index for every legal ``QUEUES``. The matrix is ``QUEUES`` by
        32 and the queue round-robin is ``QUEUES``-way.
      - ``tests/slice_queues.sh``, elaboration and synthesis at 24, 32 and 48
-     - SLICE_QUEUES_RESULT
+     - tests/slice_queues.sh passes at 24, 32 and 48 (53,935, 68,707 and 98,252 generic cells)
    * - R12
      - The kit books 1.345 pJ on every macro clock edge, 4.8 mW for a
        free-running macro on top of the specified 1.2 mW. The 28 macros alone

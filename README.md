@@ -21,8 +21,9 @@ scanned, clocked or routed, and the slice misses its clock at placement.
 
 ## Targets and results
 
-Figures are from commit `COMMIT` unless a row says otherwise. Run numbers
-refer to the table in [runs/README.rst](runs/README.rst). Timing is at the
+The bench figures are from commit `6dd8f49` (`QUEUES` = 24). Run numbers
+refer to the table in [runs/README.rst](runs/README.rst), whose records name
+the RTL of each run. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with ideal clocks after placement, so it is
 an estimate until the clock tree and extraction exist. Every figure that
 rests on the fakeregfile macros rests on their typical-only timing view and
@@ -42,6 +43,7 @@ is an estimate too.
 | Top's own cells | about 10,000 | 4,046 placed | run 10 | below |
 | Placed cells in all | about 113,000 | 244,562 | runs 19, 16, 10 | far above |
 | Utilization | slice 48%, delivery 46% | 49.9%, 46.8% after placement repair | runs 19, 16 | floorplan at 48% and 46% |
+| Strip outline | 5:1, about 560 by 112 um | 1073.7 by 112.9 um (9.5:1) | run 10 (QUEUES = 32) | missed, slices over their estimate |
 | Channels between partitions | <= 12 um | 10 um set, checked against 12 um | `flow/camas_evs/settings.tcl`, `scripts/check_floorplan.tcl` | met |
 | SLVT cells | <= 25% | 0% (LVT only) | synthesis | met |
 | Signal layers | partitions M6, top M7 | set in the flow; not routed | `scripts/check_floorplan.tcl` | open |
