@@ -5,7 +5,7 @@
 module camas_sweep_tb;
 
     localparam int SLICES = 4;
-    localparam int QUEUES = 32;
+    localparam int QUEUES = 24;
     localparam int QUEUE_TOTAL = SLICES * QUEUES;
     localparam int CONSUMERS = 32;
     localparam int RING_LIMIT = 16;
@@ -386,7 +386,7 @@ module camas_sweep_tb;
         flow = queue_type[number] == ATOMIC ? $urandom % 12 : $urandom % 512;
         serial++;
         data[127:0] = {serial[31:0], 32'($urandom), 32'($urandom), 32'($urandom)};
-        data[135:128] = {number[6:5], 1'b0, number[4:0]};
+        data[135:128] = queue_of(number);
         data[137:136] = queue_type[number][1:0];
         data[146:138] = flow[8:0];
         data[151:147] = 5'($urandom);
@@ -395,7 +395,11 @@ module camas_sweep_tb;
     endfunction
 
     function automatic int number_of(input logic [7:0] queue);
-        return queue[7:6] * QUEUES + queue[4:0];
+        return queue[7:6] * QUEUES + queue[5:0];
+    endfunction
+
+    function automatic logic [7:0] queue_of(input int number);
+        return {2'(number / QUEUES), 6'(number % QUEUES)};
     endfunction
 
     task automatic observe_credit();
@@ -629,7 +633,7 @@ module camas_sweep_tb;
             if (cycle - last_progress > 4000) begin
                 for (int number = 0; number < QUEUE_TOTAL; number++) begin
                     if (to_send[number] > 0 || pending[number].size() > 0) begin
-                        $display("queue 0x%02h: %0d to send, %0d pending, %0d credits", {number[6:5], 1'b0, number[4:0]},
+                        $display("queue 0x%02h: %0d to send, %0d pending, %0d credits", queue_of(number),
                                  to_send[number], pending[number].size(), credit[number]);
                     end
                 end
@@ -643,7 +647,7 @@ module camas_sweep_tb;
         for (int number = 0; number < QUEUE_TOTAL; number++) begin
             if (credit[number] != queue_size[number]) begin
                 error($sformatf("queue 0x%02h holds %0d credits after the drain, expected %0d",
-                                {number[6:5], 1'b0, number[4:0]}, credit[number], queue_size[number]));
+                                queue_of(number), credit[number], queue_size[number]));
             end
         end
     endtask

@@ -49,7 +49,7 @@ is an estimate too.
 | Signal layers | partitions M6, top M7 | set in the flow; not routed | `scripts/check_floorplan.tcl` | open |
 | Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | not run | | open |
 | Scan, clock tree, routing, sign-off | SIGNOFF PASS at every level | not run | | open |
-| Bench mutants | 26 of 30, 14 of 20 | 21 of 30, 17 of 20 (with the sweep bench) | `signoff run signoff/camas_evs.toml --only mutants` | all-modules figure missed, in `signoff/pending` |
+| Bench mutants | 26 of 30, 14 of 20 | 21 of 30, 17 of 20 with the sweep bench at QUEUES = 32; at 24 the sweep bench fails, so no figure | `signoff run signoff/camas_evs.toml --only mutants` | missed, in `signoff/pending` |
 
 ## What is where
 
