@@ -36,6 +36,7 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 17   camas_slice     placement, flat   -286.5    -345,017    -19.1      1.08      n/a  8,489       68,579  ``ci_run``
 18   camas_slice     placement, Q=32   -340.3    -669,764    -18.2      n/a       n/a  8,386       67,410  ``queues_choice``
 19   camas_slice     placement, Q=24   -191.4    -146,752    -18.7      n/a       n/a  6,776       54,441  ``queues_choice``
+20   camas_slice     placement, Q=24   -149.1    -126,041    -19.0      n/a       n/a  6,777       54,109  ``queues_choice``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery

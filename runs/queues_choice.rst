@@ -13,6 +13,10 @@ QUEUES      RTL                         Synthesized   Placed      WNS (ps)    TN
 24          slice RTL of 02:40, copied  52,659        54,441      -191.4      -146,752
 ==========  ==========================  ============  ==========  ==========  ===========
 
+A second ``make ci`` rehearsal on a clean clone of commit 6dd8f49, whose
+slice RTL is newer and has ``QUEUES`` at 24, placed the slice at 54,109
+cells (52,498 synthesized) with WNS -149.1 ps and TNS -126,041 ps (run 20).
+
 The 32-queue row is the placement of the first ``make ci`` rehearsal on a
 clean clone. The 24-queue row is ``make place LEVEL=camas_slice`` with
 ``BUILD_ROOT=build/q24`` on a copy of the slice RTL whose only change was

@@ -34,15 +34,15 @@ is an estimate too.
 | Enqueue rate, sustained workload | 900 M/s | 900.1 M/s | `signoff run signoff/camas_evs.toml --only bench`, run `test=workload` | met |
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
-| Core clock, slice | 1.111 ns, WNS >= -55 ps at placement | WNS -191.4 ps, TNS -147 ns | run 19 (QUEUES = 24) | missed |
+| Core clock, slice | 1.111 ns, WNS >= -55 ps at placement | WNS -149.1 ps, TNS -126 ns | run 20 (QUEUES = 24, commit 6dd8f49) | missed |
 | Core clock, delivery partition | 1.111 ns | WNS +11.0 ps | run 16 | met at placement |
 | Core clock, top | 1.111 ns | WNS +138.2 ps | run 10, against the partitions' abstracts of that time | met at placement |
-| Hold (fast corner, before repair) | >= 0 | -18.7 ps slice, -15.7 ps delivery | runs 19, 16 | not repaired yet |
-| Cells per slice | about 21,000 | 54,441 placed at QUEUES = 24, 67,410 at 32 | runs 19, 18 | 2.6 times the estimate |
+| Hold (fast corner, before repair) | >= 0 | -19.0 ps slice, -15.7 ps delivery | runs 20, 16 | not repaired yet |
+| Cells per slice | about 21,000 | 54,109 placed at QUEUES = 24, 67,410 at 32 | runs 20, 18 | 2.6 times the estimate |
 | Cells, delivery partition | about 19,000 | 22,752 placed | run 16 | close |
 | Top's own cells | about 10,000 | 4,046 placed | run 10 | below |
-| Placed cells in all | about 113,000 | 244,562 | runs 19, 16, 10 | far above |
-| Utilization | slice 48%, delivery 46% | 49.9%, 46.8% after placement repair | runs 19, 16 | floorplan at 48% and 46% |
+| Placed cells in all | about 113,000 | 243,234 | runs 20, 16, 10 | far above |
+| Utilization | slice 48%, delivery 46% | 49.8%, 46.8% after placement repair | runs 20, 16 | floorplan at 48% and 46% |
 | Strip outline | 5:1, about 560 by 112 um | 1073.7 by 112.9 um (9.5:1) | run 10 (QUEUES = 32) | missed, slices over their estimate |
 | Channels between partitions | <= 12 um | 10 um set, checked against 12 um | `flow/camas_evs/settings.tcl`, `scripts/check_floorplan.tcl` | met |
 | SLVT cells | <= 25% | 0% (LVT only) | synthesis | met |
@@ -89,7 +89,7 @@ Rumur models (about seven minutes, outside CI).
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure.
-The main ones are the slice's placed timing (-191 ps), the slice's size
+The main ones are the slice's placed timing (-149 ps), the slice's size
 (2.6 times the plan's estimate at the smallest legal `QUEUES`), the bench's
 mutant score, and everything after placement: scan insertion, clock trees,
 routing, GDS and the full `signoff run` at each level.
