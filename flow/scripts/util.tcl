@@ -1,4 +1,4 @@
-# Helpers shared by the stages
+# Procedures shared by the stages
 
 # Instances of one macro master whose names match a pattern, in name order
 proc macro_insts {master pattern} {
