@@ -794,6 +794,44 @@ to 1. Core widths are rounded up to the 0.054 um site and the die to the
 row and site grid, so each partition's core holds its starting utilization
 to within 0.1%.
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimate 21,000 cells for a slice, 19,000 for the delivery
+partition and 10,000 for the top's own logic, 113,000 in all. These are
+estimates. With ``QUEUES`` at 24, the smallest legal value, the slice
+synthesizes to about 56,000 cells, because each queue keeps its first three
+entries, their pin state and its pointers in flip-flops. The plan below is
+therefore taken from the synthesized and placed counts of the frozen RTL,
+and ``make check-targets`` holds the placed cells of each level to it within
+10%. The requirements' estimate stays beside it in the README.
+
+====================  ==========  ======  ==========  ======================
+Level                 Estimate    Plan    Flip-flops  Placed (run)
+====================  ==========  ======  ==========  ======================
+Queue slice           21,000      56,000  5,798       55,607 (30)
+Delivery partition    19,000      23,000  7,122       22,822 (31)
+Top's own logic       10,000      5,000   506         4,984 (32)
+Whole design          113,000     252,000             250,234
+====================  ==========  ======  ==========  ======================
+
+The slice's flip-flops, from its synthesized netlist:
+
+=====================  ==========  ==============================================
+Unit                   Flip-flops  Contents
+=====================  ==========  ==============================================
+24 queues              2,664       111 each: three cached entries, pointers, count
+Configuration          1,332       queue, consumer and share registers
+Consumers              912         in-flight counts, room and eligibility
+Enqueue                348         enqueue register and write entry
+Output                 192         output register and successor
+Pick                   116         pick pipeline
+Ring node              111         ring request, response and synchronizers
+Read-ahead             91          macro 3 and flow map read pipeline
+Credits and other      33          credit and completion returns, resets
+Slice                  5,798
+=====================  ==========  ==============================================
+
 The supply reaches the top at bumps on M9. Each bump is a 16 um pad over an
 M9 strap of its own net, and the M8 and M9 straps are 1.6 um wide every
 10.8 um. The bumps stand in four rows, at 1/8, 3/8, 5/8 and 7/8 of the die

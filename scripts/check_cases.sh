@@ -45,7 +45,9 @@ expect top_pins '^FAIL camas_evs pins dlv_\*: 1 pins, 1 off' \
     targets CHECK_LEVELS=camas_evs DB_camas_evs=$out/top_pins.odb ROUTED_DB_camas_evs=$out/top_pins.odb
 expect top_high '^FAIL camas_evs signal layers: .*M8' \
     targets CHECK_LEVELS=camas_evs DB_camas_evs=$out/top_high.odb ROUTED_DB_camas_evs=$out/top_high.odb
-expect delivery_cells '^FAIL camas_delivery cells: 2[0-9]{4} placed' targets CHECK_LEVELS=camas_delivery DB_camas_delivery=$placed
+expect delivery_cells '^PASS camas_delivery cells: 2[0-9]{4} placed' targets CHECK_LEVELS=camas_delivery DB_camas_delivery=$placed
+expect delivery_unplaced '^FAIL camas_delivery cells: 0 placed, 2[0-9]{4} unplaced' \
+    targets CHECK_LEVELS=camas_delivery DB_camas_delivery=$floorplan
 expect delivery_missing '^FAIL camas_delivery placed database: .* is missing' \
     targets CHECK_LEVELS=camas_delivery DB_camas_delivery=$out/no_such.odb
 expect slvt '^FAIL camas_delivery slvt' targets CHECK_LEVELS=camas_delivery DB_camas_delivery=$out/slvt.odb

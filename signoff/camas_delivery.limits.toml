@@ -30,3 +30,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline fixed at RTL freeze: 103.788 x 127.440 um, the synthesized area at
+# the starting utilization of 46%
+
+[[goal]]
+figure = "die_area_um2"
+max = 13240.0

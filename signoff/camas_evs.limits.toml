@@ -106,3 +106,10 @@ min = 900.0
 name = "*clk"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# Outline fixed at RTL freeze: 741.204 x 143.100 um, the 5:1 strip that the
+# partitions at their starting utilizations and 12 um channels give
+
+[[goal]]
+figure = "die_area_um2"
+max = 106100.0

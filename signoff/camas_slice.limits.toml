@@ -30,3 +30,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline fixed at RTL freeze: 144.342 x 120.960 um, the synthesized area at
+# the starting utilization of 48%
+
+[[goal]]
+figure = "die_area_um2"
+max = 17470.0
