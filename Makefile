@@ -247,34 +247,54 @@ ci-top: ci-slice ci-delivery
 	$(MAKE) --no-print-directory synth LEVEL=camas_evs
 	$(SIGNOFF) signoff/camas_evs.toml --early $(BUILD_ROOT)/camas_evs/synth.v --out build/signoff/camas_evs.early
 
-# Sign-off of every level: each partition rebuilt to its GDS and views and
-# judged by a whole run, then the top on those views, then the own checks
-# that read the runs (flat timing, clock report, IR and the targets). Every
-# level runs to its end, and the target fails if any part did.
-.PHONY: signoff
+# Sign-off of every level: the two partitions rebuilt side by side to their
+# GDS and views and each judged by a whole run, then the top on those views,
+# then the own checks that read the runs (flat timing, clock report, IR and
+# the targets). Every part runs to its end, and the target fails if any did.
+PARTITION_THREADS ?= 6
+
+.PHONY: signoff signoff-partitions $(addprefix signoff-,$(PARTITIONS))
 signoff:
 	status=0; \
-	for level in $(PARTITIONS); do \
-	    echo "== $$level: build and sign-off"; \
-	    { $(MAKE) --no-print-directory final views LEVEL=$$level && $(SIGNOFF) signoff/$$level.toml; } || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -j 2 signoff-partitions || status=1; \
 	echo "== camas_evs: build and sign-off"; \
 	{ $(MAKE) --no-print-directory final LEVEL=camas_evs && $(SIGNOFF) signoff/camas_evs.toml; } || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
+
+$(addprefix signoff-,$(PARTITIONS)): signoff-%:
+	@echo "== $*: build and sign-off"
+	$(MAKE) --no-print-directory final views LEVEL=$* THREADS=$(PARTITION_THREADS)
+	signoff run -j $(PARTITION_THREADS) signoff/$*.toml
 
 # Rumur models of the protocol and the slice pick pipeline
 .PHONY: model
 model:
 	model/murphi/check.sh $(BUILD_ROOT)/model
 
-# Layout picture of the placed top for the README
+# Global-route demand map of a level, from its global route database
+ROUTE_TOP_LEVEL_camas_slice := 6
+ROUTE_TOP_LEVEL_camas_delivery := 6
+ROUTE_TOP_LEVEL_camas_evs := 7
+
+.PHONY: route-map
+route-map:
+	ROUTE_DB=$(BUILD)/5_1_global_route.odb ROUTE_MAP=$(BUILD)/route_map.txt ROUTE_ADJUSTMENT=0.25 \
+	    ROUTE_TOP_LEVEL=$(ROUTE_TOP_LEVEL_$(LEVEL)) openroad -exit -no_init -threads 1 scripts/route_map.tcl
+	python3 scripts/route_map.py $(BUILD)/route_map.txt runs/$(LEVEL)_route_map.png 3
+
+# Layout pictures of the placed levels for the README and the run records
+PICTURE_SIZE_camas_slice := 900 760
+PICTURE_SIZE_camas_delivery := 700 860
+PICTURE_SIZE_camas_evs := 1400 280
+PICTURE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef
+
 .PHONY: picture
 picture:
-	echo "read_db $(BUILD_ROOT)/camas_evs/3_3_detail_place.odb; write_def $(BUILD_ROOT)/camas_evs/place.def" > $(BUILD_ROOT)/camas_evs/write_def.tcl
-	openroad -exit -no_init $(BUILD_ROOT)/camas_evs/write_def.tcl > $(BUILD_ROOT)/camas_evs/logs/write_def.log 2>&1
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD_ROOT)/camas_evs/place.def runs/camas_evs_place.png \
-	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	    $(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/$(partition).lef)
+	echo "read_db $(BUILD)/3_3_detail_place.odb; write_def $(BUILD)/place.def" > $(BUILD)/write_def.tcl
+	openroad -exit -no_init $(BUILD)/write_def.tcl > $(BUILD)/logs/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place.def runs/$(LEVEL)_place.png $(PICTURE_SIZE_$(LEVEL)) \
+	    $(PICTURE_LEFS) $(if $(filter camas_evs,$(LEVEL)),$(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/$(partition).lef))

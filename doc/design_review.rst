@@ -14,6 +14,13 @@ Two of them needed a change: the flow map is cleared after a core reset, and
 the credit rules for producers are stated. The others were already handled by
 the plan and got directed tests.
 
+A third review worked the redrawn slice floorplan and its clock plan through
+a placement of it and a global route of that placement (R19 to R25). The
+first draft put all five macros in a row from the west, so that only macro 0
+faced the output room and the output register spread across it (R19). Macro
+0 now faces macro 1 across one output channel under the output pins. The
+review also set the insertion target from the slice's own tree (R20).
+
 The findings and their fixes are listed below. They are covered by these
 runs:
 
@@ -254,4 +261,110 @@ the last ``make model``.
        whose consumers hold picks in flight), the four-state simulation
        ``make four-state``
      - core_reset passes; the four-state simulation shows no unknown valid
-
+   * - R19
+     - Only ring macro 0 faces the output room, so the output register is
+       pulled across it. In the placement 91 of the 193 output flops and 53
+       of the 188 output port buffers stand west of macro 0 (down to
+       x = 48 um), and the gated output clock net spans x = 60.5 to
+       129.1 um on both sides of the macro. Over a macro only M6 runs east to
+       west, and the M6 straps leave 1 to 6 tracks in each gcell there. A
+       global route of the placement put 195 of its 495 overflowed tracks
+       over macros 1 and 0, on the output nets, the write data of macro 0
+       and the write address. A clock leaf that crosses macro 0 is the same
+       kind of detour that gave 764 ps of slew on ``write_entry[159]`` in
+       run 30.
+     - High
+     - Place macro 0 in MX flush with the east core edge (x = 134.90 um),
+       with its pins facing west, so that macros 1 and 0 face one 46.4 um
+       output channel. Put the north pin group over that channel (about
+       x = 100 to 125 um) and keep ``u_output`` and the output port buffers
+       in it with a placement region. Only the 32 read data bits of macro 2
+       then cross a macro, and they have about 800 ps of slack.
+     - 5_1 global route of the slice (overflow before extra iterations,
+       number of extra iterations), ``make clock-report``, slew at TT in
+       ``signoff run signoff/camas_slice.toml``
+     - not run yet
+   * - R20
+     - The insertion target of about 300 ps at the slow corner is below
+       anything the slice has built. Its first tree gave 311 to 447 ps on
+       estimated wires, and the routed slice has a mean of 431 ps at its
+       registers. The delivery partition's 193 ps is the insertion in its
+       early view, while its routed registers have a mean of 302 ps, so
+       the plan compares two different measures. On this floorplan the
+       register centroid is 57 um north of the ``clk`` pin, the farthest
+       register is 175 um away, and 3,498 of the 5,798 registers are
+       behind 123 clock gates.
+     - Medium
+     - Build the slice's tree on this floorplan first. Then set one target
+       for both partitions, defined as the mean arrival at the port
+       registers in the routed views at the slow corner (about 400 ps
+       expected), and pad the delivery partition from 302 ps. The ring
+       clock needs no special tree, because its 111 registers lie in a
+       12 by 22 um cluster 35 to 47 um from ``ring_clk``. Give it the
+       slice's value (177 ps last time) as the common target.
+     - ``make clock-report`` on both partitions, sign-off skew at the port
+       registers
+     - not run yet
+   * - R21
+     - The address and write data fan-out crosses macro bodies at the
+       height of their pins. The M6 strap pair at y = 98.65 to 99.32 um
+       lies over the address pins of every macro (y = 98.5 to 100.7 um),
+       where the gcells keep 1 M6 track. The write register for macro 0
+       stands in the channel of macro 2 (x = 64 to 88 um). On global routes
+       the guides exceed the half perimeter by 90% on ``write_entry``, 41%
+       on ``write_slot`` and 48% on ``record_valid``.
+     - Medium
+     - R19 brings the write register of macros 0 and 1 into one channel. If
+       the slice's global route still needs more than 5 extra iterations,
+       move the slice's M6 strap offset by 2.7 um, so that no strap pair
+       lies over the address pins.
+     - 5_1 global route of the slice, setup to the macro write pins
+     - not run yet
+   * - R22
+     - The pin placer packs every group at the minimum pitch. The enqueue
+       pins lie at x = 58.4 to 66.2 um and 75.2 to 82.8 um around ``clk``
+       (72.16 um), not across 20 to 132 um, and the north group lies at
+       x = 125.2 to 142.3 um. This works, because the boundary register sits
+       right above the pins (y = 1.5 to 8.2 um) and the south edge had no
+       overflow. However, the top's pin plan and broadcast register use the
+       positions given in the plan.
+     - Low
+     - State the placed positions in the floorplan section of the
+       specification, and use them in the top's pin plan.
+     - placement check of ``signoff run signoff/camas_evs.toml``
+     - not run yet
+   * - R23
+     - 29 edge pins (14 north, 15 south) lie in line with an M5 strap,
+       which stops 1.0 um inside the die edge. Each of them has to leave
+       its track within the core margin, next to the output pins with a
+       189 ps budget.
+     - Low
+     - Exclude the strap columns from pin placement (``place_pins
+       -exclude``). Each strap pair removes about 0.6 um of the 5.4 um
+       pitch, and the north group then still fits in its 25 um.
+     - detailed routing markers of the slice
+     - not run yet
+   * - R24
+     - In the mirrored slices 2 and 3 the ring enters at the end away from
+       the delivery partition. The hops become about 195 um (delivery to
+       slice 2) and 281 um (slice 2 to slice 3), against 174 and 158 um
+       before, and three ring segments with chain 3 share the south band
+       over slice 2. With 4 ns budgets on ``ring_clk`` this holds. The
+       ``clk`` pin mirrors to 72.19 um, so the clock trunk is unaffected.
+     - Low
+     - No change. If the south band runs short of tracks, put ``ring_in``
+       and ``ring_out`` side by side near the middle of the south edge, so
+       that every hop is one slice pitch.
+     - 5_1 global route and ``signoff run signoff/camas_evs.toml``
+     - not run yet
+   * - R25
+     - The specification still says that the ring macros form a block
+       against the edge away from the delivery partition and that the flow
+       map stands beside the pick logic. The macro pins are also at a
+       0.144 um pitch (every third M4 track), not on every track, which is
+       why the pin edges showed no overflow.
+     - Low
+     - Describe the macro row, the 18 um channels, the output channel and
+       the pin positions in the floorplan section of the specification.
+     - review of ``doc/spec.rst``
+     - not run yet

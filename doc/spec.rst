@@ -845,11 +845,54 @@ delivery partition through its west and east edges, and its delivery and
 completion pins lie on its north edge under the top's pins.
 
 Macros stand flush with the partition edges, with their pin edge toward the
-logic that they serve. In a slice the four ring macros form a block against
-the edge away from the delivery partition and the flow map macro sits against
-the north edge beside the pick logic. In the delivery partition the history
-macros line the north edge next to the completion pins and the reorder macros
-line the south edge.
+logic that they serve. In the delivery partition the history macros line the
+north edge next to the completion pins and the reorder macros line the south
+edge.
+
+A slice is drawn from its data flow. Entries arrive on the south edge, are
+written into ring macros 0 to 2 and read out at the pick into the output
+register, which drives the north edge toward the delivery partition. The
+five macros therefore stand in one row against the north edge, between the
+enqueue pins and the output pins, and the logic fills the rest of the
+slice.
+
+=======================  ===========  =====  ====================================================
+Macro                    West edge    Pins   Serves
+=======================  ===========  =====  ====================================================
+``u_flow_map``           1.080 um     east   pin check of the pick
+``u_ring3``              27.440 um    east   read-ahead into the queue caches
+``u_ring2``              53.800 um    east   entry bits 159:128
+``u_ring1``              80.160 um    east   entry bits 127:64, output channel
+``u_ring0``              134.902 um   west   entry bits 63:0, output channel
+=======================  ===========  =====  ====================================================
+
+Every macro stands from y = 86.28 um to the core's north edge, and its clock
+pins are at the south end, where the tree arrives. Each of the first four
+faces an 18 um channel of its own, 16 um of rows between the 1 um halos,
+which opens south onto the logic. Macros 1 and 0 face one 46.4 um output
+channel under the output pins, where the output register gathers between
+the read data and the pins, so that neither its clock leaves nor its port
+wires cross a macro. No slice pin lies under or behind a macro.
+
+=========================================================  ======  ====================================
+Slice pins                                                  Edge    Position
+=========================================================  ======  ====================================
+``out_*``, ``fifo_credit``, ``rel_*``, ``rob_credit``      north   over the output channel, 94.5 to
+                                                                    128.9 um
+``ring_clk``, ``ring_reset``, ``ring_in_*``, ``scan_in[3]``  south   2 to 12 um, where the previous
+                                                                    partition on the ring lies
+``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``           south   13 to 18 um
+``enq_valid``, ``enq_data[79:0]``                           south   west of the clock pin
+``clk``, ``core_reset``                                     south   the middle of the edge (72.2 um)
+``enq_data[159:80]``                                        south   east of the clock pin
+``ring_out_*``, ``scan_out[3]``                             south   134.3 to 142.3 um
+=========================================================  ======  ====================================
+
+The pin placer packs each group at its minimum pitch inside its range, so
+the enqueue pins gather around the clock pin (about 58 to 83 um), right under
+the enqueue register. In the mirrored slices 2 and 3 the ring enters at the
+end away from the delivery partition, which lengthens two ring hops to about
+200 and 280 um in the south band, well within the ring's 4 ns budgets.
 
 Partitions route signals on M2 to M6, with M1 and M2 rails, M5 and M6 straps
 and supply pins on M6. The top routes signals up to M7, which runs north to

@@ -52,6 +52,8 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 30   camas_slice     routed, GDS       -439.4    -242,300    -107.5     0         352  7,755       58,878  ``slice_route``
 31   camas_delivery  routed, GDS       -55.5     -1,208      -38.8      0         0    4,944       28,277  ``delivery_route``
 32   camas_evs       routed, GDS       -282.5    -8,646      -239.4     0         12   1,159       7,365   ``top_route``
+33   camas_slice     placement         -27.7     -1,308      -18.4      n/a       n/a  7,362       55,996  ``slice_floorplan``
+34   camas_slice     global route      -50.6     -23,625                0 (3 it.) n/a                      ``slice_floorplan``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery

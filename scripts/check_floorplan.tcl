@@ -36,8 +36,8 @@ set top_layer {camas_slice M6 camas_delivery M6 camas_evs M7}
 # or through a flush macro it abuts
 set macro_plan {
     camas_slice {
-        *u_ring0* R180 {west south} *u_ring1* R180 {west} *u_ring2* R180 {south}
-        *u_ring3* R180 {} *u_flow_map* R180 {north}
+        *u_flow_map* R180 {west north} *u_ring3* R180 {north} *u_ring2* R180 {north}
+        *u_ring1* R180 {north} *u_ring0* MX {north east}
     }
     camas_delivery {
         *u_history0* MX {north} *u_history1* R180 {north} *u_history2* MX {north}

@@ -6,7 +6,10 @@ set utilization 0.48
 set die_height 121.0
 set core_margin 1.08
 set macro_halo 1.0
-set logic_channel 18.0
+# Channel east of each macro, 16 um of rows between the halos so that they
+# get taps, and the output channel between macros 1 and 0
+set macro_channel 18.0
+set output_width 40.0
 
 # Power grid
 set ring_strap_pitch 1.08
@@ -18,6 +21,16 @@ set max_wire_length 150
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaf clusters of at most 30 um across. The builder's default let delivery
+# leaves span more than 40 um, whose FIFO flops saw 84 ps of clock slew at
+# the typical corner, where sign-off allows 60.
+set clock_cluster_diameter 30
+
+# Insertion target of each clock at the slow corner in ps, the same in every
+# partition (the specification's Clocks), and the pad buffer that reaches it
+set clock_insertion {clk 400 ring_clk 200}
+set clock_insertion_tolerance 10
+set clock_pad_buffer BUFx12_ASAP7_75t_L
 
 # Timing repair margins in ps. The hold margin covers the few ps by which a
 # partition's hold reads worse inside the top than alone.
@@ -26,11 +39,12 @@ set hold_margin 5
 
 # Repair iteration limits. Hold repair on the delivery's clock tree made no
 # progress after iteration 3,600 of 11,400 and added 2,000 buffers
-# meanwhile. The slice skips global-route setup repair, because its worst
-# paths there start behind clock leaves that global routing detoured, and
-# 960 iterations in 30 minutes did not move the worst one.
+# meanwhile. Setup repair on the first slice floorplan ran 1,000 moves in 45
+# minutes after the clock tree, and 960 in 30 minutes after global routing,
+# without moving the worst path, which the clock skew and detours set.
 set hold_iterations 4000
-set route_setup_iterations 0
+set clock_setup_iterations 600
+set route_setup_iterations 400
 
 # Routing
 set routing_layers {M2 M6}
