@@ -120,6 +120,31 @@ Every flip-flop is a scan flip-flop except the first two stages of each
 synchronizer. ASAP7 has no scan flip-flop with an asynchronous reset, so all
 logic resets synchronously.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Each partition builds the tree of each clock from its own clock pin to one
+insertion delay, the same in every partition, so that the top reaches the
+five partition pins and its own registers from one trunk with little
+balancing delay. The insertion is the mean arrival at the partition's
+registers at the slow corner. A partition whose tree comes out short is
+padded with a chain of clock buffers at its clock pin, which every sink
+shares, so the pad adds no skew.
+
+=============  =========  =========  ==================================================
+Clock          Target     Tolerance  Derivation
+=============  =========  =========  ==================================================
+``clk``        400 ps     10 ps      the slice's own tree (5,798 registers, 3,498 behind
+                                     123 clock gates, up to 175 um from the pin),
+                                     whose earlier trees gave means of 380 to 431 ps
+``ring_clk``   200 ps     10 ps      about 100 ring-node registers in a cluster near the
+                                     pin, 177 ps in the slice's earlier tree
+=============  =========  =========  ==================================================
+
+The delivery partition's own tree has a mean of about 300 ps, so it takes
+the pad. The fast corner follows from the same tree, and ``make
+clock-report`` gives both corners of every level.
+
 Resets
 ~~~~~~
 

@@ -15,6 +15,16 @@ set max_wire_length 150
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Leaf clusters of at most 30 um across. The builder's default let delivery
+# leaves span more than 40 um, whose FIFO flops saw 84 ps of clock slew at
+# the typical corner, where sign-off allows 60.
+set clock_cluster_diameter 30
+
+# Insertion target of each clock at the slow corner in ps, the same in every
+# partition (the specification's Clocks), and the pad buffer that reaches it
+set clock_insertion {clk 400 ring_clk 200}
+set clock_insertion_tolerance 10
+set clock_pad_buffer BUFx12_ASAP7_75t_L
 
 # Timing repair margins in ps. The hold margin covers the few ps by which a
 # partition's hold reads worse inside the top than alone.
@@ -26,6 +36,8 @@ set hold_margin 5
 # meanwhile. Global-route setup repair passes its limit on as
 # -max_iterations.
 set hold_iterations 4000
+# Setup repair after the clock tree stops after 3,000 moves.
+set clock_setup_iterations 3000
 set route_setup_iterations 400
 
 # Routing

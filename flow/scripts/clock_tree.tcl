@@ -7,11 +7,18 @@ read_sdc $::env(SDC)
 # the kit's default clock wire assumes
 set_wire_rc -clock -layer M5
 
-# Drive each macro clock pin from an ICGx4. The RTL's ICGx1 left the pins
-# 60 ps over the slew limit of 320 ps at the slow corner, and the tree
-# builder skips a net with a single sink.
+# Take every clock gate to its LVT twin. The RTL's RVT gates slow down 2.6
+# times from the fast to the slow corner, against 1.5 times for the LVT
+# clock buffers, so the branches behind them came out 40 ps early at the
+# slow corner and 23 ps late at the fast one against the ungated registers,
+# which took thousands of hold buffers and cost the completion token inputs
+# 55 ps of setup (run 31). A gate that drives only macro clock pins becomes
+# an ICGx4. The RTL's ICGx1 left those pins 60 ps over the slew limit of
+# 320 ps at the slow corner, and the tree builder skips a net with a single
+# sink.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} {
         continue
     }
     set only_macros 1
@@ -21,8 +28,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
     if {$only_macros} {
-        replace_cell [$inst getName] ICGx4_ASAP7_75t_R
-        puts "Clock gate of a macro: [$inst getName] now ICGx4_ASAP7_75t_R"
+        replace_cell [$inst getName] ICGx4_ASAP7_75t_L
+    } else {
+        replace_cell [$inst getName] [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
     }
 }
 
@@ -31,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # registers' tree.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
 # Buffer every clock wire longer than 40 um. The registers behind a clock
 # gate spread over the partition, and the builder's leaves then reached
@@ -42,6 +50,75 @@ detailed_placement
 # Read the SDC again, so that the port budgets count from the mean arrival
 # of the built tree
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# Pad each clock at its pin up to the partition's insertion target, so that
+# the top reaches every partition with one latency. The pad is a chain of
+# clock buffers that all of the clock's sinks share, so it adds no skew.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {clock target} $clock_insertion {
+    set mean [mean_clock_arrival $clock slow]
+    puts [format "Clock %s: mean insertion %.1f ps at the slow corner, target %.1f ps" $clock $mean $target]
+    if {$mean > $target + $clock_insertion_tolerance} {
+        puts "Clock $clock is over its insertion target"
+    }
+    set pin [$block findBTerm $clock]
+    set pad 0
+    while {$mean < $target - $clock_insertion_tolerance} {
+        set box [[lindex [$pin getBPins] 0] getBBox]
+        set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + 1.0}]]
+        insert_buffer -buffer_cell $clock_pad_buffer -net [[$pin getNet] getName] -location $location \
+            -buffer_name ${clock}_pad_$pad -net_name ${clock}_pad_$pad
+        incr pad
+        detailed_placement
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival $clock slow]
+    }
+    puts [format "Clock %s: %d pad buffers, mean insertion %.1f ps slow, %.1f ps fast" $clock $pad $mean \
+        [mean_clock_arrival $clock fast]]
+}
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# Bring each leaf whose registers come early up to the mean arrival, with a
+# buffer in front of its driver for every 25 ps. The builder balances gated
+# against ungated branches coarsely, which left the delivery partition's
+# ungated completion token registers 40 ps early at the slow corner, and
+# their inputs then missed setup by 17 ps. A leaf driver that feeds only
+# register clock pins is delayed alone, so no other leaf moves with it.
+foreach clock [dict keys $clock_insertion] {
+    set mean [mean_clock_arrival $clock slow]
+    set leaves {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        dict lappend leaves [get_full_name $driver] [expr {[sta::time_sta_ui [dict get $corners slow]]}]
+    }
+    set raised 0
+    set added 0
+    dict for {driver arrivals} $leaves {
+        set cell [get_cells -of_objects [get_pins $driver]]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            continue
+        }
+        set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+        if {[llength $sinks] != [llength $arrivals]} {
+            continue
+        }
+        set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set count [expr {int(round($early / 25.0))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $cell]/A] \
+                -buffer_name [regsub -all {[^A-Za-z0-9]} [get_full_name $cell] _]_raise_$index
+            incr added
+        }
+        incr raised [expr {$count > 0}]
+    }
+    puts "Clock $clock: $raised early leaves raised with $added buffers"
+}
+detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(SDC)
 estimate_parasitics -placement
@@ -57,7 +134,7 @@ report_clock_skew -scenes fast
 # then needs a third of the BUFx2 cells.
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -max_iterations $clock_setup_iterations -verbose
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose
