@@ -115,7 +115,15 @@ have an output minimum of -40 ps, so they change no earlier than 40 ps after
 the mean clock arrival, and the receiving partition's inputs have an input
 minimum of 40 ps. ``core_reset`` and a slice's ``enq_*`` have the same 40 ps
 minimum, since they come from the top's reset and broadcast registers, and
-the top's timing checks them. Every other port keeps a minimum of 0. With a minimum of 0 the delivery's FIFO inputs
+the top's timing checks them. The delivery partition's ``cmp_*``, and in
+shift mode its ``scan_in[0]`` to ``scan_in[2]``, also count on 40 ps. They come
+from the die's pins, whose budgets (450 ps, 4 ns in shift) leave the top
+hundreds of picoseconds for hold delay on its own side. Inside the
+partition, the completion token registers are ungated and so sit about 40 ps
+before the mean arrival at the slow corner and 23 ps after it at the fast
+corner. With a minimum of 0, the hold delay that the fast corner then
+needed cost their inputs 55 ps of setup at the slow corner (run 31). Every
+other port keeps a minimum of 0. With a minimum of 0 the delivery's FIFO inputs
 missed hold by up to 40 ps at the fast corner after the clock tree, because
 the FIFO entry registers sit behind their clock gates about 30 ps after the
 mean arrival, and delay enough for hold at the fast corner took more than

@@ -58,6 +58,22 @@ modes = ["shift"]
 input_ns = [0.04, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 
+# The completion link, and in shift mode the core scan inputs, come from the
+# top's pins. The top holds them to 40 ps after the mean clock arrival on its
+# own side, where the die budget of 450 ps (4 ns in shift) leaves room for
+# hold delay.
+[[timing.port]]
+name = ["cmp_*"]
+modes = ["func"]
+input_ns = [0.04, 0.889]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cmp_*", "scan_in[0]", "scan_in[1]", "scan_in[2]"]
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

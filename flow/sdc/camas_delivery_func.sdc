@@ -48,9 +48,12 @@ set_output_delay {*}$core_clock -min -40 [get_ports {fifo_credit[*] rel_valid[*]
 set_output_delay {*}$core_clock -max 889 [get_ports {dlv_valid dlv_cq[*] dlv_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {dlv_valid dlv_cq[*] dlv_data[*]}]
 
-# Completion link from the top's pins
+# Completion link from the top's pins. The link holds from 40 ps after the
+# mean clock arrival. The top meets that on its own side, where the die
+# budget of 450 ps leaves more than 400 ps of slack, and this side then needs
+# no hold delay on an input that the token registers read in the same cycle.
 set_input_delay {*}$core_clock -max 889 [get_ports {cmp_valid cmp_token[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {cmp_valid cmp_token[*]}]
+set_input_delay {*}$core_clock -min 40 [get_ports {cmp_valid cmp_token[*]}]
 
 # Credit return to the top's register
 set_output_delay {*}$core_clock -max 889 [get_ports {crd_valid crd_port[*] crd_queue[*]}]

@@ -48,9 +48,10 @@ set_output_delay {*}$core_clock -min -40 [get_ports {fifo_credit[*] rel_valid[*]
 set_output_delay {*}$core_clock -max 4000 [get_ports {dlv_valid dlv_cq[*] dlv_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {dlv_valid dlv_cq[*] dlv_data[*]}]
 
-# Completion link from the top's pins
+# Completion link from the top's pins, held from 40 ps after the mean clock
+# arrival by the top, as in the functional mode
 set_input_delay {*}$core_clock -max 4000 [get_ports {cmp_valid cmp_token[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {cmp_valid cmp_token[*]}]
+set_input_delay {*}$core_clock -min 40 [get_ports {cmp_valid cmp_token[*]}]
 
 # Credit return to the top's register
 set_output_delay {*}$core_clock -max 4000 [get_ports {crd_valid crd_port[*] crd_queue[*]}]
@@ -58,7 +59,9 @@ set_output_delay {*}$core_clock -min 0 [get_ports {crd_valid crd_port[*] crd_que
 
 # Scan chains 0 to 2
 set_input_delay {*}$core_clock -max 4000 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+# The top holds its scan inputs to 40 ps after the mean clock arrival on its
+# own side, where the shift budget leaves nanoseconds for hold delay.
+set_input_delay {*}$core_clock -min 40 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_output_delay {*}$core_clock -max 4000 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 
