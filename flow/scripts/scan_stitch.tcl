@@ -232,7 +232,9 @@ proc camas_scan_default_chains {} {
         }
     }
     lappend chains {15 clk own}
-    lappend chains {16 ring_clk own {u_slice0 3} {u_slice1 3} {u_delivery 3} {u_slice2 3} {u_slice3 3}}
+    # The RTL joins the partitions' ring chains in ring order, so the top's
+    # own ring clock flops follow the last partition
+    lappend chains {16 ring_clk {u_slice0 3} {u_slice1 3} {u_delivery 3} {u_slice2 3} {u_slice3 3} own}
     return $chains
 }
 

@@ -103,12 +103,14 @@ module camas_evs (
     wire [5:0]   ring_valid;
     wire [95:0]  ring_data;
 
-    // Top chains 15 and 16 and the ring chains of the partitions are
-    // stitched by scan insertion, so their ends stay open in the RTL
-    wire [4:0]   ring_chain_unused;
-    wire [1:0]   scan_in_unused;
+    // Ring scan chain through the partitions in ring order. Scan insertion
+    // appends the top's own ring clock flops after the last partition and
+    // stitches chain 15 from the top's core clock flops, so that chain's
+    // ends stay open here.
+    wire [4:0]   ring_chain;
+    wire         scan_in_unused;
 
-    assign scan_in_unused = scan_in[16:15];
+    assign scan_in_unused = scan_in[15];
 
     camas_slice u_slice0 (
         .clk            (clk),
@@ -116,8 +118,8 @@ module camas_evs (
         .core_reset     (core_reset_sync),
         .ring_reset     (ring_reset_sync),
         .scan_en        (scan_en),
-        .scan_in        ({1'b0, scan_in[2:0]}),
-        .scan_out       ({ring_chain_unused[0], scan_out[2:0]}),
+        .scan_in        ({scan_in[16], scan_in[2:0]}),
+        .scan_out       ({ring_chain[0], scan_out[2:0]}),
         .enq_valid      (broadcast_valid[0]),
         .enq_data       (broadcast_data),
         .out_valid      (slice_valid[0]),
@@ -140,8 +142,8 @@ module camas_evs (
         .core_reset     (core_reset_sync),
         .ring_reset     (ring_reset_sync),
         .scan_en        (scan_en),
-        .scan_in        ({1'b0, scan_in[5:3]}),
-        .scan_out       ({ring_chain_unused[1], scan_out[5:3]}),
+        .scan_in        ({ring_chain[0], scan_in[5:3]}),
+        .scan_out       ({ring_chain[1], scan_out[5:3]}),
         .enq_valid      (broadcast_valid[1]),
         .enq_data       (broadcast_data),
         .out_valid      (slice_valid[1]),
@@ -164,8 +166,8 @@ module camas_evs (
         .core_reset      (core_reset_sync),
         .ring_reset      (ring_reset_sync),
         .scan_en         (scan_en),
-        .scan_in         ({1'b0, scan_in[14:12]}),
-        .scan_out        ({ring_chain_unused[2], scan_out[14:12]}),
+        .scan_in         ({ring_chain[1], scan_in[14:12]}),
+        .scan_out        ({ring_chain[2], scan_out[14:12]}),
         .slice_valid     (slice_valid),
         .slice_cq        (slice_cq),
         .slice_successor (slice_successor),
@@ -194,8 +196,8 @@ module camas_evs (
         .core_reset     (core_reset_sync),
         .ring_reset     (ring_reset_sync),
         .scan_en        (scan_en),
-        .scan_in        ({1'b0, scan_in[8:6]}),
-        .scan_out       ({ring_chain_unused[3], scan_out[8:6]}),
+        .scan_in        ({ring_chain[2], scan_in[8:6]}),
+        .scan_out       ({ring_chain[3], scan_out[8:6]}),
         .enq_valid      (broadcast_valid[2]),
         .enq_data       (broadcast_data),
         .out_valid      (slice_valid[2]),
@@ -218,8 +220,8 @@ module camas_evs (
         .core_reset     (core_reset_sync),
         .ring_reset     (ring_reset_sync),
         .scan_en        (scan_en),
-        .scan_in        ({1'b0, scan_in[11:9]}),
-        .scan_out       ({ring_chain_unused[4], scan_out[11:9]}),
+        .scan_in        ({ring_chain[3], scan_in[11:9]}),
+        .scan_out       ({ring_chain[4], scan_out[11:9]}),
         .enq_valid      (broadcast_valid[3]),
         .enq_data       (broadcast_data),
         .out_valid      (slice_valid[3]),
@@ -236,8 +238,9 @@ module camas_evs (
         .ring_out_data  (ring_data[95:80])
     );
 
-    // Tie off the top's own chains
-    assign scan_out[16:15] = 2'b00;
+    // Close the ring chain and tie off the top's own chain
+    assign scan_out[16] = ring_chain[4];
+    assign scan_out[15] = 1'b0;
 
     // Credit return output register
     reg       credit_valid;
