@@ -34,28 +34,24 @@
     }
   ],
   "bench": {
-    "top": "camas_tb",
+    "top": "camas_delivery_tb",
     "files": [
-      "rtl/top/*.v",
-      "rtl/slice/*.v",
-      "rtl/common/camas_reset_sync.v",
-      "tb/camas_tb.sv"
+      "tb/camas_delivery_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_delivery",
     "plusargs": [
-      "+test=workload",
-      "+test=single_parallel",
-      "+test=single_atomic",
-      "+test=atomic_pins",
+      "+test=merge",
+      "+test=merge +seed=2",
+      "+test=registers",
       "+test=ordered",
-      "+test=ordered_slow",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=shares",
-      "+test=config",
+      "+test=ordered +seed=2",
+      "+test=reorder_full",
+      "+test=full_lists",
+      "+test=tokens",
       "+test=orphan",
-      "+test=full_lists"
+      "+test=core_reset",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/spec.rst",
