@@ -13,6 +13,9 @@ BUILD_ROOT ?= build
 
 # The project's own checks of targets that signoff does not measure
 include scripts/checks.mk
+
+# The delivery partition's changed revision, as patches on copies of the tree
+include eco/eco.mk
 BUILD := $(BUILD_ROOT)/$(LEVEL)
 SDC_camas_slice ?= flow/sdc/camas_slice_func.sdc
 SDC_camas_delivery ?= flow/sdc/camas_delivery_func.sdc

@@ -1,0 +1,100 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -190,16 +190,23 @@
+ Orphan tokens
+ ~~~~~~~~~~~~~
+ 
+-A token for a consumer with no outstanding delivery is an orphan. In this
+-revision the block still pops the consumer's history list. Its HISTCNT wraps
+-to 63, the list reads as full, and every source whose next entry is for that
+-consumer is held, which sets bit 0 of the delivery partition's ERROR
++A token for a consumer with no outstanding delivery is an orphan. In the
++base revision the block still pops the consumer's history list. Its HISTCNT
++wraps to 63, the list reads as full, and every source whose next entry is for
++that consumer is held, which sets bit 0 of the delivery partition's ERROR
+ register. The popped data is not checked or used, so no mismatch, credit or
+ release follows. Because a held source is the head of a slice FIFO or the
+ release register, the slice and the releases behind it stop too, until a core
+-reset. A later revision drops an orphan token instead, leaves HISTCNT
+-unchanged and sets STATUS bit 0, which stays set until software writes a 1
+-to it.
++reset.
++
++The changed revision (ECO 2) drops an orphan token. HISTCNT stays at 0, no
++source is held, and no mismatch, credit or release follows. The token sets
++bit 0 of the delivery partition's STATUS register, which reads 1 from the
++third cycle after the token's cycle on ``cmp_valid``. The bit stays set
++through later orphan tokens until you write a 1 to it, and a write of 0
++leaves it. A core reset clears it and a ring reset keeps it, as for every
++register. After a core reset every list is empty, so a token at E3 is an
++orphan and sets the bit.
+ 
+ Scheduling rules
+ ~~~~~~~~~~~~~~~~
+@@ -363,7 +370,8 @@
+ Address         Name     Access  Reset  Fields
+ ==============  =======  ======  =====  =========================================================
+ 0x000 + c       RELSHR   R/W     0      5:0 limit of releases in flight to consumer c
+-0x020           STATUS   R/W1C   0      bit 0 orphan completion, always 0 in this revision
++0x020           STATUS   R/W1C   0      bit 0 orphan completion (changed revision), always 0 in the
++                                        base revision
+ 0x021           ERROR    R/W1C   0      bit 0 source held by a full history list, bit 1 token
+                                         mismatch, bit 2 ordered entry held by a full reorder
+                                         buffer
+@@ -583,6 +591,16 @@
+      - Delivery ERROR bit 1 is set, and the completion acts on the delivery.
+    * - Token for a consumer with no outstanding delivery
+      - Handled as an orphan (see Orphan tokens).
++   * - Orphan token two cycles before a delivery to the same consumer is
++       on ``dlv_valid`` (changed revision)
++     - The token is registered in the cycle in which the delivery is pushed
++       onto the history list, and it sees the list before the push. It is
++       dropped as an orphan, and the delivery is outstanding until its own
++       token.
++   * - STATUS read, or a write of 1 to STATUS bit 0, in the cycle in which an
++       orphan token sets the bit (changed revision)
++     - The read returns the value from before the token, and the next read
++       returns 1. After the write the bit stays set.
+    * - A second ring request before the first one's response
+      - Not allowed. A node does not arbitrate between its response and a
+        passing flit, so the outcome is undefined.
+--- a/doc/spec.rst
++++ b/doc/spec.rst
+@@ -540,6 +540,15 @@
+ reads as full and holds back every source for that consumer until a core
+ reset. The popped data is not used, so nothing else happens.
+ 
++The changed revision (ECO 2) drops such a token. The completion stage
++already selects the occupancy of the token's consumer for the check, and
++when it is 0 the token neither decrements it nor advances the read pointer,
++so every occupancy stays within 0 to 32. The register ``orphan`` marks the
++token in the check cycle, alongside the check register, and on the next edge
++it sets the sticky flag ``status``, which is STATUS bit 0. The history macro
++is still read for every token, which keeps the occupancy selector away from
++the macro's clock gate, and the data of an orphan's read is not used.
++
+ Reorder buffer
+ ~~~~~~~~~~~~~~
+ 
+@@ -639,7 +648,7 @@
+ Address    Name     R/W    Fields
+ =========  =======  =====  ===============================================================
+ 0x000 + c  RELSHR   R/W    5:0 release share of consumer c (0 to 32)
+-0x020      STATUS   R/W1C  0 reserved for the orphan-completion flag (reads 0 in the base)
++0x020      STATUS   R/W1C  0 orphan-completion flag (changed revision, reads 0 in the base)
+ 0x021      ERROR    R/W1C  0 source held by a full history list, 1 token mismatch,
+                            2 ordered entry held by a full reorder buffer
+ 0x022      ROBCNT   R      7:0 reorder slots held
+@@ -721,6 +730,12 @@
+ reorder slots held                   slice entry that wins takes the 97th slot, unless a
+                                      slot retires on the same edge, and a release that waits
+                                      in the next cycle then goes first.
++orphan token and a push to its list  Changed revision: the token sees the occupancy from
++                                     before the push, so it is dropped as an orphan, and
++                                     the push is counted.
++orphan flag and a STATUS access      Changed revision: a read in the cycle that sets the
++                                     flag returns the old value, and a clearing write in
++                                     that cycle leaves it set.
+ ===================================  =======================================================
+ 
+ Configuration rules

@@ -1,0 +1,261 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -87,8 +87,9 @@
+                    a core reset (error response, no access), and core resets that meet   disabled rings, flow map
+                    a write in progress (one response). Entries and tokens driven from    after a reset
+                    A3 to E2 (ignored), an entry and a token at E3 (taken), and register
+-                   reads after the reset. Then the flow map and disabled-ring cases
+-                   described below.
++                   reads after the reset, where the token at E3 is an orphan and sets
++                   STATUS bit 0. Then the flow map and disabled-ring cases described
++                   below.
+ ring_reset         Ring resets under core traffic: once with the ring idle and flits     R8
+                    driven during the reset, then with SCRATCH and SHARE writes in
+                    flight. Each write is performed whole or not at all, DROPS and ERROR
+@@ -102,9 +103,11 @@
+                    at its first and last index, writes to read-only registers, unmapped
+                    addresses, requests with hop counts 6 and 7, and each enqueue drop
+                    with its ERROR bit and DROPS count, type 3 included.
+-orphan             A token for a consumer with no delivery outstanding. HISTCNT reads    R13
+-                   63, the consumer's slice stops while other slices carry on, and a
+-                   core reset clears the list.
++orphan             Two orphan tokens, dropped with HISTCNT at 0 and STATUS bit 0 set,    R13, orphan completion
++                   read and cleared over the ring, and traffic to both consumers
++                   afterwards. Then an orphan token that meets the push of a delivery
++                   to its consumer (below), STATUS at E3 of a ring reset, and STATUS
++                   right after a core reset with tokens driven in it.
+ full_lists         Reorder credits run out, the reorder buffer fills from four slices    R5, R9, reorder credits
+                    with a ROBSHR of 32 each, reorder credits move between slices while   moved under traffic,
+                    every slot is held (below), a history list fills from SHAREs that     releases ahead of slice
+@@ -215,6 +218,16 @@
+     four releases with 95 to 92 held must leave at least nine first
+     deliveries between them.
+ 
++Orphan token that meets a push (``orphan``)
++    A lone entry of queue 14 of slice 3 is delivered to consumer 30, and
++    its latency from the enqueue is measured. A second lone entry is sent
++    with consumer 30 holding its tokens, and an orphan token for consumer
++    30 goes out two cycles before that entry's delivery is due, so that it
++    is registered in the cycle in which the merge pushes the list. The
++    delivery must come at the measured latency, HISTCNT must then read 1
++    and STATUS bit 0 must be set, and once the token of the delivery is
++    back HISTCNT must read 0 with delivery ERROR at 0.
++
+ Release type (every run)
+     The scoreboard checks the type field of every delivery, below.
+ 
+@@ -354,13 +367,23 @@
+ held                                                                                 after the one before, not 2
+ Slices take turns between      a release that wins by priority moves   full_lists    slices 0111 (3 down to 0) took the cycles between
+ releases                       the round-robin pointer                               releases with more than 96 slots held, not all four
++Orphan token dropped           orphan token pops its list (the         orphan        HISTCNT after an orphan token (node 3 0x05e)
++                               frozen RTL)                                           reads 0x003f, expected 0x0000
++Orphan token against a push    a list pops on a token that meets a     orphan        HISTCNT after an orphan token met the push of its
++                               push to it                                            list (node 3 0x05e) reads 0x0000, expected 0x0001
++STATUS cleared by a core       STATUS has no reset                     orphan        STATUS read right after E3 of a core reset (node
++reset                                                                                3 0x020) reads 0x0001, expected 0x0000
++STATUS bit 0 cleared by a 1    any write to STATUS clears the bit      orphan        STATUS after a write of 0 to bit 0 (node 3 0x020)
++only                                                                                 reads 0x0000, expected 0x0001
+ =============================  ======================================  ============  ==================================================
+ 
+ Not checked
+ -----------
+ 
+ DROPS saturation at 0xFFFF and an error event in the same cycle as its
+-clearing write are not exercised. The order between queues, slices and
++clearing write are not exercised, nor is a STATUS read or clearing write in
++the cycle in which an orphan token sets bit 0, because the bench cannot put a
++ring access on a chosen core cycle. The order between queues, slices and
+ releases, which the round-robin arbiters choose, is not checked beyond the
+ rates. Shift mode and ``scan_out`` are not exercised, because ``scan_out`` is
+ driven low in the RTL and follows the chains only after scan insertion. The
+--- a/tb/camas_tb.sv
++++ b/tb/camas_tb.sv
+@@ -193,7 +193,6 @@
+     int        share_settle [4][CONSUMERS];
+     int        release_limit [CONSUMERS];
+     int        rob_limit [4];
+-    bit        consumer_blocked [CONSUMERS];
+ 
+     // Producers. A queue's producers hold credits only while software has its ring enabled.
+     int           credit [32][256];
+@@ -213,6 +212,8 @@
+     int          token_cycle_of [CONSUMERS];
+     bit          hold [CONSUMERS];
+     logic [31:0] raw_tokens [$];
++    int          timed_token_cycle = -1;
++    logic [31:0] timed_token = 32'd0;
+     int          corrupt_tokens = 0;
+     bit          reset_noise = 1'b0;
+ 
+@@ -520,9 +521,6 @@
+         entry_type = data[137:136];
+         number = queue >> 6;
+         flow = data[146:138];
+-        if (consumer_blocked[consumer]) begin
+-            error($sformatf("delivery to consumer %0d, whose history list reads full", consumer));
+-        end
+         if (entry_type == RELEASE) begin
+             observe_release(now, consumer, data);
+             return;
+@@ -676,6 +674,12 @@
+             cmp_token = raw_tokens.pop_front();
+             return;
+         end
++        if (now == timed_token_cycle) begin
++            cmp_valid = 1'b1;
++            cmp_token = timed_token;
++            timed_token_cycle = -1;
++            return;
++        end
+         best = -1;
+         for (int c = 0; c < consumer_count; c++) begin
+             if (!hold[c] && owed[c].size() > 0 && owed[c][0].cycle + delay[c] <= now) begin
+@@ -1859,7 +1863,8 @@
+             reg_expect(DELIVERY_NODE, 'h047, 0, "HISTCNT of the consumer of the tokens driven in reset");
+             reg_expect(node_of(1), 'h122, 1, "DROPS after the enqueue at E3");
+             reg_expect(node_of(1), 'h121, 1, "slice ERROR after the enqueue at E3");
+-            reg_expect(DELIVERY_NODE, 'h049, 63, "HISTCNT after the token at E3");
++            reg_expect(DELIVERY_NODE, 'h049, 0, "HISTCNT after the orphan token at E3");
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS after the orphan token at E3");
+             reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR");
+             reg_expect(DELIVERY_NODE, 'h00C, 0, "RELSHR");
+             reg_expect(node_of(0), 'h017, 0, "QRING");
+@@ -1924,7 +1929,7 @@
+             check_idle(4'b1001, 32'h0000_6C01, 32'h0000_6C01, 0);
+             check_queue_counts(0, 64'd1 << 23);
+             check_queue_counts(3, 64'h0040_0C00);
+-            reg_expect(DELIVERY_NODE, 'h049, 63, "HISTCNT of the consumer with the orphan token");
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS, set by the orphan token at E3");
+         endtask
+ 
+         task automatic run_ring_reset();
+@@ -2261,6 +2266,8 @@
+ 
+         task automatic run_orphan();
+             int start_count;
++            int sent;
++            int latency;
+             configure_queue(3, 13, PARALLEL, 0, 32, 32'hC000_0000, 0, 32'h0000_0001, 0, 511, 1);
+             set_share(3, 30, 8);
+             set_share(3, 31, 8);
+@@ -2273,35 +2280,86 @@
+             $display("cycle %0d: token for consumer 30 with nothing outstanding", cycle);
+             raw_tokens.push_back({8'hA7, 9'd300, 2'd1, 8'hCD, 5'd30});
+             wait_cycles(20);
+-            reg_expect(DELIVERY_NODE, 'h05E, 63, "HISTCNT after an orphan token");
+-            reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS after an orphan token");
++            reg_expect(DELIVERY_NODE, 'h05E, 0, "HISTCNT after an orphan token");
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS after an orphan token");
+             reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after an orphan token");
+-            consumer_blocked[30] = 1'b1;
+ 
++            $display("cycle %0d: a second orphan token while STATUS bit 0 is set, then its clear", cycle);
++            raw_tokens.push_back({8'h5A, 9'd17, 2'd0, 8'h33, 5'd31});
++            wait_cycles(20);
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS after a second orphan token");
++            reg_expect(DELIVERY_NODE, 'h05F, 0, "HISTCNT after the second orphan token");
++            reg_write(DELIVERY_NODE, 'h020, 'hFFFE);
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS after a write of 0 to bit 0");
++            reg_write(DELIVERY_NODE, 'h020, 1);
++            reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS after its clear");
++
++            // Both consumers take traffic as before
+             streams.delete();
+             configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
+             configure_queue(2, 14, PARALLEL, 0, 32, 32'h8000_0000, 0, 32'h0000_0004, 0, 511, 1);
+             set_share(2, 31, 8);
+-            start_count = delivered_to[31];
++            start_count = delivered_to[30];
+             producer_on = 1'b1;
+-            wait_cycles(400);
+-            producer_on = 1'b0;
+-            $display("orphan: %0d deliveries to consumer 31 beside the held consumer 30, %0d entries held",
+-                     delivered_to[31] - start_count, expected[3 * 64 + 14].size());
+-            if (delivered_to[31] - start_count < 100) begin
+-                error("traffic of another slice stalled behind a consumer held by an orphan token");
++            wait_cycles(300);
++            drain(500);
++            $display("orphan: %0d deliveries to consumer 30 after its orphan token", delivered_to[30] - start_count);
++            if (delivered_to[30] - start_count < 50) begin
++                error("consumer 30 stalled after an orphan token");
++            end
++            reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after traffic behind the orphan tokens");
++
++            // A lone entry of queue 14 of slice 3 reaches consumer 30 a fixed number of cycles after its
++            // enqueue. A token two cycles before that delivery is registered in the cycle in which the
++            // merge pushes the list, so it finds the list empty and the push must still count.
++            $display("cycle %0d: orphan token in the cycle of a push to its list", cycle);
++            streams.delete();
++            hold[30] = 1'b1;
++            start_count = delivered_to[30];
++            send_raw(make_entry(3 * 64 + 14, PARALLEL, 0, 2), 1'b1);
++            wait_sent();
++            sent = raw_sent_cycle;
++            wait_delivered(30, start_count, 1, 100);
++            latency = owed[30].size() == 1 ? owed[30][0].cycle - sent : 0;
++            hold[30] = 1'b0;
++            drain(100);
++            hold[30] = 1'b1;
++            start_count = delivered_to[30];
++            send_raw(make_entry(3 * 64 + 14, PARALLEL, 0, 2), 1'b1);
++            wait_sent();
++            sent = raw_sent_cycle;
++            timed_token = {8'hC3, 9'd5, 2'd0, 8'h8E, 5'd30};
++            timed_token_cycle = sent + latency - 2;
++            wait_delivered(30, start_count, 1, 100);
++            $display("orphan: entry delivered %0d cycles after its enqueue, token sent in cycle %0d, delivery in cycle %0d",
++                     latency, sent + latency - 2, owed[30].size() > 0 ? owed[30][$].cycle : -1);
++            if (latency < ENQUEUE_LATENCY || owed[30].size() != 1 || owed[30][0].cycle != sent + latency) begin
++                error("the second lone entry was not delivered at the latency of the first, so the token missed the push");
+             end
+-            if (expected[3 * 64 + 14].size() == 0) begin
+-                error("no entry for consumer 30 was held back");
++            wait_cycles(10);
++            reg_expect(DELIVERY_NODE, 'h05E, 1, "HISTCNT after an orphan token met the push of its list");
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS after an orphan token met the push of its list");
++            hold[30] = 1'b0;
++            drain(100);
++            reg_expect(DELIVERY_NODE, 'h05E, 0, "HISTCNT after the token of the pushed delivery");
++            reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after the token of the pushed delivery");
++
++            // STATUS is a core register, so a ring reset keeps it
++            $display("cycle %0d: ring reset with STATUS bit 0 set", cycle);
++            ring_reset_request = 6;
++            while (!ring_reset_acted) begin
++                @(negedge ring_clk);
+             end
+-            reg_expect(DELIVERY_NODE, 'h021, 1, "delivery ERROR with a consumer held by an orphan token");
+-            reg_expect(DELIVERY_NODE, 'h05E, 63, "HISTCNT of the held consumer");
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS read at E3 of a ring reset");
+ 
+-            $display("cycle %0d: core reset clears the held list", cycle);
++            // Tokens driven through a core reset are ignored, so STATUS reads 0 after it
++            $display("cycle %0d: core reset with STATUS bit 0 set and tokens driven in reset", cycle);
++            reset_noise = 1'b1;
+             core_reset(10);
+-            consumer_blocked[30] = 1'b0;
+             wait_core_live();
+-            reg_expect(DELIVERY_NODE, 'h05E, 0, "HISTCNT after a core reset");
++            reset_noise = 1'b0;
++            reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS read right after E3 of a core reset");
++            reg_expect(DELIVERY_NODE, 'h047, 0, "HISTCNT of the consumer of the tokens driven in reset");
+             configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
+             set_share(3, 30, 8);
+             start_count = delivered_to[30];
+@@ -2312,6 +2370,7 @@
+                 error("consumer 30 took no delivery after the core reset");
+             end
+             check_idle(4'b1000, 32'h4000_0000, 32'hC000_0000, 0);
++            reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS at the end");
+         endtask
+ 
+         // Checks the merge order of the logged deliveries once the held ordered entries' tokens are
+@@ -2589,7 +2648,6 @@
+         for (int c = 0; c < consumer_count; c++) begin
+             delay[c] = 4;
+             hold[c] = 1'b0;
+-            consumer_blocked[c] = 1'b0;
+             delivered_to[c] = 0;
+         end
+         for (int s = 0; s < slice_count; s++) begin

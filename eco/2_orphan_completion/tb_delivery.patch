@@ -1,0 +1,343 @@
+--- a/tb/camas_delivery_tb.sv
++++ b/tb/camas_delivery_tb.sv
+@@ -162,6 +162,11 @@
+     int          release_delay_max = 20;
+     logic [31:0] injected [$];
+ 
++    // Orphan tokens timed to the next push for a consumer or to E3 of the next core reset
++    int          orphan_at_push = -1;
++    int          orphan_push_cycle = -1;
++    int          orphan_at_reset = -1;
++
+     // Expected state of the partition
+     Entry  history [CONSUMERS][$];
+     int    occupancy [CONSUMERS];
+@@ -196,6 +201,11 @@
+     bit [2:0] error_may = 3'd0;
+     bit [2:0] error_clearing = 3'd0;
+ 
++    // STATUS bit 0, likewise
++    bit status_must = 1'b0;
++    bit status_may = 1'b0;
++    bit status_clearing = 1'b0;
++
+     // Run figures
+     int    deliveries = 0;
+     int    releases = 0;
+@@ -284,6 +294,13 @@
+             && fold(token[14:13], token[31:24]) == fold(entry.data[137:136], entry.data[159:152]);
+     endfunction
+ 
++    function automatic logic [31:0] orphan_token(input int consumer);
++        logic [31:0] token;
++        token = $urandom;
++        token[4:0] = 5'(consumer);
++        return token;
++    endfunction
++
+     function automatic Entry make_offer(input int slice_number, input int entry_type, input int consumer,
+                                         input int successor);
+         Entry        entry;
+@@ -358,6 +375,10 @@
+         // Drive the slices and consumers, with noise during the reset
+         if (now > core_reset_last + 1) begin
+             drive_slices(now);
++            if (now == core_reset_last + 2 && orphan_at_reset >= 0) begin
++                injected.push_front(orphan_token(orphan_at_reset));
++                orphan_at_reset = -1;
++            end
+             drive_tokens(now);
+         end else if (now > core_reset_first) begin
+             slice_valid = 4'($urandom);
+@@ -421,6 +442,8 @@
+         last_crd_queue = 8'd0;
+         error_must = 3'd0;
+         error_may = 3'd0;
++        status_must = 1'b0;
++        status_may = 1'b0;
+     endtask
+ 
+     task automatic observe(input int now);
+@@ -715,6 +738,14 @@
+                 slice_cq[5*s +: 5] = entry.consumer[4:0];
+                 slice_successor[5*s +: 5] = entry.successor[4:0];
+                 slice_data[160*s +: 160] = entry.data;
++
++                // Send the timed orphan token with the push. It is registered in the
++                // entry's first merge cycle, before the list counts the entry.
++                if (entry.consumer == orphan_at_push) begin
++                    injected.push_front(orphan_token(orphan_at_push));
++                    orphan_at_push = -1;
++                    orphan_push_cycle = now;
++                end
+             end else begin
+                 slice_cq[5*s +: 5] = 5'($urandom);
+                 slice_successor[5*s +: 5] = 5'($urandom);
+@@ -766,7 +797,7 @@
+         consumer = int'(token[4:0]);
+         tokens++;
+         if (history[consumer].size() == 0) begin
+-            take_orphan(now, consumer);
++            take_orphan();
+             return;
+         end
+         pop_cycle.push_back(now);
+@@ -790,10 +821,13 @@
+         end
+     endtask
+ 
+-    // Pop an empty list, whose count wraps, with no other effect
+-    task automatic take_orphan(input int now, input int consumer);
+-        pop_cycle.push_back(now);
+-        pop_consumer.push_back(consumer);
++    // Drop a token for an empty list and set STATUS bit 0
++    task automatic take_orphan();
++        if (status_clearing) begin
++            status_may = 1'b1;
++        end else begin
++            status_must = 1'b1;
++        end
+         orphans++;
+     endtask
+ 
+@@ -1163,17 +1197,36 @@
+             end
+         endtask
+ 
+-        // Orphan tokens of the base revision wrap the list count and leave STATUS at 0
++        task automatic expect_status(input string name);
++            bit          must;
++            logic [15:0] value;
++            cycles(4);
++            must = status_must;
++            reg_read(ADDR_STATUS, value);
++            cycles(4);
++            if (value[15:1] !== 15'd0 || (must && value[0] !== 1'b1) || (value[0] && !status_must && !status_may)) begin
++                fail($sformatf("%s: STATUS reads 0x%04h, expected 0x%04h", name, value, must));
++            end
++        endtask
++
++        task automatic clear_status();
++            status_clearing = 1'b1;
++            cycles(4);
++            status_must = 1'b0;
++            status_may = 1'b0;
++            reg_write(ADDR_STATUS, 1);
++            cycles(4);
++            status_clearing = 1'b0;
++        endtask
++
++        // An orphan token pops nothing and sets STATUS bit 0
+         task automatic check_orphan_state(input int consumer);
+-            expect_histcnt(consumer);
+-            reg_expect(ADDR_STATUS, 0, "STATUS after an orphan token");
++            reg_expect(ADDR_HISTCNT + consumer, 0, "HISTCNT after an orphan token");
++            expect_status("STATUS after an orphan token");
+         endtask
+ 
+         task automatic send_orphan(input int consumer);
+-            logic [31:0] token;
+-            token = $urandom;
+-            token[4:0] = 5'(consumer);
+-            injected.push_back(token);
++            injected.push_back(orphan_token(consumer));
+             cycles(8);
+         endtask
+ 
+@@ -1696,8 +1749,12 @@
+         endtask
+ 
+         task automatic run_orphan();
+-            int consumer;
+-            int other;
++            int          consumer;
++            int          other;
++            bit          answered;
++            logic [15:0] header;
++            logic [15:0] value;
++            int          latency;
+ 
+             share_all(4);
+             delays(1, 10, 1, 10);
+@@ -1715,7 +1772,7 @@
+             check_orphan_state(consumer);
+             expect_error("ERROR after an orphan token");
+ 
+-            say("entries for the orphaned consumer are held");
++            say("the consumer of the orphan token carries on");
+             offer(0, PARALLEL, consumer, 0);
+             for (int i = 0; i < 3; i++) begin
+                 offer(0, PARALLEL, other, 0);
+@@ -1723,22 +1780,69 @@
+             for (int i = 0; i < 60; i++) begin
+                 offer(1 + i % 3, i % 4 == 3 ? ORDERED : PARALLEL, (other + i % 8) % CONSUMERS, other);
+             end
+-            wait_offered(2000, "orphaned consumer");
+-            cycles(100);
+-            if (!error_must[0]) begin
+-                fail($sformatf("no source was seen held for consumer %0d", consumer));
++            drain(3000, "traffic after an orphan token");
++            expect_error("ERROR after traffic to the consumer of an orphan token");
++            expect_status("STATUS after traffic");
++
++            say("second orphan token while STATUS bit 0 is set");
++            send_orphan(other);
++            check_orphan_state(other);
++            expect_error("ERROR after a second orphan token");
++
++            say("STATUS bit 0 clears only where a 1 is written");
++            reg_write(ADDR_STATUS, 16'hFFFE);
++            expect_status("STATUS after writing 0xFFFE");
++            clear_status();
++            expect_status("STATUS after writing 0x1");
++
++            say("orphan token registered in the grant cycle of a delivery to its consumer");
++            hold[consumer] = 1'b1;
++            orphan_at_push = consumer;
++            offer(3, PARALLEL, consumer, 0);
++            wait_offered(100, "the entry for the orphan token");
++            cycles(10);
++            if (history[consumer].size() != 1 || history[consumer][0].cycle != orphan_push_cycle + 2) begin
++                fail($sformatf("the entry pushed in cycle %0d was not delivered 2 cycles later", orphan_push_cycle));
+             end
+-            expect_error("ERROR with an orphaned consumer");
++            expect_histcnt(consumer);
++            expect_status("STATUS after an orphan token that met a push");
++            hold[consumer] = 1'b0;
++            drain(1000, "the delivery behind the orphan token");
++            reg_expect(ADDR_HISTCNT + consumer, 0, "HISTCNT after the token of the pushed delivery");
++            expect_error("ERROR after the token of the pushed delivery");
+ 
+-            say("second orphan token");
+-            send_orphan(consumer);
+-            check_orphan_state(consumer);
+-            expect_error("ERROR after a second orphan token");
++            // The read at E3 is the first flit that the node takes
++            say("STATUS, still set, read in the first ring cycle after a ring reset");
++            ring_reset_request = 2;
++            while (ring_reset_request > 0 || ring_cycle < ring_reset_first + 2) begin
++                @(posedge ring_clk);
++            end
++            ring_send({2'(READ), 3'd0, 11'(ADDR_STATUS)}, 16'd0);
++            ring_receive(ring_limit, answered, header, value, latency);
++            if (!answered || ring_sent != ring_reset_last + 2 || header !== {2'b10, 3'd0, 11'(ADDR_STATUS)}
++                || value !== 16'd1) begin
++                fail($sformatf("STATUS read sent in ring cycle %0d, E3 %0d of a ring reset: response %b, header 0x%04h, data 0x%04h",
++                               ring_sent, ring_reset_last + 2, answered, header, value));
++            end
++            ring_cycles(4);
+ 
+-            say("a core reset clears the orphaned list");
++            say("STATUS read right after a core reset with tokens driven in it");
+             reset_core(6);
++            reg_expect(ADDR_STATUS, 0, "STATUS right after a core reset");
+             expect_histcnt(consumer);
+             reg_expect(ADDR_ERROR, 0, "ERROR after the core reset");
++
++            say("orphan token in the first cycle after a core reset");
++            orphan_at_reset = other;
++            reset_core(6);
++            if (orphan_at_reset >= 0) begin
++                fail("no orphan token was sent at E3 of the core reset");
++            end
++            expect_status("STATUS after an orphan token at E3");
++            reg_expect(ADDR_HISTCNT + other, 0, "HISTCNT after an orphan token at E3");
++            clear_status();
++            expect_status("STATUS after its clear");
++
+             share_all(4);
+             traffic(120, 20, 0, CONSUMERS - 1, 4'hF);
+             for (int i = 0; i < 8; i++) begin
+@@ -1930,6 +2034,7 @@
+             end
+             drain(20000, "the run");
+             expect_error("ERROR at the end of the run");
++            expect_status("STATUS at the end of the run");
+             expect_robcnt();
+             expect_histcnt($urandom_range(CONSUMERS - 1));
+             $display("FIGURE cycles %0d", cycle);
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -627,9 +627,13 @@
+               deliveries, ordered first deliveries and releases. Each sets ERROR bit 1 and
+               still completes its delivery. A write of 0x5 to ERROR must leave bit 1 set.
+ orphan        A consumer uses all 32 places of its list and then gets an orphan token, which
+-              leaves HISTCNT at 63 and STATUS at 0. An entry for it holds its slice while the
+-              others carry on. A second orphan leaves HISTCNT at 62 with no completion and no
+-              mismatch, and a core reset clears the list.
++              leaves HISTCNT at 0 and sets STATUS bit 0. The consumer then takes traffic with
++              ERROR at 0, another consumer gets a second orphan token while the bit is set,
++              and a write of 0xFFFE leaves the bit set where a write of 0x1 clears it. Then an
++              orphan token is registered in the grant cycle of a delivery to its consumer,
++              whose HISTCNT must then read 1. STATUS is read at E3 of a ring reset (set) and
++              right after a core reset with tokens driven in it (clear), and an orphan token
++              at E3 of a core reset must set it.
+ core_reset    Three core resets of 2 to 20 cycles, each while every slice FIFO holds a head
+               and a release waits, with noise on every core input, then the registers read
+               at their reset values. A write during a 2,000-cycle core reset gets an error
+@@ -658,7 +662,8 @@
+                    than RELSHR releases in flight, where a release token counts from 3 cycles
+                    after it
+ History lists      HISTCNT counts each delivery from the cycle after its grant and each token
+-                   from 2 cycles after it, modulo 64. No consumer has more than 32 deliveries
++                   from 2 cycles after it. A token whose list holds no entry in the cycle after
++                   its ``cmp_valid`` is dropped. No consumer has more than 32 deliveries
+                    outstanding
+ Completion         ``rel_valid`` of the source slice and ``rel_cq`` 3 cycles after each token
+                    that completes a slice's entry, and at no other time
+@@ -666,6 +671,8 @@
+                    its token and only once the release before it has left
+ ERROR              Every bit whose event surely happened since the last clearing write is set,
+                    and no bit whose event cannot have happened
++STATUS             Bit 0 is set if an orphan token surely came since the last clearing write
++                   or core reset, and clear if none can have. The other bits read 0
+ Idle outputs       ``dlv_*`` and ``crd_*`` data keep their value while their valid is 0, and
+                    every output reads 0 from the second cycle of a core reset
+ Ring               One response per request within 11 ring cycles at the functional core
+@@ -685,8 +692,6 @@
+ Reorder done bits    slot 77 always done                               ordered     slot 77 of slice 1 retired before its token
+ Release count        a release and a release completion of consumer    ordered     merge passed over source 4 (winner -1, last
+                      17 in one cycle count up                                      winner 4)
+-Completion count     a list whose count has wrapped still completes    orphan      rel_valid 0010 (consumer 18) with no completion of
+-                                                                                   a slice's entry
+ RELSHR reset         RELSHR of consumer 9 resets to 4                  registers   RELSHR after reset (0x009) reads 0x0004
+ Credit port          ``crd_port`` taken one bit low                    merge       credit 1 port 9 queue 0x14, expected port 20
+ History fold         fold leaves out user bits 3:0                     tokens      ERROR after correct tokens reads 0x0002
+@@ -710,6 +715,14 @@
+                                                                                   reorder slots held
+ Last winner kept   a release that wins by priority moves the        reorder_full  merge passed over source 1 (winner 0, last
+                    round-robin pointer                                            winner 0)
++Orphan dropped     orphan token pops its list (the frozen RTL)      orphan        HISTCNT after an orphan token (0x052) reads
++                                                                                  0x003f, expected 0x0000
++Orphan meets push  a token registered in the grant cycle of a       orphan        HISTCNT of consumer 18 reads 0, expected 1
++                   delivery to its empty list pops it
++STATUS reset       STATUS has no reset                              orphan        STATUS right after a core reset (0x020) reads
++                                                                                  0x0001, expected 0x0000
++STATUS clear       any write to STATUS clears bit 0                 orphan        STATUS after writing 0xFFFE: STATUS reads
++                                                                                  0x0000, expected 0x0001
+ =================  ===============================================  ============  =================================================
+ 
+ With this bench alone, ``--only mutants`` catches 30 of 30 and 20 of 20 of
+@@ -720,11 +733,14 @@
+ of consumer 21 on the falling edge, which moves a write by half a cycle.
+ 
+ The delivery bench leaves out shift mode and ``scan_out``, the cycle in
+-which a register write takes effect, an error event in the cycle of its
+-clearing write, and a flit that reaches the node behind its own response,
+-which needs a second request before the first one's response. ``rel_cq`` is
+-checked only while ``rel_valid`` is 1. With the core clock at 10 ns the
+-interface leaves the first response after a ring reset open, so the run
+-checks only that it comes and then reads the register again. A ring reset
+-two ring cycles into a write of RELSHR gives the read at E3 the old value,
+-while the next read returns the new one.
++which a register write takes effect, an error event or orphan token in the
++cycle of its clearing write, a STATUS read in the cycle in which an orphan
++token sets bit 0, and a flit that reaches the node behind its own response,
++which needs a second request before the first one's response. The bench
++tells an orphan token from the deliveries that it has seen, so it sends one
++only where no delivery to its consumer is granted in the token's
++``cmp_valid`` cycle. ``rel_cq`` is checked only while ``rel_valid`` is 1.
++With the core clock at 10 ns the interface leaves the first response after a
++ring reset open, so the run checks only that it comes and then reads the
++register again. A ring reset two ring cycles into a write of RELSHR gives
++the read at E3 the old value, while the next read returns the new one.
