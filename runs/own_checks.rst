@@ -28,7 +28,7 @@ Target                 Script                            Rule
                                                          items of each ``report.json``
 ``four-state``         ``scripts/four_state_sim.sh``     no valid signal unknown from edge A3 of its domain on
 ``flat-timing``        ``scripts/flat_timing.tcl``       setup and hold slack at least 0 at the slow and fast
-                                                         corners, every driver annotated
+                                                         corners, every driver that reaches a load annotated
 ``check-cases``        ``scripts/check_cases.sh``        every good and bad input below gives its expected line
 =====================  ================================  ==========================================================
 
@@ -145,7 +145,6 @@ top_good               top with 10 um channels, pins on their edges, M7 wire  on
 top_channel            one channel of 15 um                                   ``FAIL camas_evs channel u_delivery to u_slice2: 15.000 um``
 top_pins               ``dlv_valid`` south, ``crd_valid`` east                ``FAIL camas_evs pins dlv_*: 1 pins, 1 off the north edge``
 top_high               one top wire on M8                                     ``FAIL camas_evs signal layers: ... M8 2``
-delivery_cells         the delivery partition as placed                       ``FAIL camas_delivery cells: 22752 placed ... ratio 1.20``
 delivery_missing       no database                                            ``FAIL camas_delivery placed database: ... is missing``
 slvt                   every third LVT cell swapped for its SLVT twin         ``FAIL camas_delivery slvt: 7555 of 22752 cells, 33.2%``
 supply_pin             VDD pins moved to M5                                   ``FAIL camas_delivery supply pins: ... {VDD on M5}``
@@ -160,6 +159,10 @@ ir_no_figure           a partition report whose ``ir`` check did not run      ``
 ir_missing             no top report                                          ``FAIL ir input: ... No such file``
 four_state_fault       ``crd_valid`` of the delivery output without reset     ``ERROR delivery crd_valid is unknown at 4.448 ns, cycle 4``
 flat_missing           no run folders                                         ``FAIL inputs: 9 missing ...``
+flat_truncated         the delivery partition's slow SPEF cut after half      ``FAIL parasitics slow: 13919 loaded drivers without parasitics``
+                       of its nets
+delivery_cells         the placed delivery partition                          ``PASS camas_delivery cells: 22822 placed``
+delivery_unplaced      the delivery floorplan, whose cells are unplaced       ``FAIL camas_delivery cells: 0 placed, 22334 unplaced``
 =====================  =====================================================  ====================================================================
 
 The four-state fault comes from ``tests/cases/checks/four_state_no_credit_reset.sed``,

@@ -87,6 +87,18 @@ fi
 echo "cases: flat timing"
 expect flat_missing '^FAIL inputs: 9 missing' env FLAT_RUNS=$out/no_such sta -no_splash -exit -threads 1 scripts/flat_timing.tcl
 
+# Cut the delivery partition's slow parasitics after half of its nets
+delivery=build/signoff/camas_delivery
+truncated=$out/flat_truncated
+mkdir -p $truncated/parasitics
+ln -sfn "$PWD/$delivery/layout" $truncated/layout
+ln -sfn "$PWD/$delivery/parasitics/FF.spef" $truncated/parasitics/FF.spef
+nets=$(grep -c '^\*D_NET' $delivery/parasitics/SS.spef)
+awk -v keep=$((nets / 2)) '/^\*D_NET/ && ++count > keep { exit } { print }' \
+    $delivery/parasitics/SS.spef > $truncated/parasitics/SS.spef
+expect flat_truncated '^FAIL parasitics slow: [1-9][0-9]* loaded drivers without parasitics \(u_delivery' \
+    env FLAT_camas_delivery=$truncated sta -no_splash -exit -threads 1 scripts/flat_timing.tcl
+
 echo "cases: clock report"
 expect clock_missing '^FAIL clock report of camas_delivery: missing .*final.v' \
     env LEVEL=camas_delivery CLOCK_RUNS=$out/no_such sta -no_splash -exit -threads 1 scripts/clock_report.tcl
