@@ -33,29 +33,23 @@
     }
   ],
   "bench": {
-    "top": "camas_tb",
+    "top": "camas_slice_tb",
     "files": [
-      "rtl/top/*.v",
-      "rtl/delivery/*.v",
-      "rtl/common/camas_reset_sync.v",
-      "rtl/common/camas_rf_64x64.v",
-      "tb/camas_tb.sv"
+      "tb/camas_slice_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=single_parallel",
-      "+test=single_atomic",
-      "+test=atomic_pins",
-      "+test=ordered",
-      "+test=ordered_slow",
+      "+test=registers",
+      "+test=traffic",
+      "+test=mixed",
+      "+test=pins",
+      "+test=rates",
+      "+test=shares",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=shares",
-      "+test=config",
-      "+test=orphan",
-      "+test=full_lists"
+      "+test=drops",
+      "+test=timing"
     ]
   },
   "spec": "doc/spec.rst",
