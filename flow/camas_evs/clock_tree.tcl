@@ -46,24 +46,65 @@ read_sdc $::env(SDC)
 # the kit's default clock wire assumes
 set_wire_rc -clock -layer M5
 
-# Build a tree for clk and one for ring_clk. The partitions' timing views
-# give the insertion delay behind each clock pin, so the tree builder puts
-# the partitions on their own branch and delays the top's registers by that
-# much to balance them.
+# Split each clock into a trunk and a register tree. The trunk runs from the
+# clock pin along the south band to the five partition clock pins and to one
+# root buffer, which drives every top register of the clock on a net of its
+# own. The partitions are built to one insertion delay, so the trunk needs
+# little balancing, and the top's registers are delayed to the partitions'
+# registers by a chain at their root, which all of them share.
+set dbu [$block getDbUnitsPerMicron]
+set tree_nets {}
+foreach clock {clk ring_clk} {
+    set trunk [[$block findBTerm $clock] getNet]
+    set sinks {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$trunk getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in $partitions} {
+            continue
+        }
+        lappend sinks $iterm
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${clock}_registers_root]
+    set registers [odb::dbNet_create $block ${clock}_registers]
+    $registers setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $registers
+    }
+    [$root findITerm A] connect $trunk
+    [$root findITerm Y] connect $registers
+    $root setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $root setPlacementStatus PLACED
+    lappend tree_nets [$trunk getName] ${clock}_registers
+    puts "Clock $clock: [llength $sinks] top sinks moved behind ${clock}_registers_root"
+}
+detailed_placement
+
+# Build the trunks, the register trees and the trees behind the top's clock
+# gates, each gate taken to its LVT twin as in the partitions, so that the
+# gated branches scale with the clock buffers from corner to corner
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        replace_cell [$inst getName] [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets
 
-# Buffer every clock wire longer than 40 um here, before the balancing below,
-# so that the long branches to the partition pins are balanced with the
-# buffers that they carry to the end
+# Buffer every clock wire longer than 40 um
 repair_clock_nets -max_wire_length 40
 detailed_placement
 
 # Give each register that lies far from its clock buffer a buffer of its own
 # beside it. Some leaves drove a register 100 um away, whose clock slew broke
 # the 60 ps that sign-off allows at the typical corner.
-set dbu [$block getDbUnitsPerMicron]
 set far 0
 foreach pin [all_registers -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in $partitions} {
@@ -101,65 +142,49 @@ proc partition_insertion {master pin} {
     return $insertion($master,$pin)
 }
 
-# Clock arrival of every group of sinks behind one driver of a clock, at
-# the slow corner in ps. A partition's clock pin is a group of its own, whose
-# registers see the pin's arrival plus the partition's insertion delay. The
-# top's registers are grouped by the clock buffer that drives them.
-proc sink_groups {clock} {
+# Arrival at each partition's registers, at the slow corner in ps: the
+# arrival at its clock pin plus its own insertion delay
+proc partition_arrivals {clock} {
     global partitions
-    set block [ord::get_db_block]
     estimate_parasitics -placement
-    set groups {}
-    foreach inst [$block getInsts] {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {$master in $partitions} {
             set pin [get_pins [$inst getName]/$clock]
-            set arrival [expr {[get_property $pin arrival_max_rise] + [partition_insertion $master $clock]}]
-            dict set groups [$inst getName]/$clock [list $arrival 1]
+            dict set arrivals [$inst getName]/$clock \
+                [expr {[get_property $pin arrival_max_rise] + [partition_insertion $master $clock]}]
         }
     }
-    set sums {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] in $partitions} {
-            continue
-        }
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set cell [get_cells -of_objects $driver]
-        if {![string match BUF* [get_property $cell ref_name]]} {
-            continue
-        }
-        dict lappend sums [get_full_name $cell]/A [get_property $pin arrival_max_rise]
-    }
-    dict for {name values} $sums {
-        dict set groups $name [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
-    }
-    return $groups
+    return $arrivals
 }
 
-# Balance every group of sinks to the latest. The tree builder joins the five
-# partition clock pins of each clock by one small H-tree, which left them up
-# to 130 ps apart, and in the flat south band its register tree alternates
-# directions, which fed the registers at the west end 80 ps late. A BUFx4 is
-# put in front of each early partition pin or leaf buffer until it comes
-# within 10 ps. Each adds about 25 ps, and up to 24 rounds are allowed,
-# because the slices' views give 698 ps behind their clock pins and the
-# delivery partition's 193 ps. On the 10 ns ring clock only the partition
-# pins are balanced.
+# Mean arrival at the top's own registers of a clock, at the slow corner in ps
+proc register_arrival {clock} {
+    global partitions
+    estimate_parasitics -placement
+    set values {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $partitions} {
+            lappend values [get_property $pin arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Balance the partition pins to the latest with a BUFx4 in front of each
+# early pin, about 25 ps each, until they are within 10 ps. Then delay the
+# top's registers to the partitions' mean with BUFx12 buffers in front of
+# their root buffer.
 set_propagated_clock [all_clocks]
 foreach clock {clk ring_clk} {
-    set groups [sink_groups $clock]
-    if {$clock eq "ring_clk"} {
-        set groups [dict filter $groups key u_*]
-    }
-    set target 0.0
-    dict for {name values} $groups {
-        set target [expr {max($target, [lindex $values 0])}]
-    }
+    set arrivals [partition_arrivals $clock]
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     set added 0
-    for {set round 0} {$round < 24} {incr round} {
+    for {set round 0} {$round < 12} {incr round} {
         set early 0
-        dict for {name values} $groups {
-            if {[lindex $values 0] < $target - 10.0} {
+        dict for {name arrival} $arrivals {
+            if {$arrival < $target - 10.0} {
                 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
                     -buffer_name [regsub -all {[^A-Za-z0-9]} $name _]_balance_$round
                 incr early
@@ -169,16 +194,27 @@ foreach clock {clk ring_clk} {
             break
         }
         incr added $early
-        set groups [sink_groups $clock]
-        if {$clock eq "ring_clk"} {
-            set groups [dict filter $groups key u_*]
-        }
+        detailed_placement
+        set arrivals [partition_arrivals $clock]
     }
-    puts [format "Clock %s: %d groups balanced to %.1f ps with %d buffers" $clock [dict size $groups] $target $added]
-    dict for {name values} $groups {
-        lassign $values arrival count
-        puts [format "  %-40s %4d sinks at %6.1f ps" $name $count $arrival]
+    dict for {name arrival} $arrivals {
+        puts [format "  %-24s registers at %6.1f ps" $name $arrival]
     }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+    set root [$block findInst ${clock}_registers_root]
+    set pad 0
+    set registers [register_arrival $clock]
+    while {$registers < $mean - 10.0 && $pad < 40} {
+        lassign [$root getLocation] x y
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins ${clock}_registers_root/A] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${clock}_registers_pad_$pad
+        incr pad
+        detailed_placement
+        set registers [register_arrival $clock]
+    }
+    puts [format "Clock %s: partition pins balanced with %d buffers, partitions at %.1f ps, top registers at %.1f ps after %d pad buffers" \
+        $clock $added $mean $registers $pad]
 }
 detailed_placement
 

@@ -38,8 +38,3 @@ set route_setup_iterations 400
 # Routing
 set routing_layers {M2 M7}
 set route_adjustment 0.25
-
-# Stop detailed routing after five passes. Six shorts under the M7 straps in
-# the south band stayed from the fourth pass on, at 20 minutes a pass; the
-# stage then fails and keeps its database as 5_2_detail_route_failed.odb.
-set route_passes 5

@@ -49,9 +49,3 @@ set route_setup_iterations 400
 # Routing
 set routing_layers {M2 M6}
 set route_adjustment 0.25
-
-# Stop detailed routing after three passes. The congestion beside the ring
-# macros left 31,510 markers after the first pass and 25 minutes a pass, so
-# a full route would take hours; the stage then fails and keeps its database
-# as 5_2_detail_route_failed.odb.
-set route_passes 3
