@@ -283,7 +283,8 @@ the last ``make model``.
      - 5_1 global route of the slice (overflow before extra iterations,
        number of extra iterations), ``make clock-report``, slew at TT in
        ``signoff run signoff/camas_slice.toml``
-     - not run yet
+     - runs 33 to 36: placed WNS -27.7 ps; global routing needs 3 extra
+       iterations (17 before) and ends without overflow
    * - R20
      - The insertion target of about 300 ps at the slow corner is below
        anything the slice has built. Its first tree gave 311 to 447 ps on
@@ -304,7 +305,9 @@ the last ``make model``.
        slice's value (177 ps last time) as the common target.
      - ``make clock-report`` on both partitions, sign-off skew at the port
        registers
-     - not run yet
+     - targets of 400 ps (clk) and 200 ps (ring_clk) in the
+       specification; the slice's tree came out at 297 ps and the delivery
+       partition's at 283 ps before the pad (runs 35 and 36)
    * - R21
      - The address and write data fan-out crosses macro bodies at the
        height of their pins. The M6 strap pair at y = 98.65 to 99.32 um
@@ -319,7 +322,7 @@ the last ``make model``.
        move the slice's M6 strap offset by 2.7 um, so that no strap pair
        lies over the address pins.
      - 5_1 global route of the slice, setup to the macro write pins
-     - not run yet
+     - 3 extra iterations, so the strap offset stays
    * - R22
      - The pin placer packs every group at the minimum pitch. The enqueue
        pins lie at x = 58.4 to 66.2 um and 75.2 to 82.8 um around ``clk``
@@ -332,7 +335,7 @@ the last ``make model``.
      - State the placed positions in the floorplan section of the
        specification, and use them in the top's pin plan.
      - placement check of ``signoff run signoff/camas_evs.toml``
-     - not run yet
+     - positions stated in the specification's floorplan section
    * - R23
      - 29 edge pins (14 north, 15 south) lie in line with an M5 strap,
        which stops 1.0 um inside the die edge. Each of them has to leave
@@ -343,7 +346,8 @@ the last ``make model``.
        -exclude``). Each strap pair removes about 0.6 um of the 5.4 um
        pitch, and the north group then still fits in its 25 um.
      - detailed routing markers of the slice
-     - not run yet
+     - not applied: the output and enqueue groups are placed in
+       bit order, and a group can't be split around the strap columns
    * - R24
      - In the mirrored slices 2 and 3 the ring enters at the end away from
        the delivery partition. The hops become about 195 um (delivery to
@@ -356,7 +360,7 @@ the last ``make model``.
        and ``ring_out`` side by side near the middle of the south edge, so
        that every hop is one slice pitch.
      - 5_1 global route and ``signoff run signoff/camas_evs.toml``
-     - not run yet
+     - no change
    * - R25
      - The specification still says that the ring macros form a block
        against the edge away from the delivery partition and that the flow
@@ -367,4 +371,4 @@ the last ``make model``.
      - Describe the macro row, the 18 um channels, the output channel and
        the pin positions in the floorplan section of the specification.
      - review of ``doc/spec.rst``
-     - not run yet
+     - specification rewritten

@@ -46,6 +46,11 @@ read_sdc $::env(SDC)
 # the kit's default clock wire assumes
 set_wire_rc -clock -layer M5
 
+# Repair the clock inverters before the split below. Run after it, the
+# repair cloned the register root buffer without connecting the clone's
+# input, which left 56 registers without a clock (run 37).
+repair_clock_inverters
+
 # Split each clock into a trunk and a register tree. The trunk runs from the
 # clock pin along the south band to the five partition clock pins and to one
 # root buffer, which drives every top register of the clock on a net of its
@@ -94,7 +99,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-repair_clock_inverters
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets
 

@@ -3,6 +3,19 @@
 source flow/scripts/load.tcl
 global_connect
 
+# Rename every net that has the name of an instance, because a Verilog
+# netlist can't hold a wire and a cell of one name. Scan stitching named each
+# output register's scan hop buffer and its net alike.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # Write the layout before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def

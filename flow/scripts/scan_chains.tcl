@@ -80,7 +80,7 @@ if {[file exists $scan_script]} {
         }
         set block [ord::get_db_block]
         set name [string map {[ _ ] {}} [$term getName]]_scan_hop
-        set hop_net [odb::dbNet_create $block $name]
+        set hop_net [odb::dbNet_create $block ${name}_net]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
         $buffer setLocation {*}[$flop getLocation]
         $buffer setPlacementStatus PLACED
