@@ -300,4 +300,5 @@ picture:
 	echo "read_db $(BUILD)/3_3_detail_place.odb; write_def $(BUILD)/place.def" > $(BUILD)/write_def.tcl
 	openroad -exit -no_init $(BUILD)/write_def.tcl > $(BUILD)/logs/write_def.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place.def runs/$(LEVEL)_place.png $(PICTURE_SIZE_$(LEVEL)) \
-	    $(PICTURE_LEFS) $(if $(filter camas_evs,$(LEVEL)),$(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/$(partition).lef))
+	    $(PICTURE_LEFS) $(if $(filter camas_evs,$(LEVEL)),$(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/$(partition).lef \
+	    $(partition)=$(BUILD_ROOT)/$(partition)/final.def))

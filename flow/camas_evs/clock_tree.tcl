@@ -46,9 +46,7 @@ read_sdc $::env(SDC)
 # the kit's default clock wire assumes
 set_wire_rc -clock -layer M5
 
-# Repair the clock inverters before the split below. Run after it, the
-# repair cloned the register root buffer without connecting the clone's
-# input, which left 56 registers without a clock (run 37).
+# Repair the clock inverters
 repair_clock_inverters
 
 # Split each clock into a trunk and a register tree. The trunk runs from the
@@ -102,6 +100,20 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets
+
+# Connect the input of each copy that the tree builder made of a register
+# root buffer. It copies the root for part of its sinks and leaves the copy's
+# input open, which left 56 registers of the top's ring node without a clock
+# (run 37).
+foreach clock {clk ring_clk} {
+    set feed [[[$block findInst ${clock}_registers_root] findITerm A] getNet]
+    foreach inst [$block getInsts] {
+        if {[string match clone_*_${clock}_registers_root [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
+            [$inst findITerm A] connect $feed
+            puts "Clock $clock: [$inst getName] joined to the trunk"
+        }
+    }
+}
 
 # Buffer every clock wire longer than 40 um
 repair_clock_nets -max_wire_length 40
@@ -208,11 +220,12 @@ foreach clock {clk ring_clk} {
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
     set root [$block findInst ${clock}_registers_root]
+    set roots [get_pins -of_objects [get_nets -of_objects [get_pins ${clock}_registers_root/A]] -filter "direction == input"]
     set pad 0
     set registers [register_arrival $clock]
     while {$registers < $mean - 10.0 && $pad < 40} {
         lassign [$root getLocation] x y
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins ${clock}_registers_root/A] \
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $roots \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${clock}_registers_pad_$pad
         incr pad
         detailed_placement
