@@ -217,3 +217,69 @@ Power and drop rest on the macros' typical-only views and are estimates.
 The clock report (``make clock-report``, ``build/checks``) gives the
 registers of ``clk`` a spread of 89 ps at the slow corner (257 to 346 ps,
 mean 302 ps) and 53 ps at the fast one.
+
+Fourth layout
+-------------
+
+Run 35 took the frozen delivery RTL from its synthesized netlist through
+every stage to GDS and views with ``make`` at 4 threads, in a build folder
+of its own, on the scripts of this landing. Three changes came from run 31.
+The completion link (``cmp_*``), and in shift mode the core scan inputs,
+count on a 40 ps hold budget that the top meets on its own side
+(``doc/constraints.rst``), so no hold delay sits on the token inputs. Scan
+stitching gives the hop out of every output register a buffer of its own
+(213 here), so shift hold repair no longer delays a port path. The clock
+stage pads both clocks to the partitions' insertion target and takes the
+RTL's RVT clock gates to LVT::
+
+    Clock clk: mean insertion 282.6 ps at the slow corner, target 400.0 ps
+    Clock clk: 5 pad buffers, mean insertion 390.9 ps slow, 230.6 ps fast
+    Clock ring_clk: 4 pad buffers, mean insertion 199.7 ps slow, 119.1 ps fast
+    Clock clk: 14 early leaves raised with 15 buffers
+
+Sign-off (``build/signoff/camas_delivery``) passes 26 checks, among them
+DRC, LVS, equivalence, gate-level simulation, IR drop (0.41%) and the
+mutants, now with the partition's own bench (30 of 30, 20 of 20). Two stay
+open::
+
+    fail setup/func/SS: -0.02278 ns, g_slice[1].u_fifo.head[5]$_SDFFE_PP0P_/QN to u_output.dlv_data[16]$_SDFF_PP0_/D; 93 of 15198 endpoints miss
+    fail output_setup/func/SS: -0.004637 ns, u_output.dlv_data[142]$_SDFF_PP0_/QN to dlv_data[142]
+    fail hold/func/SS: -0.001197 ns, slice_data[306] to g_slice[1].u_fifo.g_entry[4].word[146]$_DFF_P_/D
+    fail hold/shift/SS: -0.019112 ns, scan_in[0] to reset$_DFF_P_/SI
+    fail slew/func/TT: 91.285 ps (at most 60), g_slice[1].u_fifo.g_entry[3].word[89]$_DFF_P_/CLK; 13 of 7122 pins over
+
+The ``cmp_token`` misses of run 31 are gone. The worst setup path is now the
+merge itself, from a FIFO head through the round-robin into the delivery
+register. The shift hold miss is the first flop of chain 0, the core reset
+register, which sits late on the ungated register tree. Limiting leaf
+clusters to 30 um did not cure the clock slew at the FIFO entries; their
+leaves behind the entry gates need stronger drivers. The sign-off's record
+check fails only because ``runs/signoff.csv`` still holds run 31's
+figures.
+
+A timing repair stage on the routed database, between detailed routing and
+fill, was tried for the last misses and dropped. With the global router's
+routes loaded, repair stopped on a net whose global route the detailed
+route had replaced (``RSZ-0074``). Without them, setup repair crashed in the
+global router's callback when it resized the first cell
+(``grt::GlobalRouter::addDirtyNet``, signal 11).
+
+=================================  ==================  ==================
+Delivery partition                 Run 31              Run 35
+=================================  ==================  ==================
+Router markers                     0                   0
+Cells (no taps or fill)            28,277              28,016
+Setup WNS, slow (ps)               -55.5               -22.8
+Failing setup endpoints            35 and 3 outputs    93 and 1 output
+Hold WNS, func (ps)                +0.3 (fast)         -1.2 (slow)
+Hold WNS, shift (ps)               -38.8               -19.1
+Clock pins over 60 ps at TT        21                  13 (91.3 ps)
+Mean clk arrival at port registers 302 ps              380 ps (slow)
+Static drop                        0.27%               0.41% (VSS)
+Power (mW)                         15.66               25.11
+=================================  ==================  ==================
+
+Power now comes from the partition bench's ``merge`` run, which keeps the
+merge busier than the top's workload did, so the two power figures are not
+comparable. Power and drop rest on the macros' typical-only views and are
+estimates.

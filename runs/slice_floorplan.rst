@@ -57,3 +57,21 @@ the tracks, and none at the macro pin edges or channel mouths. That logic
 is dense in its own right, so the next lever there is placement density,
 not the floorplan. Not yet judged here: the clock tree, the routed
 detours and the detailed route, which the next runs of the slice show.
+
+Placement density
+-----------------
+
+Run 39 placed the same floorplan at a global placement density of 0.52 in
+place of 0.60, to spread the pick and consumer logic of the crowded middle,
+and routed it globally as run 34 did. It made the slice worse on every
+count, so the density stays at 0.60:
+
+=====================================  =========  =========
+Slice placement density                0.60       0.52
+=====================================  =========  =========
+Placed setup WNS (ps)                  -27.7      -126.2
+Placed setup TNS (ns)                  -1.3       -24.6
+Placed cells                           55,996     57,296
+Extra global routing iterations        3          4
+Global route wirelength (um)           534,795    572,137
+=====================================  =========  =========

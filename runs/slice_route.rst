@@ -96,3 +96,43 @@ mutant draw is caught by the top bench, which reaches a slice only through
 the top's ports; the sweep bench, which configures every queue of every
 slice, cannot be added to a partition's run, because it instantiates
 ``camas_evs``.
+
+Run 36, the slice on its new floorplan
+--------------------------------------
+
+Run 36 took the placement of run 33 (``slice_floorplan``) through scan
+stitching, the clock tree, global routing and detailed routing with the
+stages of this landing, at 8 threads. The clock stage padded both clocks
+to the partitions' insertion target and took 48 minutes, where run 27's had
+taken two hours, because setup repair after the tree now stops after 600
+moves::
+
+    Clock clk: mean insertion 297.0 ps at the slow corner, target 400.0 ps
+    Clock clk: 5 pad buffers, mean insertion 405.5 ps slow, 239.7 ps fast
+    Clock ring_clk: 2 pad buffers, mean insertion 190.6 ps slow, 112.3 ps fast
+    Clock clk: 73 early leaves raised with 78 buffers
+
+The registers still spread from 337 to 482 ps at the slow corner. The late
+ones are the configuration rows behind their small clock gates, and the
+worst setup path after the tree ended at the enable of such a gate
+(``u_registers.g_queue[20].u_ring_gate.u_icg``, -110 ps before repair),
+because the gate is clocked at the root of its own subtree, about 150 ps
+before its registers. Global routing needed 3 extra iterations, ended
+without overflow and detoured no clock net; its route map
+(``camas_slice_route_map.png``) has no crowding at the macros and up to
+126% of the tracks in the pick and consumer logic in the middle.
+
+RUN36DRT
+
+===============================  ===================  ===================
+Slice                            Run 30               Run 36
+===============================  ===================  ===================
+Floorplan                        macro columns, west  macro row, north
+Clock tree stage                 2 hours              48 minutes
+Setup WNS after the tree (ps)    -94.1 (run 27)       -59.7
+Global routing, extra iterations 40                   3
+Setup WNS on global routes (ps)  -527.2               -45.2
+Setup TNS on global routes (ns)  n/a                  -2.9
+Hold WNS on global routes (ps)   n/a                  -6.8
+Clock skew, slow (ps)            267                  145
+===============================  ===================  ===================

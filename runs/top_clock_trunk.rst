@@ -1,0 +1,44 @@
+Top clock trunk on partitions of one insertion
+==============================================
+
+Run 32 balanced every leaf of the top's register tree against the slices'
+698 ps of insertion, with BUFx4 buffers in front of leaf and repair buffers.
+Where those stood in chains it delayed each link in turn, which launched
+``broadcast_data[68]`` about 360 ps after its neighbours and cost the top
+282.5 ps of setup. With every partition now built to one insertion target
+(``doc/spec.rst``, Clock insertion), the top's clock stage was rewritten
+(``flow/camas_evs/clock_tree.tcl``). Each clock is split into a trunk, which
+the tree builder takes from the clock pin to the five partition pins and
+one root buffer, and a register tree behind that root. The partition pins
+are balanced against each other with a few buffers, and the top's registers
+are delayed to the partitions' registers by a chain of BUFx12 at their root,
+which all of them share. Setup and hold are repaired after that.
+
+Runs 37 and 38 are trials of the top in a build folder of its own, on views
+written from the partitions' clock tree databases (runs 35 and 36), so
+their timing is that of those views and shows the clock structure, not the
+closure. The stages are the committed ones, run with ``make`` and ``-o`` on
+the view files, which keeps make from building the partitions there.
+
+Run 37 reached every partition's registers within 4.4 ps on ``clk`` and
+15 ps on ``ring_clk``::
+
+    Clock clk: partition pins balanced with 11 buffers, partitions at 790.1 ps, top registers at 792.4 ps after 17 pad buffers
+    Clock ring_clk: partition pins balanced with 15 buffers, partitions at 957.9 ps, top registers at 953.1 ps after 5 pad buffers
+
+It routed with no router marker and closed setup at +18.4 ps and hold at
++14.0 ps on its own extraction. Signoff's equivalence and RTL checks then
+passed the partitions' ring scan inputs, which run 32 failed, but found 56
+of the top's 506 registers clocked differently from the netlist. The tree
+builder had copied the register root buffer for the top ring node's core
+registers and left the copy's input open
+(``clone_1_clk_registers_root``), so those registers had no clock and the
+timing above leaves them out. The stage now joins such a copy to the trunk
+before padding, and pads both.
+
+Run 38 repeats run 37 with that fix.
+
+RUN38
+
+Not run on these trials: DRC, LVS, IR and the full sign-off, which need the
+partitions' final GDS and views.

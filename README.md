@@ -9,23 +9,36 @@ consumer. It is built in ASAP7 at 900 MHz as a 5:1 strip of four hardened
 slices, one hardened delivery partition and a thin top level, with 28 SRAM
 macros.
 
-![Routed top level](runs/camas_evs_route.png)
+![Top level, placed](runs/camas_evs_place.png)
 
-The picture, drawn by `scripts/layout_picture.py`, shows the top level
-routed on its 741 by 143 um outline (run 32 in [runs](runs/README.rst)):
-slices 0 and 1 on the west, the delivery partition in the centre reaching
-the north edge, the mirrored slices 2 and 3 on the east, under the M7 to M9
-power mesh.
+The picture, drawn by `scripts/layout_picture.py` (`make picture`), shows
+the top level placed on its 741 by 143 um outline in the trial of run 38
+(see [runs](runs/README.rst)): slices 0 and 1 on the west, the delivery
+partition in the centre reaching the north edge, the mirrored slices 2 and 3
+on the east, each partition's register-file macros in blue from its own
+layout, and the top's own cells in the south and north bands. The power
+mesh is left out. `runs/camas_slice_place.png` and
+`runs/camas_slice_route_map.png` show the slice's placement and its
+global-route demand.
 
 The design is **not signed off**. RTL freeze is declared at commit
-`65d9f62` (tag `rtl-freeze`): after it, an RTL change needs a reason from a
-report, a review finding or a failing test, given in its commit. Every level
-has been routed to GDS and judged by a whole `signoff run` in both modes
-(runs 30 to 32). The delivery partition misses setup by 55 ps and a few
-hold, slew and mutant bars; the slice is crowded beside its ring macros,
-which detours its clock and leaves it 440 ps short with 352 router markers;
-and the top, balanced against the slice's large clock insertion, inherits
-that (see Open items).
+`65d9f62`: after it, an RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit (the tag `rtl-freeze` did not
+come with the landing, so this commit stands as the freeze record). One such
+change followed: the top RTL joins the partitions' ring scan chains as the
+layout does (`1307e6b`).
+
+The slice has a new floorplan drawn from its data flow, and every partition
+builds its clock trees to one insertion target, so that the top's trunk
+needs little balancing. The delivery partition was rebuilt on them (run 35)
+and misses only setup by 22.8 ps, shift hold by 19.1 ps and clock slew at 13
+pins. The slice's global routes close within 45 ps (run 36, against 527 ps
+on the old floorplan), but its detailed route did not finish: it left 5,986
+markers after two iterations in the crowded logic in the middle of the
+slice, and the machine's out-of-memory killer ended the third. The top was
+rebuilt only as a trial on views from the partitions' clock tree databases
+(runs 37 and 38), not on final views, so its sign-off stands at run 32 (see
+Open items).
 
 ## Targets and results
 
@@ -40,28 +53,30 @@ estimate.
 | Enqueue rate, sustained workload | 900 M/s | 900.1 M/s | `signoff run` bench, run `test=workload`, commit `e4dda78` | met |
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
-| Core clock, slice | 1.111 ns | WNS -439.4 ps routed, signoff (2,608 endpoints) | run 30 | missed |
-| Core clock, delivery partition | 1.111 ns | WNS -55.5 ps routed, signoff (35 endpoints) | run 31, commit `65d9f62` | missed |
-| Core clock, top | 1.111 ns | WNS -282.5 ps routed, signoff (191 endpoints) | run 32 | missed |
-| Hold, every corner and mode | >= 0 | slice -107.5 ps, delivery -38.8 ps (shift, 2 endpoints), top -239.4 ps (shift) and -61.4 ps (func) | runs 30 to 32 | missed |
-| Cells per slice | about 21,000 | 55,607 placed, 58,878 routed | `make check-targets`, run 30 | 2.65 times the estimate |
-| Cells, delivery partition | about 19,000 | 22,822 placed, 28,277 routed with scan and hold buffers | `make check-targets`, run 31 | over |
-| Top's own cells | about 10,000 | 4,984 placed, 7,365 routed | `make check-targets`, run 32 | below |
-| Placed cells in all | about 113,000 | 250,234 | `make check-targets` | far above |
+| Core clock, slice | 1.111 ns | WNS -45.2 ps, TNS -2.9 ns on global routes, not routed; last sign-off -439.4 ps (run 30, old floorplan) | run 36, scripts of `2a1d439` | missed |
+| Core clock, delivery partition | 1.111 ns | WNS -22.8 ps routed, signoff (93 endpoints, TNS -0.57 ns); output setup -4.6 ps | run 35, scripts of `2a1d439` | missed |
+| Core clock, top | 1.111 ns | WNS -282.5 ps routed, signoff (run 32); the trial on clock-tree views closes at TOPSETUP on its own extraction | runs 32 and 38 | missed |
+| Hold, every corner and mode | >= 0 | slice -6.8 ps on global routes (run 36); delivery -19.1 ps (shift, slow corner, 1 endpoint) and -1.2 ps (func); top -239.4 ps (shift) and -61.4 ps (func) at run 32 | runs 32, 35, 36 | missed |
+| Clock insertion | one target for every partition | clk 405.5 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps; ring_clk 190.6 and 199.7 ps against 200 ps; the top reaches all five partitions' registers within 4.4 ps (clk) in the trial | runs 35, 36, 38 | met on estimated wires |
+| Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed, 58,448 after global routing | `make check-targets`, runs 33 and 36 | within the plan, 2.7 times the estimate |
+| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed, 28,016 routed with scan and hold buffers | `make check-targets`, run 35 | within the plan |
+| Top's own cells | estimate about 10,000, plan 5,000 | 4,619 placed, 5,515 routed | `make check-targets`, run 38 | within the plan |
+| Placed cells in all | estimate about 113,000, plan 252,000 | 251,425 | `make check-targets`, runs 33, 35, 38 | within the plan |
 | Utilization at the floorplan | slice 48%, delivery 46% | 47.99%, 45.98% | `make check-targets` | met |
-| Strip outline | 5:1 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | run 32, `doc/spec.rst` Floorplan | met, fixed at RTL freeze |
-| Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 32 | met |
+| Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
+| Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
 | SLVT cells | <= 25% | 0% (LVT only) | `make check-targets` | met |
-| Signal layers | partitions M6, top M7 | slice and delivery M2 to M6, top M2 to M7 | `make check-targets`, runs 30 to 32 | met |
-| DRC and LVS | no error beyond a stock block's | delivery: pass; slice: 2 judged DRC markers, 352 router markers, 42 LVS shorts; top: 22 judged DRC markers, 12 router markers, 5 LVS shorts | runs 30 to 32 | met for the delivery partition |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery 0.27%, slice 0.36%, top 1.17%; top and worst partition together 1.48% (`make check-ir`) | signoff ir, `make check-ir` | met |
+| Signal layers | partitions M6, top M7 | delivery M2 to M6 (run 35), top M2 to M7 (run 38) | `make check-targets` | met where routed |
+| DRC and LVS | no error beyond a stock block's | delivery: pass, 0 router markers (run 35); slice: not routed (run 36), run 30 left 352 markers; top: 0 router markers in the trials, decks not run on them, run 32 left 12 | runs 30, 32, 35, 37, 38 | met for the delivery partition |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery 0.41% (run 35), slice 0.36% (run 30), top 1.17% (run 32); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
 | Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
-| Gate-level simulation | every bench run from random starts | delivery passes (24 of 24); slice passes; top passes | runs 30 to 32 | met |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.2% branches (delivery run); in CI | `signoff run ... --only coverage` | met |
-| Bench mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 over the whole design; the main bench alone 22 of 30, 10 of 20; the delivery partition's own draw 24 of 30 against 85% | CI rehearsal of `e50bb1e`, run 31 | met for the design, missed for the delivery draw and at a release |
-| Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast, 3,060 drivers without parasitics | `make flat-timing` | missed, incomplete |
-| Sign-off | SIGNOFF PASS at every level | delivery FAIL (slack, clocks, mutants open); slice FAIL (slack, clocks, electrical, routing, DRC, LVS, mutants); top FAIL (slack, electrical, routing, DRC, LVS, equivalence and RTL at the partitions' ring scan inputs, slice LEF, levels) | runs 30 to 32 | open |
+| Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 35); slice 22 of 22 with its own bench (run 30's netlists); top passes (run 32) | signoff gatesim | met |
+| Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 35), slice bench 99.6% and 98.6%; the top's in CI | `signoff run ... --only coverage` | met |
+| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20; delivery's own bench 30 of 30 and 20 of 20 (run 35); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
+| Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32; every driver that reaches a load is annotated | `make flat-timing` | missed |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | ECOROW | ECOSRC | ECOSTATUS |
+| Sign-off | SIGNOFF PASS at every level | delivery OPEN on slack and clock slew, 26 checks pass (run 35); slice not judged since run 30; top FAIL at run 32 | runs 30, 32, 35 | open |
 
 ## What is where
 
@@ -100,28 +115,49 @@ floorplan targets with `scripts/check_floorplan.tcl`. `make place
 LEVEL=<level>` builds one level to placement, `make route` and `make final`
 go on to the routed database and GDS (for the top, with the partitions'
 GDS), `make views` writes a partition's LEF and timing views, and `make
-signoff` rebuilds every level, runs the whole `signoff run` on each and then
-the own checks (hours, outside CI). `make own-checks` runs the project's
-checks of the targets that `signoff` does not measure (`scripts/checks.mk`):
-the targets, IR, four-state simulation, flat timing and the clock report of
-each level. `make model` runs the two Rumur models (about ten minutes,
-outside CI).
+signoff` rebuilds the two partitions side by side, runs the whole `signoff
+run` on each, then builds and judges the top on their views and runs the
+own checks (hours, outside CI). `make own-checks` runs the project's checks
+of the targets that `signoff` does not measure (`scripts/checks.mk`): the
+targets, IR, four-state simulation, flat timing and the clock report of
+each level. `make route-map` and `make picture` draw a level's global-route
+demand and placement. `make eco-rtl` writes the delivery partition's
+changed revision into copies under the build folder, and `make eco-bench`
+and `make eco-partition-bench` run the patched benches on it
+(`eco/README.rst`). `make model` runs the two Rumur models (about ten
+minutes, outside CI).
 
-Runs 30 and 32 did not come from one `make` call. The slice's clock tree
-database predates the script changes of `65d9f62`, and the top was routed on
-slice views from the slice's global routes, so their later stages ran by
-hand with the Makefile's commands (`runs/slice_route.rst`,
-`runs/top_route.rst`). A clean `make signoff` builds both again from the
-committed scripts.
+No run of this landing came from one `make signoff`. Runs 35 to 39 ran each
+stage through `make` in build folders of their own (`runs/README.rst`), and
+`runs/signoff.csv` holds the delivery partition's figures of run 35 and the
+others' of the previous landing.
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and cause. The
-main ones are the slice's floorplan, whose ring macros and control pins
-crowd the south-west corner so that global routing detours the clock and
-detailed routing leaves markers; the top's clock balance against the slice's
-large insertion delay; the delivery partition's setup on the completion
-inputs and its clock slew; the slice's size (2.65 times the estimate at the
-smallest legal `QUEUES`); and the mutant score of the main bench alone,
-which binds at a release (22 of 30, 10 of 20), and of the delivery
-partition's own draw (24 of 30).
+main ones are:
+
+- The slice's detailed route. The new floorplan removed the crowding at the
+  macros, but the pick and consumer logic in the middle of the slice takes
+  up to 126% of the tracks on the global routes, and the router left 5,986
+  markers after two iterations of about 30 minutes each. A lower placement
+  density made timing and routing worse (run 39). The slice needs 21.7 GB
+  in detailed routing, so it must not share the machine with other large
+  runs.
+- The top on the final views of both partitions, then its whole sign-off,
+  flat timing and `make check-ir` on those runs.
+- The delivery partition's merge path (-22.8 ps), the shift hold of its core
+  reset register (-19.1 ps) and the clock slew at 13 FIFO entry flops
+  (91.3 ps against 60 ps at the typical corner). A timing repair stage on
+  the routed database was tried and dropped, because the resizer stopped or
+  crashed on a routed database (`runs/delivery_route.rst`).
+- The configuration rows' small clock gates in the slice, which sit about
+  150 ps before their registers and bound the enables' setup.
+- The main bench alone, which binds at a release, catches 22 of 30 and 10
+  of 20 of the whole design's draw.
+- ECOSTATE
+
+With its core clock slowed to 10 ns, the delivery partition's ring node can
+finish a register write that a ring reset interrupts two ring cycles in, so
+a read at E3 returns the old value; the interface covers the functional
+clock periods only, and the partition bench reads such a register again.
