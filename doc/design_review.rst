@@ -188,7 +188,9 @@ the last ``make model``.
      - The base design keeps the occupancy of each history list in
        flip-flops.
      - sign-off of the change, which reports the cells that it adds
-     - not run yet: the change is made after freeze
+     - orphan and core_reset pass on the changed revision (``make
+       eco-bench``); synthesized alone, ECO 2 adds about 19 cells with two
+       flip-flops
    * - R14
      - Queues A and B of one slice share an atomic flow. A may use consumer
        1 and B only consumer 2. The flow's last entry is at consumer 1, and

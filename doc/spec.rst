@@ -831,14 +831,14 @@ therefore taken from the synthesized and placed counts of the frozen RTL,
 and ``make check-targets`` holds the placed cells of each level to it within
 10%. The requirements' estimate stays beside it in the README.
 
-====================  ==========  ======  ==========  ======================
-Level                 Estimate    Plan    Flip-flops  Placed (run)
-====================  ==========  ======  ==========  ======================
-Queue slice           21,000      56,000  5,798       55,607 (30)
-Delivery partition    19,000      23,000  7,122       22,822 (31)
-Top's own logic       10,000      5,000   506         4,984 (32)
-Whole design          113,000     252,000             250,234
-====================  ==========  ======  ==========  ======================
+====================  ==========  =======  ==========  ======================
+Level                 Estimate    Plan     Flip-flops  Placed (run)
+====================  ==========  =======  ==========  ======================
+Queue slice           21,000      56,000   5,798       55,996 (33)
+Delivery partition    19,000      23,000   7,122       22,822 (35)
+Top's own logic       10,000      5,000    506         4,619 (38)
+Whole design          113,000     252,000              251,425
+====================  ==========  =======  ==========  ======================
 
 The slice's flip-flops, from its synthesized netlist:
 
@@ -899,19 +899,17 @@ channel under the output pins, where the output register gathers between
 the read data and the pins, so that neither its clock leaves nor its port
 wires cross a macro. No slice pin lies under or behind a macro.
 
-=========================================================  ======  ====================================
-Slice pins                                                  Edge    Position
-=========================================================  ======  ====================================
-``out_*``, ``fifo_credit``, ``rel_*``, ``rob_credit``      north   over the output channel, 94.5 to
-                                                                    128.9 um
-``ring_clk``, ``ring_reset``, ``ring_in_*``, ``scan_in[3]``  south   2 to 12 um, where the previous
-                                                                    partition on the ring lies
-``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``           south   13 to 18 um
-``enq_valid``, ``enq_data[79:0]``                           south   west of the clock pin
-``clk``, ``core_reset``                                     south   the middle of the edge (72.2 um)
-``enq_data[159:80]``                                        south   east of the clock pin
-``ring_out_*``, ``scan_out[3]``                             south   134.3 to 142.3 um
-=========================================================  ======  ====================================
+===========================================================  ======  =========================================
+Slice pins                                                   Edge    Position
+===========================================================  ======  =========================================
+``out_*``, ``fifo_credit``, ``rel_*``, ``rob_credit``        north   over the output channel, 94.5 to 128.9 um
+``ring_clk``, ``ring_reset``, ``ring_in_*``, ``scan_in[3]``  south   2 to 12 um, toward the previous partition
+``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``             south   13 to 18 um
+``enq_valid``, ``enq_data[79:0]``                            south   west of the clock pin
+``clk``, ``core_reset``                                      south   the middle of the edge (72.2 um)
+``enq_data[159:80]``                                         south   east of the clock pin
+``ring_out_*``, ``scan_out[3]``                              south   134.3 to 142.3 um
+===========================================================  ======  =========================================
 
 The pin placer packs each group at its minimum pitch inside its range, so
 the enqueue pins gather around the clock pin (about 58 to 83 um), right under

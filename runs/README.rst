@@ -53,12 +53,12 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 31   camas_delivery  routed, GDS       -55.5     -1,208      -38.8      0         0    4,944       28,277  ``delivery_route``
 32   camas_evs       routed, GDS       -282.5    -8,646      -239.4     0         12   1,159       7,365   ``top_route``
 33   camas_slice     placement         -27.7     -1,308      -18.4      n/a       n/a  7,362       55,996  ``slice_floorplan``
-34   camas_slice     global route      -50.6     -23,625                0 (3 it.) n/a                      ``slice_floorplan``
-35   camas_delivery  routed, GDS       -22.8     -567        -19.1      0 (5 it.) 0    4,922       28,016  ``delivery_route``
-36   camas_slice     detailed route    -45.2     -2,871      -6.8       0 (3 it.) RUN36DRC  7,652       58,448  ``slice_route``
+34   camas_slice     global route      -50.6     -23,625                0         n/a                      ``slice_floorplan``
+35   camas_delivery  routed, GDS       -22.8     -567        -19.1      0         0    4,922       28,016  ``delivery_route``
+36   camas_slice     detailed route    -45.2     -2,871      -6.8       0         n/a  7,652       58,448  ``slice_route``
 37   camas_evs       routed, trial     +18.4     0           +14.0      0         0    930         5,515   ``top_clock_trunk``
-38   camas_evs       routed, trial     RUN38                                                                ``top_clock_trunk``
-39   camas_slice     global route      -126.2    -24,572     -18.6      0 (4 it.) n/a  7,474       57,296  ``slice_floorplan``
+38   camas_evs       routed, trial     +19.1     0           -120.7     0         0    938         5,580   ``top_clock_trunk``
+39   camas_slice     global route      -126.2    -24,572     -18.6      0         n/a  7,474       57,296  ``slice_floorplan``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery
@@ -90,15 +90,17 @@ Runs 35 to 39 ran in build folders of their own with the stages of this
 landing, each stage from ``make``. Run 35 is the delivery partition from its
 netlist to GDS, views and a whole ``signoff run``. Run 36 takes the slice of
 run 33 through the clock tree, global routing and detailed routing; its
-figures are those of the global route stage, and the DRC column gives the
-router's markers after its last finished iteration. Its earlier stages were
+figures are those of the global route stage, and its detailed route left
+5,986 markers after its second iteration before the machine ran out of
+memory. Its earlier stages were
 kept across the removal of the slice's ``route_passes`` setting, which only
 the detailed route reads, by naming the global route database an old file
 to make (``-o``). Runs 37 and 38 are trials of the top on views from the
 partitions' clock tree databases, so their figures are the top's own
 estimates on those views (``top_clock_trunk``). Run 39 places the slice at
 a placement density of 0.52 in place of 0.60 and routes it globally, as run
-34 did.
+34 did. Global routing needed 3 extra iterations to end without overflow
+in runs 34 and 36, 4 in run 39 and 5 in run 35.
 
 The pictures ``camas_evs_route.png`` (run 32) and
 ``camas_delivery_route.png`` (run 31) are drawn from the routed DEF files by

@@ -82,3 +82,13 @@ after about 15 minutes on an otherwise idle machine (``== every CI step
 passed``): the benches, coverage, the four-state simulation, the mutant
 check (``PASS mutants 2 of 2 items passed, 817 s``), placement, the early
 checks and the floorplan checks of both partitions.
+
+Rehearsal of commit 1a269a4
+---------------------------
+
+``.ci/run`` on a clean clone of ``1a269a4`` with an empty home exited 0
+after about 18 minutes (``== every CI step passed``), beside a detailed
+route of the top and a sign-off run. Each partition's bench is now its own
+(``camas_slice_tb``, ``camas_delivery_tb``), and the slice was placed on
+its new floorplan, stitched, checked early and held to the new macro row by
+the floorplan check.

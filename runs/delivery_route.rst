@@ -274,7 +274,7 @@ Failing setup endpoints            35 and 3 outputs    93 and 1 output
 Hold WNS, func (ps)                +0.3 (fast)         -1.2 (slow)
 Hold WNS, shift (ps)               -38.8               -19.1
 Clock pins over 60 ps at TT        21                  13 (91.3 ps)
-Mean clk arrival at port registers 302 ps              380 ps (slow)
+Mean clk arrival, port registers   302 ps              380 ps (slow)
 Static drop                        0.27%               0.41% (VSS)
 Power (mW)                         15.66               25.11
 =================================  ==================  ==================

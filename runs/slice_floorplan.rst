@@ -40,7 +40,7 @@ to judge the floorplan::
     worst slack max -50.63
 
 ===============================================  ===============  ===============
-Slice, frozen RTL                                Run 30 floorplan  This floorplan
+Slice, frozen RTL                                Old floorplan    This floorplan
 ===============================================  ===============  ===============
 Placed setup WNS, ideal clocks (ps)              -22.6            -27.7
 Placed setup TNS (ns)                            n/a              -1.3
@@ -49,11 +49,13 @@ Extra global routing iterations                  17 (40 in flow)  3
 Global route wirelength (um)                     593,668          534,795
 ===============================================  ===============  ===============
 
-The run 30 column's global-route figures come from the same probe on the
-run 30 placement. The route map (``camas_slice_route_map.png``, guides per
-gcell against the tracks, averaged over 2 um) shows the remaining crowding
+The old floorplan's global-route figures come from the same probe on the
+run 30 placement. The route map of this probe showed the remaining crowding
 in the pick and consumer logic in the middle of the slice, at up to 119% of
-the tracks, and none at the macro pin edges or channel mouths. That logic
+the tracks, and none at the macro pin edges or channel mouths. The map in
+``camas_slice_route_map.png`` (``make route-map``: guides per gcell against
+the tracks, averaged over 2 um) is that of run 36's global route stage,
+after the clock tree and its repairs, where the middle reaches 126%. That logic
 is dense in its own right, so the next lever there is placement density,
 not the floorplan. Not yet judged here: the clock tree, the routed
 detours and the detailed route, which the next runs of the slice show.

@@ -130,7 +130,7 @@ Slice                            Run 30               Run 36
 Floorplan                        macro columns, west  macro row, north
 Clock tree stage                 2 hours              48 minutes
 Setup WNS after the tree (ps)    -94.1 (run 27)       -59.7
-Global routing, extra iterations 40                   3
+Extra global route iterations    40                   3
 Setup WNS on global routes (ps)  -527.2               -45.2
 Setup TNS on global routes (ns)  n/a                  -2.9
 Hold WNS on global routes (ps)   n/a                  -6.8

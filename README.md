@@ -55,7 +55,7 @@ estimate.
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
 | Core clock, slice | 1.111 ns | WNS -45.2 ps, TNS -2.9 ns on global routes, not routed; last sign-off -439.4 ps (run 30, old floorplan) | run 36, scripts of `2a1d439` | missed |
 | Core clock, delivery partition | 1.111 ns | WNS -22.8 ps routed, signoff (93 endpoints, TNS -0.57 ns); output setup -4.6 ps | run 35, scripts of `2a1d439` | missed |
-| Core clock, top | 1.111 ns | WNS -282.5 ps routed, signoff (run 32); the trial on clock-tree views closes at TOPSETUP on its own extraction | runs 32 and 38 | missed |
+| Core clock, top | 1.111 ns | WNS -282.5 ps routed, signoff (run 32); the trial on clock-tree views meets func setup (+19.1 ps) and hold in sign-off, and misses shift hold by 120.7 ps | runs 32 and 38 | missed |
 | Hold, every corner and mode | >= 0 | slice -6.8 ps on global routes (run 36); delivery -19.1 ps (shift, slow corner, 1 endpoint) and -1.2 ps (func); top -239.4 ps (shift) and -61.4 ps (func) at run 32 | runs 32, 35, 36 | missed |
 | Clock insertion | one target for every partition | clk 405.5 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps; ring_clk 190.6 and 199.7 ps against 200 ps; the top reaches all five partitions' registers within 4.4 ps (clk) in the trial | runs 35, 36, 38 | met on estimated wires |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed, 58,448 after global routing | `make check-targets`, runs 33 and 36 | within the plan, 2.7 times the estimate |
