@@ -16,6 +16,7 @@ include scripts/checks.mk
 
 # The delivery partition's changed revision, as patches on copies of the tree
 include eco/eco.mk
+include flow/eco/eco_flow.mk
 BUILD := $(BUILD_ROOT)/$(LEVEL)
 SDC_camas_slice ?= flow/sdc/camas_slice_func.sdc
 SDC_camas_delivery ?= flow/sdc/camas_delivery_func.sdc
@@ -252,8 +253,9 @@ ci-top: ci-slice ci-delivery
 
 # Sign-off of every level: the two partitions rebuilt side by side to their
 # GDS and views and each judged by a whole run, then the top on those views,
-# then the own checks that read the runs (flat timing, clock report, IR and
-# the targets). Every part runs to its end, and the target fails if any did.
+# then the delivery partition's two ECO revisions on its routed base, then
+# the own checks that read the runs (flat timing, clock report, IR and the
+# targets). Every part runs to its end, and the target fails if any did.
 PARTITION_THREADS ?= 6
 
 .PHONY: signoff signoff-partitions $(addprefix signoff-,$(PARTITIONS))
@@ -262,6 +264,8 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 signoff-partitions || status=1; \
 	echo "== camas_evs: build and sign-off"; \
 	{ $(MAKE) --no-print-directory final LEVEL=camas_evs && $(SIGNOFF) signoff/camas_evs.toml; } || status=1; \
+	echo "== camas_delivery: ECO layouts and sign-off"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -1,0 +1,124 @@
+Layout ECOs of the delivery partition
+=====================================
+
+The changed revision of the delivery partition is laid out by patching the
+routed base, not by a new floorplan. The floorplan, the macros, the pins,
+the power grid and the clock tree stay as they are. ECO 1 is applied to the
+routed base as ``rev1``, and ECO 2 to the routed ``rev1`` as ``rev2``. Each
+revision has its own folder, ``build/eco/camas_delivery_rev1`` and
+``build/eco/camas_delivery_rev2``, beside the patched RTL copies that
+``make eco-rtl`` writes to ``build/eco/rev1`` and ``build/eco/rev2``.
+
+Running
+-------
+
+You build both revisions with::
+
+    make eco-layout
+
+and sign both off with ``make eco-signoff``, which runs ``eco-layout``
+first. ``ECO_BASE`` names the routed base folder (``build/camas_delivery``
+by default), and ``BUILD_ROOT`` moves every ECO folder, so a trial on a
+copy of the base looks like this::
+
+    make eco-layout BUILD_ROOT=build/trial ECO_BASE=build/trial/base
+
+The base folder must hold ``final.odb`` and ``scan_chains.txt``. For each
+revision the make rules run these steps:
+
+1. ``eco-rtl`` writes the patched RTL copies.
+2. The Makefile's synthesis rule synthesizes the revision into its folder
+   (``synth.v``). Sign-off proves the final netlist against this netlist.
+3. ``structure.tcl`` maps the revision's RTL with Yosys alone, one cell for
+   each RTL gate and with the RTL's wire names, into ``structure.v``, and
+   ``netlist.tcl`` lists it as ``structure.txt``. The same is done for the
+   RTL that the start database was built from.
+4. ``eco.tcl`` patches the start database and routes it
+   (``5_2_detail_route.odb``).
+5. The Makefile's fill, final, GDS and view rules run in the revision's
+   folder, with the ECO stage's database taken as it is.
+6. ``scripts/scan_shift.py`` shifts every chain of ``final.v``.
+
+Finding the patch
+-----------------
+
+ABC restructures the whole cone around any change, so the project's
+synthesized netlists of two revisions share few internal nets, and the
+base netlist's names are gone from most of the routed database. The stage
+therefore works on function. Every net of the database and of the
+structural netlists gets a signature: its value in 2,048 random patterns,
+with each register output, port, macro output and clock gate output drawn
+by its name. Registers keep their names across the netlists, so the leaves
+agree.
+
+An endpoint is a register's data pin, a clock gate or macro input, or an
+output port. An endpoint whose database signature differs from the changed
+netlist's is changed. The cones of the other endpoints are protected, and
+no cell in them is rewired.
+
+The patch is found in two parts:
+
+* Substitution. A named wire of the RTL whose function the ECO changes
+  (the FIFO pops, the release grant) often has its old function on a
+  database net. The stage moves the loads of such nets to the new signal,
+  built from the structural netlist. It also tries named wires next to the
+  change gated by a changed signal with one cell, such as a candidate bit
+  masked by the release priority. Each step takes the substitution that
+  removes the most differing patterns at the endpoints for its cells, and
+  no substitution may upset an endpoint that agrees.
+* Rounds of rectification. For each endpoint that still differs, a cell of
+  the old cone is rewired at the inputs that give it the new function, or
+  a cell of the structural netlist is copied where no database net carries
+  the signal. A round works on the signatures from before its own edits, so
+  a later round mends what it upset.
+
+Every round ends by comparing all endpoints again. The stage stops if any
+endpoint still differs after four rounds.
+
+Placement, clock and scan
+-------------------------
+
+Each new cell is aimed at the mean place of the cells that drive it and
+read it, and fillers around the aim are removed until there is room for
+twice its width. Detailed placement then legalizes the new cells with every
+other cell locked, and the locked cells are placed again after it, so no
+start cell moves.
+
+A new flop is the scan twin (SDFHx1) of its flop. Its clock pin joins the
+leaf net of the nearest flop on the same clock source, and it is spliced
+into the scan chain of its clock after the nearest flop that another flop
+follows. The stage writes the chains with the new flops to
+``scan_chains.txt`` in the revision's folder.
+
+Routing
+-------
+
+The stage starts incremental global routing before its first edit, destroys
+the wires of every net that it touched, and ends incremental global
+routing, which routes those nets again. Detailed routing then runs on the
+whole block. If it stops with DRT-1231, a pin without an access point on a
+net that the patch did not touch, the stage destroys the wires of the nets
+that the message names and routes again, up to three times.
+
+Outputs
+-------
+
+==========================  ====================================================
+File in the revision folder Content
+==========================  ====================================================
+``synth.v``                 the revision's synthesized netlist
+``structure.v``,            structural netlist and its listing
+``structure.txt``
+``5_2_detail_route.odb``    patched and routed database
+``scan_chains.txt``         chains with the new flops
+``eco_figures.txt``         changed endpoints, cells added, removed and moved,
+                            pins rewired, flops and fillers, seconds a step
+``final.*``, ``*.lef``,     as for the base (``flow/README.rst``)
+``*.lib``
+==========================  ====================================================
+
+The sign-off configurations ``signoff/camas_delivery_eco1.toml`` and
+``signoff/camas_delivery_eco2.toml`` hold each revision to the base by a
+``[frozen]`` table (ports, pins, pin order, outline and clock tree, with the
+new flops excepted) and to at most 300 cells added or moved. ECO 1 is
+frozen against the routed base and ECO 2 against the routed ``rev1``.

@@ -1,0 +1,125 @@
+# Functional ECO on a routed database
+
+source flow/scripts/load.tcl
+source flow/eco/eco_patch.tcl
+set ::eco::tag $::env(ECO_NAME)
+set block [ord::get_db_block]
+file mkdir $build/reports
+set times {}
+set clock_start [clock seconds]
+proc lap {name} {
+    global times clock_start
+    set now [clock seconds]
+    lappend times $name [expr {$now - $clock_start}]
+    puts "ECO time: $name [expr {$now - $clock_start}] s"
+    set clock_start $now
+}
+
+# Note where every start cell stands
+set places {}
+foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+}
+
+# Compare the changed netlist with the database, endpoint by endpoint. The
+# reference is the structural netlist of the database's own revision, and
+# the project's synthesized netlist names the new flops.
+eco_read_netlist $::env(ECO_NETLIST)
+eco_read_netlist $::env(ECO_REFERENCE) old
+eco_read_flop_names $::env(ECO_SYNTH)
+eco_index
+set changed [eco_changed_endpoints]
+if {$changed eq {}} {
+    error "eco: no endpoint of $::env(ECO_NETLIST) differs from the database"
+}
+lap compare
+
+# Track every net that the edits touch from here on
+set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
+global_route -start_incremental
+
+# Patch the changed cones and remove what no longer drives anything
+eco_run $changed
+set new_insts [lmap name $::eco::added {$block findInst $name}]
+foreach name $::eco::added {
+    puts "  added $name ([[[$block findInst $name] getMaster] getName])"
+}
+foreach name $::eco::removed {
+    puts "  removed $name"
+}
+lap patch
+
+# Place the new cells in room cleared near their neighbours
+set aims [eco_aims $new_insts]
+set fillers [eco_clear_room $aims]
+puts "ECO place: $fillers fillers removed to make room"
+eco_place $new_insts $aims
+check_placement -verbose
+global_connect
+lap place
+
+# Join the new flops to their clock leaves and scan chains
+set joined [eco_join_clocks]
+eco_splice_chains $joined $::env(ECO_CHAINS_IN) $build/scan_chains.txt
+
+# Reroute the touched nets
+set destroyed 0
+foreach name [lsort [array names ::eco::touched]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "ECO route: [array size ::eco::touched] nets touched, $destroyed wires destroyed"
+set neighbours [eco_free_neighbours $new_insts [expr {[$block getDbUnitsPerMicron] / 2}]]
+puts "ECO route: wires of $neighbours nets on cells beside the new ones destroyed"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+lap global_route
+eco_detailed_route $build
+set markers [detailed_route_num_drvs]
+puts "Router violations: $markers"
+if {$markers > 0 || ![design_is_routed -verbose]} {
+    write_db $build/5_2_detail_route_failed.odb
+    error "detailed routing left $markers violations or unrouted nets, see $build/reports/eco_route_drc.rpt"
+}
+lap detailed_route
+
+# Count the start cells that moved
+set moved {}
+dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+        lappend moved $name
+    }
+}
+foreach name $moved {
+    puts "  moved $name"
+}
+
+# Write the figures
+set figures [dict create \
+    endpoints_changed [llength $changed] \
+    cells_added [llength $::eco::added] \
+    cells_removed [llength $::eco::removed] \
+    cells_moved [llength $moved] \
+    pins_rewired $::eco::rewired \
+    flops_added [llength $::eco::new_flops] \
+    fillers_removed $fillers \
+    nets_touched [array size ::eco::touched]]
+dict for {name seconds} $times {
+    dict set figures seconds_$name $seconds
+}
+set file [open $build/eco_figures.txt w]
+dict for {key value} $figures {
+    puts "$key $value"
+    puts $file "$key $value"
+}
+foreach cell $::eco::new_flops {
+    puts $file "flop $cell"
+}
+close $file
+
+write_db $::env(STAGE_OUT)

@@ -31,9 +31,10 @@ layout does (`1307e6b`).
 The slice has a new floorplan drawn from its data flow, and every partition
 builds its clock trees to one insertion target, so that the top's trunk
 needs little balancing. The delivery partition was rebuilt on them (run 35)
-and misses only setup by 22.8 ps, shift hold by 19.1 ps and clock slew at 13
-pins. The slice's global routes close within 45 ps (run 36, against 527 ps
-on the old floorplan), but its detailed route did not finish: it left 5,986
+and misses setup by 22.8 ps, hold by 19.1 ps (shift) and 1.2 ps, and
+clock slew at 13 pins. On its global routes the slice misses setup by
+45.2 ps (run 36), where the old floorplan missed by 527 ps, but its
+detailed route did not finish: it left 5,986
 markers after two iterations in the crowded logic in the middle of the
 slice, and the machine's out-of-memory killer ended the third. The top was
 rebuilt only as a trial on views from the partitions' clock tree databases
@@ -75,7 +76,7 @@ estimate.
 | Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 35), slice bench 99.6% and 98.6%; the top's in CI | `signoff run ... --only coverage` | met |
 | Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20; delivery's own bench 30 of 30 and 20 of 20 (run 35); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
 | Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | ECOROW | ECOSRC | ECOSTATUS |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes 12 of 12 on the changed revision and its new phases fail on the base; the layout stage matches every endpoint of ECO 1 on a copy of run 31 but adds 707 cells, and its detailed route has not finished | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst` | open |
 | Sign-off | SIGNOFF PASS at every level | delivery OPEN on slack and clock slew, 26 checks pass (run 35); slice not judged since run 30; top FAIL at run 32 | runs 30, 32, 35 | open |
 
 ## What is where
@@ -86,8 +87,9 @@ estimate.
 | `rtl/` | the RTL: `common/` wrappers and ring node, `slice/`, `delivery/`, `top/` |
 | `sim/` | the project's own simulation models of the register-file macros |
 | `model/` | reference model (`camas_model.py`) and the Rumur models (`murphi/`) |
-| `tb/` | the self-checking testbench `camas_tb` and its open items |
-| `flow/` | synthesis settings, SDC files by level and mode, and the Tcl stages |
+| `tb/` | the self-checking testbench `camas_tb`, the partition testbenches `camas_slice_tb` and `camas_delivery_tb`, and their open items |
+| `flow/` | synthesis settings, SDC files by level and mode, the Tcl stages, and the ECO layout stage (`flow/eco/`) |
+| `eco/` | the delivery partition's two functional ECOs as patches on copies of the tree |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of the three levels |
 | `scripts/`, `tests/` | the project's own checks |
 | `runs/` | run table and records |
@@ -155,7 +157,11 @@ main ones are:
   150 ps before their registers and bound the enables' setup.
 - The main bench alone, which binds at a release, catches 22 of 30 and 10
   of 20 of the whole design's draw.
-- ECOSTATE
+- The ECO layouts: the stage's patch for ECO 1 must shrink from 707 cells
+  to within the 300 allowed (about 36 when synthesized alone), its
+  detailed route must finish, and then both revisions need their sign-off
+  against the closed base, their hand-off views and the release
+  (`runs/eco_layout.rst`).
 
 With its core clock slowed to 10 ns, the delivery partition's ring node can
 finish a register write that a ring reset interrupts two ring cycles in, so
