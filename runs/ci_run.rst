@@ -92,3 +92,10 @@ route of the top and a sign-off run. Each partition's bench is now its own
 (``camas_slice_tb``, ``camas_delivery_tb``), and the slice was placed on
 its new floorplan, stitched, checked early and held to the new macro row by
 the floorplan check.
+
+Rehearsal of commit 7c76b96
+---------------------------
+
+``.ci/run`` on a clean clone of ``7c76b96`` with an empty home exited 0
+after about 18 minutes (``== every CI step passed``), with the ECO make
+rules included.

@@ -61,7 +61,7 @@ estimate.
 | Clock insertion | one target for every partition | clk 405.5 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps; ring_clk 190.6 and 199.7 ps against 200 ps; the top reaches all five partitions' registers within 4.4 ps (clk) in the trial | runs 35, 36, 38 | met on estimated wires |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed, 58,448 after global routing | `make check-targets`, runs 33 and 36 | within the plan, 2.7 times the estimate |
 | Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed, 28,016 routed with scan and hold buffers | `make check-targets`, run 35 | within the plan |
-| Top's own cells | estimate about 10,000, plan 5,000 | 4,619 placed, 5,515 routed | `make check-targets`, run 38 | within the plan |
+| Top's own cells | estimate about 10,000, plan 5,000 | 4,619 placed, 5,580 routed | `make check-targets`, run 38 | within the plan |
 | Placed cells in all | estimate about 113,000, plan 252,000 | 251,425 | `make check-targets`, runs 33, 35, 38 | within the plan |
 | Utilization at the floorplan | slice 48%, delivery 46% | 47.99%, 45.98% | `make check-targets` | met |
 | Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
