@@ -106,7 +106,15 @@ $(eval $(call stage_rule,3_4_scan_chains,3_3_detail_place,$(SCAN_STITCH)))
 $(eval $(call stage_rule,4_1_clock_tree,3_4_scan_chains,$(SDC)))
 $(eval $(call stage_rule,5_1_global_route,4_1_clock_tree,$(SDC)))
 $(eval $(call stage_rule,5_2_detail_route,5_1_global_route,))
-$(eval $(call stage_rule,5_3_fill,5_2_detail_route,))
+$(eval $(call stage_rule,5_3_timing_eco,5_2_detail_route,$(SDC) flow/scripts/timing_eco_extract.tcl))
+
+# The timing ECO stage is in development and off unless TIMING_ECO=1: the
+# detailed route after it takes up every net of the block again instead of
+# the changed ones (runs/timing_eco.rst). An ECO layout's patch is counted
+# against its bound, so it never runs this stage.
+TIMING_ECO ?= 0
+ROUTED_STAGE := $(if $(filter 0,$(TIMING_ECO)),5_2_detail_route,5_3_timing_eco)
+$(eval $(call stage_rule,5_4_fill,$(ROUTED_STAGE),))
 
 .PHONY: floorplan place cts groute route final
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -123,11 +131,11 @@ FINAL_FILES := $(addprefix $(BUILD)/final,.odb .def .v $(foreach corner,$(CORNER
 
 $(FINAL_FILES) &: $(BUILD)/stamps/final
 	@echo "== $(LEVEL): final"
-	CORNERS="$(CORNERS)" STAGE_IN=$(BUILD)/5_3_fill.odb $(OPENROAD) flow/scripts/final.tcl \
+	CORNERS="$(CORNERS)" STAGE_IN=$(BUILD)/5_4_fill.odb $(OPENROAD) flow/scripts/final.tcl \
 	    > $(BUILD)/logs/6_1_final.log 2>&1 || { tail -40 $(BUILD)/logs/6_1_final.log; exit 1; }
 
-$(BUILD)/stamps/final: $(BUILD)/5_3_fill.odb $(SDC) FORCE
-	@$(STAMP) $@ $(BUILD)/5_3_fill.odb $(SDC) flow/scripts/final.tcl $(COMMON_TCL)
+$(BUILD)/stamps/final: $(BUILD)/5_4_fill.odb $(SDC) FORCE
+	@$(STAMP) $@ $(BUILD)/5_4_fill.odb $(SDC) flow/scripts/final.tcl $(COMMON_TCL)
 
 # GDS streamed by KLayout from the final DEF with the platform's layer map.
 # The technology file names its LEFs relative to the DEF's folder, or the

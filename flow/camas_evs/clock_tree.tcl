@@ -34,11 +34,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # Repeat the long scan nets that stitching added after placement repair, such
-# as chain 16 from the east slice back to the west edge. The slew margin
-# covers the routed wires, on which a high-fanout net came 5% over.
+# as chain 16 from the east slice back to the west edge, and split the nets
+# of many loads. Sign-off's extraction reads slew well above the placement
+# estimate: 315 ps against 221 ps on the 90 um net broadcast_valid[2], and
+# 357 ps against 202 ps at the far loads of a net of 109 loads. The slew
+# margin covers the first kind, and the fanout bound the second, which no
+# margin here covers.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length -slew_margin 15 -cap_margin 15
+set_max_fanout $max_fanout [current_design]
+repair_design -max_wire_length $max_wire_length -slew_margin 35 -cap_margin 15
 detailed_placement
 read_sdc $::env(SDC)
 
@@ -115,6 +120,51 @@ foreach clock {clk ring_clk} {
     }
 }
 
+# Split the sinks of each copy among BUFx8 leaf buffers, 14 sinks to a leaf
+# as in the built trees. The tree builder builds no tree behind a copy, and
+# the 56 registers on clone_1_clk_registers_root saw 71 ps of clock slew at
+# the typical corner on the one net (limit 60 ps).
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set copies {}
+foreach inst [$block getInsts] {
+    if {[string match clone_*_registers_root [$inst getName]]} {
+        lappend copies $inst
+    }
+}
+foreach copy $copies {
+    set feed [[$copy findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set leaves [expr {([llength $loads] + 13) / 14}]
+    set size [expr {([llength $loads] + $leaves - 1) / $leaves}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set index 0} {$index < $leaves} {incr index} {
+        set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set leaf [odb::dbInst_create $block $leaf_master [$copy getName]_leaf_$index]
+        set net [odb::dbNet_create $block [$copy getName]_leaf_$index]
+        $net setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$leaf findITerm A] connect $feed
+        [$leaf findITerm Y] connect $net
+        $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+    }
+    puts "[$copy getName]: [llength $loads] sinks split among $leaves leaf buffers"
+}
+
 # Buffer every clock wire longer than 40 um
 repair_clock_nets -max_wire_length 40
 detailed_placement
@@ -176,15 +226,53 @@ proc partition_arrivals {clock} {
     return $arrivals
 }
 
-# Mean arrival at the top's own registers of a clock, at the slow corner in ps
-proc register_arrival {clock} {
+# Root buffer of a register's clock, found back through the tree's buffers
+# and clock gates
+proc clock_root {pin clock} {
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[string match ${clock}_registers_root $name] || [string match clone_*_${clock}_registers_root $name]} {
+            return $name
+        }
+        set pin ""
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] in {A CLK}} {
+                set pin $input
+            }
+        }
+        if {$pin eq ""} {
+            return ""
+        }
+    }
+}
+
+# Clock pins of the top's own registers of a clock, by root buffer
+proc register_roots {clock} {
     global partitions
+    set roots {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $partitions} {
+            continue
+        }
+        set root [clock_root $pin $clock]
+        if {$root ne ""} {
+            dict lappend roots $root $pin
+        }
+    }
+    return $roots
+}
+
+# Mean arrival at a list of clock pins, at the slow corner in ps
+proc register_arrival {pins} {
     estimate_parasitics -placement
     set values {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ni $partitions} {
-            lappend values [get_property $pin arrival_max_rise]
-        }
+    foreach pin $pins {
+        lappend values [get_property $pin arrival_max_rise]
     }
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -193,6 +281,12 @@ proc register_arrival {clock} {
 # early pin, about 25 ps each, until they are within 10 ps. Then delay the
 # top's registers to the partitions' mean with BUFx12 buffers in front of
 # their root buffer.
+#
+# Pad each copy of a root on its own registers too. A copy stands beside its
+# sinks, far from the root and behind wire buffers of its own, so a chain in
+# front of the root never reached it. In run 38 the 56 registers behind
+# clone_1_clk_registers_root stayed 420 ps early, which pulled the top's
+# mean down, and the other registers were padded 65 ps past the partitions.
 set_propagated_clock [all_clocks]
 foreach clock {clk ring_clk} {
     set arrivals [partition_arrivals $clock]
@@ -218,21 +312,23 @@ foreach clock {clk ring_clk} {
         puts [format "  %-24s registers at %6.1f ps" $name $arrival]
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    puts [format "Clock %s: partition pins balanced with %d buffers, partitions at %.1f ps" $clock $added $mean]
 
-    set root [$block findInst ${clock}_registers_root]
-    set roots [get_pins -of_objects [get_nets -of_objects [get_pins ${clock}_registers_root/A]] -filter "direction == input"]
-    set pad 0
-    set registers [register_arrival $clock]
-    while {$registers < $mean - 10.0 && $pad < 40} {
-        lassign [$root getLocation] x y
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $roots \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${clock}_registers_pad_$pad
-        incr pad
-        detailed_placement
-        set registers [register_arrival $clock]
+    dict for {root pins} [register_roots $clock] {
+        set inst [$block findInst $root]
+        set pad 0
+        set registers [register_arrival $pins]
+        while {$registers < $mean - 10.0 && $pad < 40} {
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $root/A] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${root}_pad_$pad
+            incr pad
+            detailed_placement
+            set registers [register_arrival $pins]
+        }
+        puts [format "Clock %s: %d registers behind %s at %.1f ps after %d pad buffers" \
+            $clock [llength $pins] $root $registers $pad]
     }
-    puts [format "Clock %s: partition pins balanced with %d buffers, partitions at %.1f ps, top registers at %.1f ps after %d pad buffers" \
-        $clock $added $mean $registers $pad]
 }
 detailed_placement
 
@@ -243,6 +339,14 @@ detailed_placement
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 estimate_parasitics -placement
+
+# Remove the functional false paths of the scan ports before reading the
+# shift SDC. A second read_sdc adds to the exceptions of the first, so in
+# run 38 this repair still saw the scan ports as false paths and left
+# scan_in[16] to u_slice0/scan_in[3] and scratch[13] to scan_out[15] 121
+# and 256 ps short at sign-off.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 
 # Give the scan inputs 60 ps more hold margin than the rest. The first flop

@@ -19,6 +19,9 @@ set bump_pad 16.0
 set place_density 0.60
 set max_wire_length 150
 
+# Most loads on one data net after the clock tree stage's repair
+set max_fanout 32
+
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
