@@ -31,21 +31,21 @@ camas_evs,setup_slack_ns,-0.282487
 camas_evs,synth_cells,2760
 camas_evs,timed_endpoints,5405
 camas_evs,wire_length_um,263273
-camas_slice,bench_cycles,11966
-camas_slice,bench_delivery_mevents_per_s,900.1
+camas_slice,bench_cycles,11007
+camas_slice,bench_delivery_mevents_per_s,897.4
 camas_slice,bench_enqueue_mevents_per_s,900.1
-camas_slice,bench_window_end_ns,11006.7
-camas_slice,bench_window_start_ns,9895.7
-camas_slice,cell_area_um2,7755.16
+camas_slice,bench_window_end_ns,10877.2
+camas_slice,bench_window_start_ns,9766.25
+camas_slice,cell_area_um2,7651.6
 camas_slice,core_area_um2,16891.2
 camas_slice,die_area_um2,17459.6
 camas_slice,excepted_endpoints,8198
 camas_slice,exceptions,20
-camas_slice,hold_slack_ns,-0.107524
+camas_slice,hold_slack_ns,-0.02433
 camas_slice,max_delays_ns,1.111
 camas_slice,period_ns,1.111
-camas_slice,power_mw,13.8552
-camas_slice,setup_slack_ns,-0.439423
+camas_slice,power_mw,11.8946
+camas_slice,setup_slack_ns,-0.063295
 camas_slice,synth_cells,54971
 camas_slice,timed_endpoints,24586
-camas_slice,wire_length_um,530342
+camas_slice,wire_length_um,463836

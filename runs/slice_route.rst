@@ -122,17 +122,54 @@ without overflow and detoured no clock net; its route map
 (``camas_slice_route_map.png``) has no crowding at the macros and up to
 126% of the tracks in the pick and consumer logic in the middle.
 
-RUN36DRT
+Run 36's detailed route left 27,907 markers after its first iteration and
+5,986 after its second, and the machine's out-of-memory killer ended it in
+the third (21.7 GB, while other runs shared the machine). Run 40 routed the
+same global route database again with the machine to itself (12 threads,
+peak 23 GB) and ended with no marker after eight iterations, about 95
+minutes in all::
 
-===============================  ===================  ===================
-Slice                            Run 30               Run 36
-===============================  ===================  ===================
-Floorplan                        macro columns, west  macro row, north
-Clock tree stage                 2 hours              48 minutes
-Setup WNS after the tree (ps)    -94.1 (run 27)       -59.7
-Extra global route iterations    40                   3
-Setup WNS on global routes (ps)  -527.2               -45.2
-Setup TNS on global routes (ns)  n/a                  -2.9
-Hold WNS on global routes (ps)   n/a                  -6.8
-Clock skew, slow (ps)            267                  145
-===============================  ===================  ===================
+    [INFO DRT-0199]   Number of violations = 5986.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The last five markers (shorts on M2 and M4, a spacing on M3) lay beside the
+VSS straps at x = 80 to 83 um, in the middle of the slice, and stood through
+two iterations before the stubborn-tile pass cleared them. Fill, the final
+stage and the views followed without the timing ECO stage
+(``timing_eco.rst``), and ``signoff run`` judged the result.
+
+Every check but slack passes, DRC, LVS, clocks and electrical included. The
+routed slack is 18 ps worse than on the global routes, and the worst paths
+still come from the pick logic into the consumers' room flags::
+
+    fail setup/func/SS: -0.063295 ns (at least 0), u_pick.last_consumer_onehot[27]$_SDFFE_PP0P_/QN to u_consumers.g_consumer[8].room_flag$_SDFF_PP0_/D; 451 of 12101 endpoints miss, by 6.783 ns in all
+    fail output_hold/func/FF: -0.010175 ns (at least 0), u_output.consumer_n[0]$_SDFF_PP1_/QN to out_cq[0]; 152 of 189 endpoints miss, by 0.7066 ns in all
+    fail hold/shift/SS: -0.02433 ns (at least 0), scan_in[2] to g_queue[21].u_queue.u_cache.number[10]$_SDFF_PP0_/SI; 2 of 12102 endpoints miss, by 0.02511 ns in all
+
+The shift hold miss at ``scan_in[2]`` is the blind spot of the flow's shift
+hold repair that ``timing_eco.rst`` describes. Output hold at the fast
+corner misses at 152 of the 189 outputs by up to 10.2 ps, because the output
+registers stand beside their pins and the global-route repair's 5 ps margin
+did not cover the extracted wires.
+
+===============================  ===================  ===================  ===================
+Slice                            Run 30               Run 36               Run 40
+===============================  ===================  ===================  ===================
+Floorplan                        macro columns, west  macro row, north     as run 36
+Clock tree stage                 2 hours              48 minutes           as run 36
+Setup WNS after the tree (ps)    -94.1 (run 27)       -59.7                as run 36
+Extra global route iterations    40                   3                    as run 36
+Setup WNS on global routes (ps)  -527.2               -45.2                as run 36
+Setup TNS on global routes (ns)  n/a                  -2.9                 as run 36
+Hold WNS on global routes (ps)   n/a                  -6.8                 as run 36
+Clock skew, slow (ps)            267                  145                  as run 36
+Router markers                   352                  5,986 (stopped)      0
+Setup WNS, sign-off (ps)         -439.4               n/a                  -63.3
+Setup TNS, sign-off (ns)         -242.3               n/a                  -6.78
+Hold WNS, sign-off (ps)          -107.5               n/a                  -24.3 (shift)
+Clock pin slew, TT (ps)          764.2                n/a                  43.3
+IR drop, VDD                     0.36%                n/a                  0.145%
+Checks failed at sign-off        slack and 5 more     n/a                  slack only
+===============================  ===================  ===================  ===================
