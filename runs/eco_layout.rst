@@ -1,28 +1,108 @@
 Layout of the delivery partition's ECOs
 =======================================
 
-The layout stage of the two functional ECOs (``flow/eco``) was developed on
-a copy of run 31's routed delivery partition, since run 35 was still being
-built. It finds the patch by function: every net of the database and of a
+The layout stage of the two functional ECOs (``flow/eco``) patches the
+routed delivery partition by function: every net of the database and of a
 structural netlist of each revision gets a signature over 2,048 random
-patterns, and endpoints whose signatures differ are patched
-(``flow/eco/README.rst``).
+patterns, and the endpoints whose signatures differ are patched
+(``flow/eco/README.rst``). It was developed on a copy of run 31 and then run
+on a copy of run 35 in a build folder of its own (its ``base`` held run
+35's ``final.odb``, ``5_2_detail_route.odb``, ``scan_chains.txt`` and
+``synth.v``). The runs on run 35 are ECO runs A to C.
 
-For ECO 1 on that copy, the comparison and patch converge, and every
-endpoint of the database then agrees with the changed netlist::
+Patch size
+----------
 
-    ECO compare: 8673 endpoints, 375 changed, 10219 cells protected
-    ECO round 2: 707 cells added, 339 pins rewired, 56 cells removed, 0 endpoints left
+On the copy of run 31 the patch for ECO 1 matched every endpoint but added
+707 cells. Most of the 375 changed endpoints are the delivery data
+registers behind the merge select. ABC had spread the candidate terms of
+the merge through the data multiplexers, the history pushes and the share
+counts, so no small set of named nets carried the grant alone. The
+substitution step took nets of single grant bits first and left 219
+endpoints differing, and the rounds of rectification then copied the rest
+of the structural netlist's cones.
 
-The patch is far larger than the 300 cells that an ECO may add or move.
-Synthesized alone, ECO 1 adds about 36 cells, so the substitution and
-rectification rounds copy much more of the structural netlist than the
-change needs; this is the first thing to shrink.
+The stage now gates key points (``flow/eco/rev1.points``,
+``flow/eco/rev2.points``) and drops the substitution step. For ECO 1 the key
+points are the four slice heads (``g_slice[i].u_fifo.head_valid``), hidden
+from the merge while a release goes first. The 12 database nets that carry
+a head's valid bit, in either polarity, get one gate each, and their 57
+logic loads move to it. The loads that the FIFO clock gates and the error
+register read go back, and one round finishes the new flop and the
+round-robin register (ECO run A)::
 
-The first full try stopped on a missing net in the stage script. The second
-ran for 66 minutes and stopped in detailed routing with ``DRT-1231`` (a pin
-without an access point, on ``g_slice[1].u_fifo.g_entry[3].word[85]/D``)
-with 751 violations left. The third destroys the wires of the touched nets
-and of 4,698 nets on the cells beside the new ones, and was still in
-detailed routing at the end of this work. No ECO revision has been routed,
-signed off or handed off, and ECO 2 has not been laid out.
+    ECO compare: 8673 endpoints, 375 changed, 10182 cells protected
+    ECO key point: g_slice\[0\].u_fifo.head_valid and_not u_merge.release_first on 2 database nets, 13 loads moved
+    ECO key points: 34 endpoints upset, 40 loads given their old signal again
+    ECO key points: 17 cells added, 17 pins rewired, 1 cells removed, 6 endpoints left
+    ECO round 1: 61 cells added, 20 pins rewired, 3 cells removed, 0 endpoints left
+    ECO place: 61 cells placed, 198 fillers removed
+
+The 61 cells are the flop ``u_reorder.crowded``, about 35 cells of its
+next state copied from the structural netlist, and the gates. Each new cell
+is placed on the fillers nearest its aim, so no start cell moves. The flop
+joins ``clknet_leaf_28_clk_regs`` beside ``u_share.g_count[6].count[0]``
+(2.3 um) and scan chain 0 after ``u_registers.g_share[6].value[1]``
+(1.6 um).
+
+For ECO 2 the key point is ``u_completion.token_valid``, gated with
+``u_completion.holds_entry`` where the history lists read it. On the patched
+and globally routed ``rev1`` database of ECO run A, which was kept before
+detailed routing, it matched every endpoint (ECO run C)::
+
+    ECO compare: 8675 endpoints, 170 changed, 14558 cells protected
+    ECO key point: u_completion.token_valid and u_completion.holds_entry on 2 database nets, 10 loads moved
+    ECO key points: 9 endpoints upset, 5 loads given their old signal again
+    ECO round 1: 37 cells added, 8 pins rewired, 1 cells removed, 0 endpoints left
+
+===============================  ===================  ===========  ===========
+Figure                           ECO 1, run 31 copy   ECO 1 (A)    ECO 2 (C)
+===============================  ===================  ===========  ===========
+endpoints changed                375                  375          170
+cells added                      707                  61           37
+cells removed                    56                   3            1
+start cells moved                not counted          0            not placed
+fillers removed                  11,035               198          not placed
+nets touched                     1,110                106          not routed
+===============================  ===================  ===========  ===========
+
+Routing
+-------
+
+These tries ran beside other layouts with the router held to 8 GB, and the
+router's memory grows with every tile of the die that it walks, whatever it
+routes there. Run 35's own detailed routing peaked at 11.1 GB. The tries
+below are ECO run A (1) and ECO run B (2 to 6), all on the same patch.
+
+=====  ============================================  =======  =======================================
+Try    What the router saw                           Threads  Memory, and how it ended
+=====  ============================================  =======  =======================================
+1      every net, 45 wires destroyed                 3        2.5 GB after pin access, 10.0 GB at
+                                                              10% of the first pass, stopped
+2      106 touched and 231 freed nets, 28,625 held   3        7.7 GB at 60%, stopped at the 8 GB
+       as special wires                                       limit
+3      as 2                                          2        7.9 GB at 70%, stopped
+4      as 2, held nets with metal only in a          3        7.9 GB at 65%, stopped
+       74 by 103 um region
+5      as 4, 89 freed nets, global cells cut to      3        0 markers after 3 passes, peak 7.86 GB,
+       78.7 by 124.6 um                                       then a crash in the write-back
+6      scratch copy, held nets without pins or       3        576 markers after the first pass,
+       guides, 195 nets to route                              stopped at 8.31 GB in the third
+=====  ============================================  =======  =======================================
+
+Try 5 routed clean, but the router crashed while it wrote back::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+The router's writer sets a null access point on every pin of a special net,
+and before it writes the new routes it destroys the wire of every net whose
+first path is not fixed, special nets included. A held net therefore cannot
+stay in the database that is kept, and try 6 on a scratch copy did not
+converge either. The stage therefore routes the whole block again, as try 1
+did, with the wires of every untouched net kept: the router then needs
+about 10 GB, which the machine has when the ECO runs with the slice's
+layout alone beside it. ``make signoff`` runs it that way; no ECO revision
+had been routed, signed off or handed off when this record was written.

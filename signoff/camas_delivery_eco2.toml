@@ -1,12 +1,14 @@
 # Camas-EVS delivery partition, ECO 2, orphan completion
 include = "signoff/camas_delivery.limits.toml"
-design = "designs/camas_delivery_eco2.json"
+design = "$description"
 
-# The ECO layouts and the base, which -D eco_root=FOLDER and -D base=FOLDER
-# move for a trial layout
+# The ECO layouts, the base and the design description, which -D eco_root,
+# -D base and -D description move for a trial layout. A description names
+# its RTL copies under its own build root.
 [vars]
 eco_root = "build/eco"
 base = "build/camas_delivery"
+description = "designs/camas_delivery_eco2.json"
 
 [files]
 synth = "$eco_root/camas_delivery_rev2/synth.v"

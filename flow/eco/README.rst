@@ -21,7 +21,7 @@ first. ``ECO_BASE`` names the routed base folder (``build/camas_delivery``
 by default), and ``BUILD_ROOT`` moves every ECO folder, so a trial on a
 copy of the base looks like this::
 
-    make eco-layout BUILD_ROOT=build/trial ECO_BASE=build/trial/base
+    make eco-layout BUILD_ROOT=build/trial ECO_BASE=build/trial/base THREADS=3
 
 The base folder must hold ``final.odb`` and ``scan_chains.txt``. For each
 revision the make rules run these steps:
@@ -33,11 +33,20 @@ revision the make rules run these steps:
    each RTL gate and with the RTL's wire names, into ``structure.v``, and
    ``netlist.tcl`` lists it as ``structure.txt``. The same is done for the
    RTL that the start database was built from.
-4. ``eco.tcl`` patches the start database and routes it
+4. ``eco.tcl`` patches the start database's ``final.odb`` and routes it
    (``5_2_detail_route.odb``).
 5. The Makefile's fill, final, GDS and view rules run in the revision's
-   folder, with the ECO stage's database taken as it is.
+   folder with ``TIMING_ECO=0``, so fill reads the ECO stage's database as
+   it is and no timing repair adds cells to the patch.
 6. ``scripts/scan_shift.py`` shifts every chain of ``final.v``.
+
+``make eco-signoff`` copies each design description into the ECO folder
+with its RTL paths moved there, and passes it with ``-D description``. You
+do the same for a sign-off run of your own::
+
+    signoff run signoff/camas_delivery_eco1.toml -D eco_root=build/trial/eco \
+        -D base=build/trial/base -D description=build/trial/eco/camas_delivery_eco1.json \
+        --out build/trial/signoff_eco1
 
 Finding the patch
 -----------------
@@ -53,36 +62,51 @@ agree.
 
 An endpoint is a register's data pin, a clock gate or macro input, or an
 output port. An endpoint whose database signature differs from the changed
-netlist's is changed. The cones of the other endpoints are protected, and
-no cell in them is rewired.
+netlist's is changed, and the cones of the other endpoints are protected.
 
-The patch is found in two parts:
+The patch is made in two parts:
 
-* Substitution. A named wire of the RTL whose function the ECO changes
-  (the FIFO pops, the release grant) often has its old function on a
-  database net. The stage moves the loads of such nets to the new signal,
-  built from the structural netlist. It also tries named wires next to the
-  change gated by a changed signal with one cell, such as a candidate bit
-  masked by the release priority. Each step takes the substitution that
-  removes the most differing patterns at the endpoints for its cells, and
-  no substitution may upset an endpoint that agrees.
+* Key points. Each revision has a file of key points
+  (``flow/eco/rev1.points``, ``flow/eco/rev2.points``), one line each, that
+  names a signal of the netlists and a signal of the changed netlist that
+  gates it. Every database net that carries the key point's function, or
+  its inverse, gets one AND or OR cell with the gate signal, and its logic
+  loads move to that cell. An endpoint that agreed before and differs now
+  gets its loads of the gate cells back, and the endpoints are compared
+  again.
 * Rounds of rectification. For each endpoint that still differs, a cell of
   the old cone is rewired at the inputs that give it the new function, or
   a cell of the structural netlist is copied where no database net carries
   the signal. A round works on the signatures from before its own edits, so
-  a later round mends what it upset.
+  a later round mends what it upset. The stage stops if any endpoint still
+  differs after four rounds.
 
-Every round ends by comparing all endpoints again. The stage stops if any
-endpoint still differs after four rounds.
+A key point lies where the change enters a narrow part of the logic, ahead
+of the wide data paths that it steers.
+
+========  ======================================  ======================================
+Revision  Key point                               Gate
+========  ======================================  ======================================
+rev1      ``g_slice[0..3].u_fifo.head_valid``     and with ``~u_merge.release_first``
+rev2      ``u_completion.token_valid``            and with ``u_completion.holds_entry``
+========  ======================================  ======================================
+
+In ``rev1`` a slice head is hidden from the merge while a release goes
+first, so the grant, the pops, the credit and the history pushes follow
+without a change to the data multiplexers. The round-robin register
+``u_merge.after_last`` and the new flop ``u_reorder.crowded`` are left to
+the rounds. In ``rev2`` the history lists see a token only when its list
+holds an entry, and the rounds build ``u_completion.orphan`` and
+``u_registers.status``.
 
 Placement, clock and scan
 -------------------------
 
 Each new cell is aimed at the mean place of the cells that drive it and
-read it, and fillers around the aim are removed until there is room for
-twice its width. Detailed placement then legalizes the new cells with every
-other cell locked, and the locked cells are placed again after it, so no
-start cell moves.
+read it. It is placed on the run of abutting fillers nearest its aim that
+is at least as wide as the cell, with the row's orientation, and only the
+fillers under it are removed. No start cell moves, and the fill stage fills
+what is left of the run.
 
 A new flop is the scan twin (SDFHx1) of its flop. Its clock pin joins the
 leaf net of the nearest flop on the same clock source, and it is spliced
@@ -94,28 +118,31 @@ Routing
 -------
 
 The stage starts incremental global routing before its first edit, destroys
-the wires of every net that it touched, and ends incremental global
-routing, which routes those nets again. Detailed routing then runs on the
-whole block. If it stops with DRT-1231, a pin without an access point on a
-net that the patch did not touch, the stage destroys the wires of the nets
-that the message names and routes again, up to three times.
+the wires of every net that it touched and of every net on a cell within
+0.5 um of a new cell, because the new cell's pins and blockages may now lie
+under them, and ends incremental global routing, which routes those nets
+again. Detailed routing then runs on the whole block and keeps every wire
+that is left. If it stops with DRT-1231, a pin without an access point, the
+stage destroys the wires of the nets on the cells within 0.5 um of each
+named pin and routes again, up to three times. The router needs about 10 GB
+on the delivery partition.
 
 Outputs
 -------
 
-==========================  ====================================================
-File in the revision folder Content
-==========================  ====================================================
-``synth.v``                 the revision's synthesized netlist
-``structure.v``,            structural netlist and its listing
+============================  ====================================================
+File in the revision folder   Content
+============================  ====================================================
+``synth.v``                   the revision's synthesized netlist
+``structure.v``,              structural netlist and its listing
 ``structure.txt``
-``5_2_detail_route.odb``    patched and routed database
-``scan_chains.txt``         chains with the new flops
-``eco_figures.txt``         changed endpoints, cells added, removed and moved,
-                            pins rewired, flops and fillers, seconds a step
-``final.*``, ``*.lef``,     as for the base (``flow/README.rst``)
+``5_2_detail_route.odb``      patched and routed database
+``scan_chains.txt``           chains with the new flops
+``eco_figures.txt``           changed endpoints, cells added, removed and moved,
+                              pins rewired, flops and fillers, seconds a step
+``final.*``, ``*.lef``,       as for the base (``flow/README.rst``)
 ``*.lib``
-==========================  ====================================================
+============================  ====================================================
 
 The sign-off configurations ``signoff/camas_delivery_eco1.toml`` and
 ``signoff/camas_delivery_eco2.toml`` hold each revision to the base by a

@@ -40,8 +40,9 @@ lap compare
 set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
 global_route -start_incremental
 
-# Patch the changed cones and remove what no longer drives anything
-eco_run $changed
+# Gate the key points, patch what still differs and remove what no longer
+# drives anything
+eco_run $changed [eco_read_points $::env(ECO_POINTS)]
 set new_insts [lmap name $::eco::added {$block findInst $name}]
 foreach name $::eco::added {
     puts "  added $name ([[[$block findInst $name] getMaster] getName])"
@@ -51,11 +52,10 @@ foreach name $::eco::removed {
 }
 lap patch
 
-# Place the new cells in room cleared near their neighbours
+# Place the new cells on fillers near their neighbours
 set aims [eco_aims $new_insts]
-set fillers [eco_clear_room $aims]
-puts "ECO place: $fillers fillers removed to make room"
-eco_place $new_insts $aims
+set fillers [eco_place $new_insts $aims]
+puts "ECO place: [llength $new_insts] cells placed, $fillers fillers removed"
 check_placement -verbose
 global_connect
 lap place
@@ -78,6 +78,9 @@ set neighbours [eco_free_neighbours $new_insts [expr {[$block getDbUnitsPerMicro
 puts "ECO route: wires of $neighbours nets on cells beside the new ones destroyed"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 lap global_route
+
+# Route the whole block. The router keeps every wire that is left and
+# routes the nets whose wires were destroyed.
 eco_detailed_route $build
 set markers [detailed_route_num_drvs]
 puts "Router violations: $markers"

@@ -5,8 +5,8 @@
 ECO_LEVEL := camas_delivery
 ECO_BASE ?= $(BUILD_ROOT)/$(ECO_LEVEL)
 ECO_LAYOUTS := $(BUILD_ROOT)/eco
-ECO_STAGE_SCRIPTS := flow/eco/eco.tcl flow/eco/eco_patch.tcl flow/scripts/load.tcl flow/scripts/util.tcl \
-    flow/$(ECO_LEVEL)/settings.tcl
+ECO_STAGE_SCRIPTS := flow/eco/eco.tcl flow/eco/eco_patch.tcl flow/scripts/load.tcl \
+    flow/scripts/util.tcl flow/$(ECO_LEVEL)/settings.tcl
 ECO_STRUCTURE_SCRIPTS := flow/eco/structure.tcl flow/eco/gates.v flow/eco/netlist.tcl
 ECO_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -35,7 +35,7 @@ eco-layout-rev1 eco-layout-rev2: eco-layout-%:
 	$(ECO_MAKE) synth LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$*) \
 	    RTL_FILES="$$(ls $(ECO_RTL_$*)/delivery/*.v $(ECO_RTL_$*)/common/*.v | sort | tr '\n' ' ')"
 	$(ECO_MAKE) $(call eco_layout,$*)/5_2_detail_route.odb
-	$(ECO_MAKE) final views LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$*) \
+	$(ECO_MAKE) final views LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$*) TIMING_ECO=0 \
 	    -o $(call eco_layout,$*)/5_2_detail_route.odb
 	@echo "== $(ECO_LEVEL) $*: scan shift"
 	python3 scripts/scan_shift.py --netlist $(call eco_layout,$*)/final.v \
@@ -44,13 +44,17 @@ eco-layout-rev1 eco-layout-rev2: eco-layout-%:
 	@tail -3 $(call eco_layout,$*)/logs/scan_shift.log
 	@cat $(call eco_layout,$*)/eco_figures.txt
 
-# Sign-off of both revisions, each whole and to its end
+# Sign-off of both revisions, each whole and to its end. Each design
+# description is copied with its RTL paths under the ECO folder.
 eco-signoff: eco-layout
 	status=0; \
 	for revision in 1 2; do \
 	    echo "== $(ECO_LEVEL) ECO $$revision: sign-off"; \
+	    sed 's#"build/eco/#"$(ECO_LAYOUTS)/#' designs/$(ECO_LEVEL)_eco$$revision.json \
+	        > $(ECO_LAYOUTS)/$(ECO_LEVEL)_eco$$revision.json; \
 	    $(SIGNOFF) signoff/$(ECO_LEVEL)_eco$$revision.toml -D eco_root=$(ECO_LAYOUTS) -D base=$(ECO_BASE) \
-	        --out build/signoff/$(ECO_LEVEL)_eco$$revision || status=1; \
+	        -D description=$(ECO_LAYOUTS)/$(ECO_LEVEL)_eco$$revision.json \
+	        --out $(BUILD_ROOT)/signoff/$(ECO_LEVEL)_eco$$revision || status=1; \
 	done; \
 	exit $$status
 
@@ -68,10 +72,10 @@ $(call eco_layout,$(1))/structure.v: $(call eco_layout,$(1))/stamps/structure
 	    > /dev/null 2>&1 || { tail -20 $(call eco_layout,$(1))/logs/structure.log; exit 1; }
 
 $(call eco_layout,$(1))/stamps/structure: $(call eco_rtl,$(1)) FORCE
-	@$(STAMP) $$@ $(call eco_rtl,$(1)) $(ECO_STRUCTURE_SCRIPTS)
+	@$$(STAMP) $$@ $(call eco_rtl,$(1)) $(ECO_STRUCTURE_SCRIPTS)
 
 $(call eco_layout,$(1))/structure.txt: $(call eco_layout,$(1))/structure.v
-	LEVEL=$(ECO_LEVEL) ECO_NETLIST_IN=$$< ECO_NETLIST_OUT=$$@ $(OPENROAD) flow/eco/netlist.tcl \
+	LEVEL=$(ECO_LEVEL) ECO_NETLIST_IN=$$< ECO_NETLIST_OUT=$$@ $$(OPENROAD) flow/eco/netlist.tcl \
 	    > $(call eco_layout,$(1))/logs/structure_listing.log 2>&1 \
 	    || { tail -20 $(call eco_layout,$(1))/logs/structure_listing.log; exit 1; }
 endef
@@ -81,18 +85,18 @@ define eco_stage_rule
 $(call eco_layout,$(1))/5_2_detail_route.odb: $(call eco_layout,$(1))/stamps/eco
 	@echo "== $(ECO_LEVEL) $(1): ECO stage on $(ECO_START_$(1))/final.odb"
 	@mkdir -p $(call eco_layout,$(1))/logs
-	LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$(1)) SDC=$(SDC_$(ECO_LEVEL)) ECO_NAME=$(1) \
+	LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$(1)) SDC=$$(SDC_$(ECO_LEVEL)) ECO_NAME=$(1) \
 	    STAGE_IN=$(ECO_START_$(1))/final.odb STAGE_OUT=$$@ \
 	    ECO_NETLIST=$(call eco_layout,$(1))/structure.txt \
 	    ECO_REFERENCE=$(call eco_layout,$(ECO_REFERENCE_$(1)))/structure.txt \
 	    ECO_SYNTH=$(call eco_layout,$(1))/synth.v ECO_CHAINS_IN=$(ECO_START_$(1))/scan_chains.txt \
-	    $(OPENROAD) flow/eco/eco.tcl > $(call eco_layout,$(1))/logs/5_2_eco.log 2>&1 \
+	    ECO_POINTS=flow/eco/$(1).points $$(OPENROAD) flow/eco/eco.tcl > $(call eco_layout,$(1))/logs/5_2_eco.log 2>&1 \
 	    || { tail -40 $(call eco_layout,$(1))/logs/5_2_eco.log; exit 1; }
 
 $(call eco_layout,$(1))/stamps/eco: $(ECO_START_$(1))/final.odb $(ECO_START_$(1))/scan_chains.txt \
         $(call eco_layout,$(1))/structure.txt $(call eco_layout,$(ECO_REFERENCE_$(1)))/structure.txt \
-        $(call eco_layout,$(1))/synth.v FORCE
-	@$(STAMP) $$@ $$(filter-out FORCE,$$^) $(ECO_STAGE_SCRIPTS)
+        $(call eco_layout,$(1))/synth.v flow/eco/$(1).points FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(ECO_STAGE_SCRIPTS)
 endef
 
 $(foreach revision,base rev1 rev2,$(eval $(call eco_structure_rule,$(revision))))

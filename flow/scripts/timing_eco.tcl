@@ -171,8 +171,8 @@ destroy_wires $nets
 puts "Timing ECO: [llength $changed] cells added, resized or moved, $removed removed, [llength $nets] nets routed again"
 
 # Route the changed nets. A new cell can take the access point of a pin on
-# an untouched net, and the router then stops with DRT-1231: take that
-# net's wires off too and route again.
+# an untouched net, and the router then stops with DRT-1231: take the wires
+# off every net of that pin's cell too and route again.
 global_route -end_incremental
 global_connect
 for {set attempt 1} {1} {incr attempt} {
@@ -185,10 +185,16 @@ for {set attempt 1} {1} {incr attempt} {
     set text [read $channel]
     close $channel
     set blocked {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $blocked} {
-            lappend blocked [$iterm getNet]
+    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $blocked} {
+                lappend blocked $net
+            }
         }
     }
     if {$attempt == 3 || $blocked eq ""} {
