@@ -260,20 +260,26 @@ ci-top: ci-slice ci-delivery
 	$(SIGNOFF) signoff/camas_evs.toml --early $(BUILD_ROOT)/camas_evs/synth.v --out build/signoff/camas_evs.early
 
 # Sign-off of every level: the two partitions rebuilt side by side to their
-# GDS and views and each judged by a whole run, then the top on those views,
-# then the delivery partition's two ECO revisions on its routed base, then
-# the own checks that read the runs (flat timing, clock report, IR and the
-# targets). Every part runs to its end, and the target fails if any did.
-PARTITION_THREADS ?= 6
+# GDS and views and each judged by a whole run, the delivery partition's two
+# ECO revisions on its routed base while the slice still routes, then the
+# top on the partitions' views, then the own checks that read the runs (flat
+# timing, clock report, IR and the targets). Every part runs to its end, and
+# the target fails if any did. The thread counts are pinned so that a run
+# repeats: the slice, the longest, takes 9 of the 15 cores and the delivery
+# partition 6, and the top takes 12. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+THREADS_camas_slice ?= 9
+THREADS_camas_delivery ?= 6
+TOP_THREADS ?= 12
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-partitions $(addprefix signoff-,$(PARTITIONS))
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-partitions || status=1; \
 	echo "== camas_evs: build and sign-off"; \
-	{ $(MAKE) --no-print-directory final LEVEL=camas_evs && $(SIGNOFF) signoff/camas_evs.toml; } || status=1; \
-	echo "== camas_delivery: ECO layouts and sign-off"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	{ $(MAKE) --no-print-directory final LEVEL=camas_evs THREADS=$(TOP_THREADS) && \
+	  signoff run -j $(TOP_THREADS) $(SIGNOFF_FLAGS) signoff/camas_evs.toml; } || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -281,8 +287,14 @@ signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%:
 	@echo "== $*: build and sign-off"
-	$(MAKE) --no-print-directory final views LEVEL=$* THREADS=$(PARTITION_THREADS)
-	signoff run -j $(PARTITION_THREADS) signoff/$*.toml
+	status=0; \
+	$(MAKE) --no-print-directory final views LEVEL=$* THREADS=$(THREADS_$*) || exit 1; \
+	signoff run -j $(THREADS_$*) $(SIGNOFF_FLAGS) signoff/$*.toml || status=1; \
+	if [ $* = camas_delivery ]; then \
+	    echo "== camas_delivery: ECO layouts and sign-off"; \
+	    $(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS_$*) || status=1; \
+	fi; \
+	exit $$status
 
 # Rumur models of the protocol and the slice pick pipeline
 .PHONY: model

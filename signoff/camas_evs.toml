@@ -215,6 +215,13 @@ reason = "response held stable while the acknowledge crosses, and loaded only on
 
 # Scan
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in[16]"]
+to = ["u_slice0.scan_in"]
+modes = ["func"]
+reason = "ring chain scan input, held unused in func: every scan flop of the slice's ring chain takes its scan input only while scan_en is 1, and func holds scan_en at 0; the slice's view keeps the pin's ring_clk check because the slice's own func SDC times scan_in[3], while the top's func SDC false-paths every scan input"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -36,6 +36,12 @@ set clock_pad_buffer BUFx12_ASAP7_75t_L
 # partition's hold reads worse inside the top than alone.
 set setup_margin 10
 set hold_margin 5
+# The outputs to the delivery partition are repaired for hold on the global
+# routes against a minimum output delay of -55 ps in place of the SDC's
+# -40: run 40's extracted wires left 152 of the 189 outputs up to 10.2 ps
+# short at the fast corner after the repair had met its 5 ps margin on
+# the global routes. Clock, minimum delay, ports.
+set output_hold_ports {clk -55 {out_valid out_cq[*] out_successor[*] out_data[*]}}
 
 # Repair iteration limits. Hold repair on the delivery's clock tree made no
 # progress after iteration 3,600 of 11,400 and added 2,000 buffers

@@ -141,8 +141,14 @@ repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -
 
 # Repair hold in shift mode as well. The functional SDC leaves the scan
 # inputs untimed, so their paths to the first flop of each chain get hold
-# repair only here. Both SDCs give each port the same clock, so the
-# functional one can be read again after it.
+# repair only here. A second read_sdc adds to the exceptions of the first,
+# so the functional false paths of the scan ports are removed before the
+# shift SDC is read: without that, run 40's slice and run 35's delivery
+# partition left shift hold 24.3 and 19.1 ps short at scan_in[2] and
+# scan_in[0]. Both SDCs give each port the same clock, so the functional one
+# can be read again after it.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose

@@ -34,13 +34,23 @@ if {$route_setup_iterations > 0} {
 }
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+# A level may give some outputs a larger hold margin here, by a tighter
+# minimum output delay, because the extracted wires read slower at the fast
+# corner than the global routes. The level's SDC is read again afterwards.
+if {[info exists output_hold_ports]} {
+    lassign $output_hold_ports clock delay ports
+    set_output_delay {*}[at_mean_arrival $clock] -min $delay [get_ports $ports]
+}
 # Hold repair stops with RSZ-0060 at its buffer limit. The stage then
 # goes on, and the misses that remain show in its report and at sign-off.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose} message]} {
     puts "Hold repair stopped: $message"
 }
 
-# Hold in shift mode too, for the scan inputs, as in the clock tree stage
+# Hold in shift mode too, for the scan inputs, as in the clock tree stage,
+# with the functional false paths of the scan ports removed first
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 estimate_parasitics -global_routing
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose} message]} {
