@@ -157,6 +157,12 @@ The Makefile includes ``eco/eco.mk``, which has three targets.
 ``BUILD_ROOT`` (default ``build``) and ``THREADS`` (default 4) are taken
 from the Makefile.
 
+The top level is signed off on ``rev2`` too, with its own layout frozen and
+the ``rev2`` partition in place of the base. Its design description
+``designs/camas_evs_eco2.json`` names the ``rev2`` copies of the RTL, the top
+bench, the specification and the model. ``make eco-top-signoff`` runs that sign-off
+(Layout ECOs of the delivery partition, section Top level on rev2).
+
 The model of each copy runs with ``python3 model/camas_model.py`` and its
 tests with ``python3 -m unittest test_camas_model`` from ``model/``.
 

@@ -149,3 +149,50 @@ The sign-off configurations ``signoff/camas_delivery_eco1.toml`` and
 ``[frozen]`` table (ports, pins, pin order, outline and clock tree, with the
 new flops excepted) and to at most 300 cells added or moved. ECO 1 is
 frozen against the routed base and ECO 2 against the routed ``rev1``.
+
+Top level on rev2
+-----------------
+
+The top keeps its frozen layout in the changed revision, and only its GDS is
+made again. You sign it off with::
+
+    make eco-top-signoff
+
+which streams the top's GDS from the frozen ``build/camas_evs/final.def``
+with the ``rev2`` partition's GDS in place of the base's, into
+``build/eco/camas_evs_rev2/final.gds``, and then runs ``signoff`` with
+``signoff/camas_evs_eco2.toml`` into ``build/signoff/camas_evs_eco2``. The
+target fails if that run fails. No layout stage of the top runs again, and
+its database, netlist and parasitics stay the frozen top's. ``make
+eco-top-gds`` streams the GDS alone, and only when the DEF, a partition's
+GDS or LEF or the stream script has changed. ``ECO_TOP_BASE`` names the
+frozen top's folder (``build/camas_evs`` by default), and ``BUILD_ROOT``
+moves the others as above.
+
+The target builds none of its inputs, so you run it after these:
+
+=======================================  =================================  ========================================
+Folder                                   Files read                         Made by
+=======================================  =================================  ========================================
+``build/camas_evs``                      ``synth.v``, ``final.odb``,        ``make final LEVEL=camas_evs``
+                                         ``final.def``
+``build/camas_slice``                    ``final.gds``, LEF, Liberty        ``make final views LEVEL=camas_slice``
+``build/eco/camas_delivery_rev2``        ``final.gds``, LEF, Liberty        ``make eco-layout``
+``build/eco/rev2``                       patched RTL, bench, spec, model    ``make eco-rtl``
+``build/signoff/camas_delivery_eco2``    ``report.json``                    ``make eco-signoff``
+=======================================  =================================  ========================================
+
+The levels check of the top needs the ``rev2`` partition's own run to say
+PASS on the same GDS and RTL, so the design description
+``designs/camas_evs_eco2.json`` names the ``rev2`` copies of the RTL, the
+top bench, the specification and the model, as the partition's own does.
+The target copies it with its paths under the ECO folder and passes it with
+``-D description``, like ``eco-signoff``.
+
+A configuration can't override a file that it includes, so
+``signoff/camas_evs_eco2.toml`` repeats every setting of
+``signoff/camas_evs.toml`` and differs only in the top's GDS, the delivery
+partition's views and the design description. When you change the base
+top's configuration, you change this one alike. ``runs/signoff.csv`` has no
+row for ``camas_evs_eco2`` yet, so its record check fails until a run with
+``SIGNOFF_FLAGS=--record`` writes the rows and the file is committed.

@@ -52,7 +52,7 @@ eco-signoff: eco-layout
 	    echo "== $(ECO_LEVEL) ECO $$revision: sign-off"; \
 	    sed 's#"build/eco/#"$(ECO_LAYOUTS)/#' designs/$(ECO_LEVEL)_eco$$revision.json \
 	        > $(ECO_LAYOUTS)/$(ECO_LEVEL)_eco$$revision.json; \
-	    $(SIGNOFF) signoff/$(ECO_LEVEL)_eco$$revision.toml -D eco_root=$(ECO_LAYOUTS) -D base=$(ECO_BASE) \
+	    $(SIGNOFF) $(SIGNOFF_FLAGS) signoff/$(ECO_LEVEL)_eco$$revision.toml -D eco_root=$(ECO_LAYOUTS) -D base=$(ECO_BASE) \
 	        -D description=$(ECO_LAYOUTS)/$(ECO_LEVEL)_eco$$revision.json \
 	        --out $(BUILD_ROOT)/signoff/$(ECO_LEVEL)_eco$$revision || status=1; \
 	done; \
@@ -103,3 +103,6 @@ $(foreach revision,base rev1 rev2,$(eval $(call eco_structure_rule,$(revision)))
 $(foreach revision,rev1 rev2,$(eval $(call eco_stage_rule,$(revision))))
 
 endif
+
+# The top level on rev2, with its own layout frozen
+include flow/eco/eco_top.mk
