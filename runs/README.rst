@@ -60,8 +60,10 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 38   camas_evs       routed, trial     +19.1     0           -120.7     0         0    938         5,580   ``top_clock_trunk``
 39   camas_slice     global route      -126.2    -24,572     -18.6      0         n/a  7,474       57,296  ``slice_floorplan``
 40   camas_slice     routed, GDS       -63.3     -6,783      -24.3      0         0    7,652       58,448  ``slice_route``
+41   camas_delivery  timing ECO        -8.2      n/a         n/a        n/a       n/a  n/a         n/a     ``timing_eco``
 42   camas_evs       routed, trial     +39.5     0           +7.0       0         0    935         5,562   ``top_closure``
 43   camas_evs       routed, trial     +43.9     0           +5.2       0         0    936         5,565   ``top_closure``
+44   camas_evs       routed, GDS       +29.4     0           +12.4      0         0    not kept    5,627   ``top_closure``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery
@@ -108,9 +110,14 @@ in runs 34 and 36, 4 in run 39 and 5 in run 35.
 Run 40 routed run 36's global route database again with the machine to
 itself and went to fill, GDS, views and a whole ``signoff run`` without the
 timing ECO stage. Run 41 tried that stage on the delivery partition of run
-35 (``timing_eco``). Runs 42 and 43 are trials of the top on the same views
-as run 38, with the fixes of ``top_closure``, from run 38's scan chain
-database; their timing is the sign-off's slack group on those views.
+35 (``timing_eco``). Its setup figure is the stage's own
+on the extracted wires, before its route, which did not finish. Runs 42 and
+43 are trials of the top on the same views as run 38, with the fixes of
+``top_closure``, from run 38's scan chain database; their timing is the
+sign-off's slack group on those views. Run 44 is the top from its floorplan
+on the final views of runs 35 and 40; its figures are the final stage's, and
+its first sign-off passed every group but crossings (``top_closure``).
+Runs 40 to 44 lost their build folders when the machine was replaced.
 
 The pictures ``camas_evs_route.png`` (run 32) and
 ``camas_delivery_route.png`` (run 31) are drawn from the routed DEF files by

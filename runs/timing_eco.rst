@@ -41,10 +41,10 @@ stage saw it and mended it with one buffer::
     [INFO RSZ-0046] Found 1 endpoints with hold violations.
         final |  0 |  1 |  0 | +0.0% |  5.867 |  0.000 | u_share.g_count[20].count[5]$_SDFFE_PP0P_/SI
 
-The same false paths hide the top's shift hold misses at ``scan_in[16]``
-and ``scan_out[15]``. The clock tree and global route stages still read the
-SDCs this way. Changing them restarts every level from its clock tree, so
-that waits for the next full rebuild.
+The same false paths hid the top's shift hold misses at ``scan_in[16]``
+and ``scan_out[15]``. The top's clock tree stage removes them since run 42,
+and the partitions' clock tree and global route stages since commit
+``fa8ab71``, which restarted every level.
 
 Routing after the repair
 ------------------------
@@ -61,6 +61,16 @@ Extraction drops the router's patches from the database (the final stage
 writes its database before extracting for the same reason), so every net
 lost its patches before the route. The run was stopped. The stage now
 extracts in a session of its own and reads the SPEF.
+
+Run 41 then extracted in a session of its own and routed the changed
+nets on top of the kept wires. The router started from 416 violations,
+had 1,163 after its first iteration and 562 after the next, and then
+stopped with ``DRT-1231`` on the data pin of
+``g_slice[0].u_fifo.g_entry[2].word[109]$_DFF_P_``, whose access point a new
+hold buffer beside it had taken. The stage now destroys the wires of every
+net on such a cell and routes again, up to three times. That retry was cut
+off when the machine was replaced, and run 41's build folder was lost with
+it, so no routed database of the stage exists.
 
 On the slice (run 40), setup repair stopped on its first move with
 ``RSZ-0074`` at -63.3 ps, and hold repair left -10.66 ps at ``out_cq[0]``,

@@ -135,3 +135,48 @@ rest of the sign-off, which need the partitions' final views and GDS. The
 timing ECO stage was left out. The global route stage reads both SDCs in
 the same way as the clock tree stage did, so its shift hold repair still
 does not see the scan ports.
+
+Run 44, the top on the partitions' final views
+----------------------------------------------
+
+Run 44 built the top from its floorplan with the scripts of ``eed1426`` on
+the final views and GDS of the slice's run 40 and the delivery partition's
+run 35, at 12 threads. The clock tree stage balanced the five partitions'
+``clk`` pins at 890.1 ps and their ``ring_clk`` pins at 952.8 ps (slow
+corner, estimated wires). Setup on the global routes was +17.3 ps, the
+detailed route ended with no marker, and the final stage read +29.4 ps of
+setup and +12.4 ps of hold on the extracted layout, with 5,627 top cells.
+
+The first whole ``signoff run`` passed lock, size, structure, design, grid,
+equivalence, the RTL check, parasitics, placement, constraints, exceptions,
+the SDC check and corners. Slack, clocks, electrical, routing, macros, LVS
+and DRC passed every item and failed only on their pending rows, which
+had nothing left under them and were removed. The crossing check failed on
+one path::
+
+    scan_in[16] (async) to u_slice0.scan_in[3] (ring_clk)
+
+The top's functional SDC makes every scan input a false path, while the
+slice's view keeps the ring chain's scan input timed on ``ring_clk``,
+because the slice's own functional SDC times it. The path is static in
+func: each flop of the ring chain takes its scan input only while
+``scan_en`` is 1, which func holds at 0. The top's configuration lists it
+as a static crossing with that reason.
+
+The second whole run, with the crossing listed, was cut off when the
+machine was replaced, and the build folder was lost with it, so this
+record keeps only the figures above. The top was not judged again on
+these views, and its verdict could not have been PASS, because the
+partitions' own runs were open (``levels``).
+
+==================================  ============  ============
+Top                                 Run 43        Run 44
+==================================  ============  ============
+Partition views                     clock tree    final
+Setup, func SS (ps)                 +43.9         +29.4
+Hold, worst (ps)                    +5.2          +12.4
+Router markers                      0             0
+Top cells, routed                   5,565         5,627
+DRC, LVS                            not run       pass
+==================================  ============  ============
+
