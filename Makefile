@@ -17,6 +17,7 @@ include scripts/checks.mk
 # The delivery partition's changed revision, as patches on copies of the tree
 include eco/eco.mk
 include flow/eco/eco_flow.mk
+include flow/handoff.mk
 BUILD := $(BUILD_ROOT)/$(LEVEL)
 SDC_camas_slice ?= flow/sdc/camas_slice_func.sdc
 SDC_camas_delivery ?= flow/sdc/camas_delivery_func.sdc
@@ -262,7 +263,8 @@ ci-top: ci-slice ci-delivery
 # Sign-off of every level: the two partitions rebuilt side by side to their
 # GDS and views and each judged by a whole run, the delivery partition's two
 # ECO revisions on its routed base while the slice still routes, then the
-# top on the partitions' views, then the own checks that read the runs (flat
+# top on the partitions' views and on the changed revision's delivery
+# partition, then the own checks that read the runs (flat
 # timing, clock report, IR and the targets). Every part runs to its end, and
 # the target fails if any did. The thread counts are pinned so that a run
 # repeats: the slice, the longest, takes 9 of the 15 cores and the delivery
@@ -280,6 +282,7 @@ signoff:
 	echo "== camas_evs: build and sign-off"; \
 	{ $(MAKE) --no-print-directory final LEVEL=camas_evs THREADS=$(TOP_THREADS) && \
 	  signoff run -j $(TOP_THREADS) $(SIGNOFF_FLAGS) signoff/camas_evs.toml; } || status=1; \
+	$(MAKE) --no-print-directory eco-top-signoff THREADS=$(TOP_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

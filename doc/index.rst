@@ -2,8 +2,8 @@ Camas-EVS
 =========
 
 Camas-EVS is a hardware event scheduler built in ASAP7 at 900 MHz. Start with
-the specification, and use the interface description when you verify the
-block.
+the specification, use the interface description when you verify the block,
+and the integration guide when you build it into the chip.
 
 .. toctree::
    :maxdepth: 2
@@ -12,4 +12,5 @@ block.
    interface
    design_review
    constraints
+   integration
    model_check
