@@ -341,15 +341,16 @@ cause.
 ==================  ======================  ================================================================
 Level               Last whole sign-off     Open
 ==================  ======================  ================================================================
-``camas_delivery``  run 35, open            setup -22.8 ps at 93 endpoints in the merge, output setup
-                                            -4.6 ps, hold -1.2 ps (func) and -19.1 ps (shift), clock pin
-                                            slew 91.3 ps against 60 ps at 13 flip-flops (typical corner)
+``camas_delivery``  run 45, open            setup -15.9 ps at 71 endpoints from ``cmp_valid``, output
+                                            setup -11.3 ps at ``rel_cq[0]``, hold -9.0 ps at four FIFO
+                                            inputs, clock pin slew 118.9 ps against 60 ps at 55
+                                            flip-flops (typical corner)
 ``camas_slice``     run 40, open            setup -63.3 ps at 451 endpoints, output hold -10.2 ps at 152
                                             of 189 outputs (fast corner), shift hold -24.3 ps
-``camas_evs``       run 32, failed, on the  setup -282.5 ps and hold -239.4 ps (shift). The trials on the
-                    views of runs 30 and    partitions' clock tree views meet setup (+43.9 ps) and hold
-                    31                      (+5.2 ps) in run 43, without DRC, LVS, IR or equivalence.
-rev2                not signed off          The ECO layout had not been routed when it was last recorded.
+``camas_evs``       run 44, failed, on the  every group passed its items but one crossing, which is now
+                    views of runs 40 and    listed, and the top was not judged again; it can't pass
+                    35                      while its partitions are open
+rev2                not signed off          ECO 1's layout was still in its detailed route in run 45
 ==================  ======================  ================================================================
 
 Flat timing of the whole hierarchy missed setup by 420.1 ps and hold by

@@ -64,6 +64,8 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 42   camas_evs       routed, trial     +39.5     0           +7.0       0         0    935         5,562   ``top_closure``
 43   camas_evs       routed, trial     +43.9     0           +5.2       0         0    936         5,565   ``top_closure``
 44   camas_evs       routed, GDS       +29.4     0           +12.4      0         0    not kept    5,627   ``top_closure``
+45   camas_delivery  routed, GDS       -15.9     -372        -9.0       0         0    4,924       28,032  ``signoff_run``
+45   camas_slice     global route      -60.0     -2,984      -12.4      0         n/a  7,618       58,001  ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery
@@ -117,12 +119,17 @@ on the extracted wires, before its route, which did not finish. Runs 42 and
 sign-off's slack group on those views. Run 44 is the top from its floorplan
 on the final views of runs 35 and 40; its figures are the final stage's, and
 its first sign-off passed every group but crossings (``top_closure``).
-Runs 40 to 44 lost their build folders when the machine was replaced.
+Runs 40 to 44 lost their build folders when the machine was replaced. Run 45 is one ``make signoff`` from a
+clean checkout of ``fa8ab71`` (``signoff_run``); its slice had not finished
+its detailed route when this landed, so the slice's row gives the global
+route stage's figures. Global routing needed 5 extra iterations for the
+delivery partition and 4 for the slice.
 
 The pictures ``camas_evs_route.png`` (run 32) and
 ``camas_delivery_route.png`` (run 31) are drawn from the routed DEF files by
 ``scripts/layout_picture.py``.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level (runs 30 to 32), written by ``signoff run ... --record``; the
-``record`` check of later runs compares with it.
+``signoff.csv`` holds the main figures of the last recorded whole sign-off
+run of each level (the delivery partition's run 45, the slice's run 40 and
+the top's run 32), written by ``signoff run ... --record``; the ``record``
+check of later runs compares with it.

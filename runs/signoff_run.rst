@@ -1,0 +1,116 @@
+One make signoff from a clean checkout
+======================================
+
+Run 45 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``fa8ab71`` with an empty build folder, started at 09:47. It rebuilt both
+partitions from their RTL side by side (the slice at 9 threads, the
+delivery partition at 6), judged each with a whole ``signoff run``, and then
+went on to the delivery partition's ECO revisions. The stages of that commit
+differ from runs 35 and 40 in two places: the shift hold repair of the
+clock tree and global route stages now removes the functional false paths of
+the scan ports first, and the slice's outputs are repaired for hold against
+a minimum output delay 15 ps tighter than the SDC's.
+
+Stage times
+-----------
+
+The end time of each stage's database, with both partitions on the machine
+at once:
+
+========================  ===================  ===================
+Stage                     Slice, 9 threads     Delivery, 6 threads
+========================  ===================  ===================
+Synthesis                 8 min                1 min
+Floorplan to placement    11 min               5 min
+Clock tree                85 min               10 min
+Global route              41 min               19 min
+Detailed route            over 150 min, cut    116 min
+Final, GDS and views      not reached          7 min
+``signoff run``           not reached          23 min
+========================  ===================  ===================
+
+The slice's clock tree stage spends most of its time in setup repair after
+the tree. Its 600 moves took the worst slack from -137.4 to -71.6 ps, it stood
+at -89.1 ps (``g_queue[5].u_queue.u_cache.pinned[1]``) from move 300 to
+move 382 at least, so a lower move limit would lose little. The detailed routes take the rest. The delivery partition's route
+took 116 minutes here against 63 in run 35, where it had the machine with
+fewer other threads.
+
+Delivery partition
+------------------
+
+The delivery partition routed to no marker and signed off OPEN, with 25
+checks passing and slack and clocks open::
+
+    fail setup/func/SS: -0.01588 ns (at least 0), cmp_valid to u_completion.token[1]$_SDFFE_PP0P_/D; 71 of 15198 endpoints miss, by 0.3722 ns in all
+    fail output_setup/func/SS: -0.011266 ns (at least 0), u_completion.rel_cq[0]$_SDFF_PP0_/QN to rel_cq[0]; 3 of 215 endpoints miss, by 0.02618 ns in all
+    fail hold/func/SS: -0.009033 ns (at least 0), slice_data[315] to g_slice[1].u_fifo.g_entry[0].word[155]$_DFF_P_/D; 3 of 15196 endpoints miss, by 0.02042 ns in all
+    fail slew/func/TT: 118.86 ps (at most 60), g_slice[1].u_fifo.g_entry[0].word[141]$_DFF_P_/CLK; 55 of 7122 pins over
+
+The shift hold miss of run 35 at ``scan_in[0]`` is gone, so the shift
+mode's hold misses are now the functional paths from ``slice_data`` into the
+FIFO entries, which the global route stage's hold repair had left at
+-8.7 ps on its own estimate. The merge path of run 35 (-22.8 ps) met; the
+worst setup path is now the input ``cmp_valid`` into the enables of the
+completion token registers, which the global route stage left at -17.5 ps.
+
+The clock pin slew at the FIFO entry flops is worse than in run 35. The
+worst leaf, ``clknet_4_14__leaf_g_slice[1].u_fifo.g_entry[0].entry_clk``,
+is a BUFx12 that drives 10 flops spread over 33 um of one entry's row, so
+its M2 and M3 wire sets the slew, not its load.
+
+=================================  ===================  ===================
+Delivery partition                 Run 35               Run 45
+=================================  ===================  ===================
+Setup WNS, func SS (ps)            -22.8                -15.9
+Setup TNS (ns)                     -0.57                -0.37
+Output setup (ps)                  -4.6                 -11.3
+Hold, func, worst corner (ps)      -1.2                 -9.0
+Hold, shift, worst corner (ps)     -19.1                -9.0
+Clock pin slew, TT (ps)            91.3 at 13 pins      118.9 at 55 pins
+Router markers                     0                    0
+Cells, routed                      28,016               28,032
+IR drop (VDD)                      0.41%                0.42%
+Power (mW)                         25.1                 25.1
+Checks open                        slack, clocks        slack, clocks
+=================================  ===================  ===================
+
+Slice
+-----
+
+The slice's clock tree met the insertion target (398.8 ps for ``clk`` and
+190.8 ps for ``ring_clk`` at the slow corner), and global routing ended
+without overflow after 4 extra iterations. Setup on the global routes was
+-60.0 ps (TNS -2.98 ns), against -45.2 ps in run 36, and hold -12.4 ps. The
+output hold repair against the tighter minimum output delay added only 25
+buffers and stopped at -27.4 ps on that target (``out_data[31]``), because
+the same outputs have little setup slack, so the 15 ps margin did not make
+room at the outputs. The detailed route left 27,978 markers after its first
+iteration and 6,648 after its second (run 40: 27,907 and 5,986), and was in
+its third when this landed, more than two and a half hours after it began.
+
+ECO revisions
+-------------
+
+The ECO stage found the same patch for ECO 1 on run 45's base as on run
+35's: every endpoint of the base matched the base netlist, and the patch
+added 61 cells and removed 3. The stage counts moved start cells after its
+route, so that figure is not in yet::
+
+    ECO round 1: 61 cells added, 20 pins rewired, 3 cells removed, 0 endpoints left
+    ECO place: 61 cells placed, 198 fillers removed
+    ECO clock: u_reorder.crowded$_SDFF_PP0_ on clknet_leaf_28_clk_regs, beside u_share.g_count\[6\].count\[0\]$_SDFFE_PP0P_ (2.3 um)
+    ECO scan: u_reorder.crowded$_SDFF_PP0_ on chain 0 after u_registers.g_share\[6\].value\[1\]$_DFF_P_ (1.6 um)
+    ECO route: wires of 939 nets on cells beside the new ones destroyed
+
+The whole-block detailed route then ran with every other wire kept, at 6
+threads and about 13 GB. It left 603 markers after its first iteration and
+was in its second when this landed.
+
+What was not run
+----------------
+
+The top, its changed revision, the ECO revisions' sign-off, the own checks
+and ``make handoff`` on run 45 had not run when this landed, nor had the
+slice's final stage and sign-off. The top's latest figures are run 44's
+(``top_closure``) and the slice's run 40's (``slice_route``).

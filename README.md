@@ -12,8 +12,9 @@ macros.
 ![Top level, placed](runs/camas_evs_place.png)
 
 The picture, drawn by `scripts/layout_picture.py` (`make picture`), shows
-the top level placed on its 741 by 143 um outline in the trial of run 38
-(see [runs](runs/README.rst)): slices 0 and 1 on the west, the delivery
+the top level placed on its 741 by 143 um outline in run 44, on the final
+views of the slice's run 40 and the delivery partition's run 35 (see
+[runs](runs/README.rst)): slices 0 and 1 on the west, the delivery
 partition in the centre reaching the north edge, the mirrored slices 2 and 3
 on the east, each partition's register-file macros in blue from its own
 layout, and the top's own cells in the south and north bands. The power
@@ -28,18 +29,19 @@ come with the landing, so this commit stands as the freeze record). One such
 change followed: the top RTL joins the partitions' ring scan chains as the
 layout does (`1307e6b`).
 
-The slice has a new floorplan drawn from its data flow, and every partition
-builds its clock trees to one insertion target, so that the top's trunk
-needs little balancing. The delivery partition was rebuilt on them (run 35)
-and misses setup by 22.8 ps, hold by 19.1 ps (shift) and 1.2 ps, and
-clock slew at 13 pins. On its global routes the slice misses setup by
-45.2 ps (run 36), where the old floorplan missed by 527 ps, but its
-detailed route did not finish: it left 5,986
-markers after two iterations in the crowded logic in the middle of the
-slice, and the machine's out-of-memory killer ended the third. The top was
-rebuilt only as a trial on views from the partitions' clock tree databases
-(runs 37 and 38), not on final views, so its sign-off stands at run 32 (see
-Open items).
+Every level is now routed with no router marker and passes DRC and LVS. The
+slice (run 40) signed off with every check but slack passing, and misses
+setup by 63.3 ps in its pick logic, output hold by 10.2 ps and shift hold by
+24.3 ps. The delivery partition, rebuilt by one `make signoff` from a clean
+checkout (run 45), misses setup by 15.9 ps on an input path, output setup
+by 11.3 ps, hold by 9.0 ps at four FIFO inputs and the clock slew limit at
+55 FIFO flops. The top, built on the final views of runs 40 and 35 (run 44), met
+setup by 29.4 ps and hold by 12.4 ps, and its first whole sign-off passed
+every item of every group but one crossing, which is now listed; it was not judged again,
+and it can't be signed off while its partitions are open.
+Run 45 is one `make signoff` from a clean checkout of `fa8ab71`; when this
+landed, its slice was still in detailed routing and the ECO revision rev1
+in its route, and the top had not started (`runs/signoff_run.rst`).
 
 ## Targets and results
 
@@ -54,36 +56,36 @@ estimate.
 | Enqueue rate, sustained workload | 900 M/s | 900.1 M/s | `signoff run` bench, run `test=workload`, commit `e4dda78` | met |
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
-| Core clock, slice | 1.111 ns | WNS -45.2 ps, TNS -2.9 ns on global routes, not routed; last sign-off -439.4 ps (run 30, old floorplan) | run 36, scripts of `2a1d439` | missed |
-| Core clock, delivery partition | 1.111 ns | WNS -22.8 ps routed, signoff (93 endpoints, TNS -0.57 ns); output setup -4.6 ps | run 35, scripts of `2a1d439` | missed |
-| Core clock, top | 1.111 ns | WNS -282.5 ps routed, signoff (run 32); the trial on clock-tree views meets func setup (+19.1 ps) and hold in sign-off, and misses shift hold by 120.7 ps | runs 32 and 38 | missed |
-| Hold, every corner and mode | >= 0 | slice -6.8 ps on global routes (run 36); delivery -19.1 ps (shift, slow corner, 1 endpoint) and -1.2 ps (func); top -239.4 ps (shift) and -61.4 ps (func) at run 32 | runs 32, 35, 36 | missed |
-| Clock insertion | one target for every partition | clk 405.5 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps; ring_clk 190.6 and 199.7 ps against 200 ps; the top reaches all five partitions' registers within 4.4 ps (clk) in the trial | runs 35, 36, 38 | met on estimated wires |
-| Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed, 58,448 after global routing | `make check-targets`, runs 33 and 36 | within the plan, 2.7 times the estimate |
-| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed, 28,016 routed with scan and hold buffers | `make check-targets`, run 35 | within the plan |
-| Top's own cells | estimate about 10,000, plan 5,000 | 4,619 placed, 5,580 routed | `make check-targets`, run 38 | within the plan |
+| Core clock, slice | 1.111 ns | WNS -63.3 ps routed, signoff (451 endpoints, TNS -6.78 ns) from the pick logic into the consumers' room flags; output setup -2.4 ps | run 40, scripts of `eed1426` | missed |
+| Core clock, delivery partition | 1.111 ns | WNS -15.9 ps routed, signoff (71 endpoints, TNS -0.37 ns) from the input `cmp_valid` into the completion token registers; output setup -11.3 ps at `rel_cq[0]` | run 45, `make signoff` at `fa8ab71` | missed |
+| Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed the slack group in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
+| Hold, every corner and mode | >= 0 | slice -10.2 ps at 152 outputs (fast corner) and -24.3 ps shift hold at `scan_in[2]` (run 40); delivery -9.0 ps at 4 FIFO inputs from `slice_data` (run 45); top met (run 44) | runs 40, 44, 45 | missed |
+| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps; ring_clk 190.8 and 199.7 ps against 200 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages of run 45 and run 44 | met on estimated wires |
+| Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed (run 33), 58,448 routed (run 40) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
+| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed (run 35), 28,032 routed with scan and hold buffers (run 45) | `make check-targets`, `signoff` | within the plan |
+| Top's own cells | estimate about 10,000, plan 5,000 | 4,619 placed (run 38), 5,627 routed (run 44) | `make check-targets`, run 44 final stage | within the plan |
 | Placed cells in all | estimate about 113,000, plan 252,000 | 251,425 | `make check-targets`, runs 33, 35, 38 | within the plan |
 | Utilization at the floorplan | slice 48%, delivery 46% | 47.99%, 45.98% | `make check-targets` | met |
 | Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
 | Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
 | SLVT cells | <= 25% | 0% (LVT only) | `make check-targets` | met |
-| Signal layers | partitions M6, top M7 | delivery M2 to M6 (run 35), top M2 to M7 (run 38) | `make check-targets` | met where routed |
-| DRC and LVS | no error beyond a stock block's | delivery: pass, 0 router markers (run 35); slice: not routed (run 36), run 30 left 352 markers; top: 0 router markers in the trials, decks not run on them, run 32 left 12 | runs 30, 32, 35, 37, 38 | met for the delivery partition |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery 0.41% (run 35), slice 0.36% (run 30), top 1.17% (run 32); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
+| Signal layers | partitions M6, top M7 | slice and delivery M2 to M6 (runs 40 and 45), top M2 to M7 (run 44) | `make check-targets`, `signoff` | met |
+| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: slice run 40, delivery run 45, top run 44 | `signoff` drc, lvs and routing | met |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery 0.42% (run 45), slice 0.145% (run 40), top 1.17% (run 32, the last figure kept); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
 | Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
-| Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 35); slice 22 of 22 with its own bench (run 30's netlists); top passes (run 32) | signoff gatesim | met |
-| Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 35), slice bench 99.6% and 98.6%; the top's in CI | `signoff run ... --only coverage` | met |
-| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20; delivery's own bench 30 of 30 and 20 of 20 (run 35); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
-| Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes 12 of 12 on the changed revision and its new phases fail on the base; the layout stage matches every endpoint of ECO 1 on a copy of run 31 but adds 707 cells, and its detailed route has not finished | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst` | open |
-| Sign-off | SIGNOFF PASS at every level | delivery OPEN on slack and clock slew, 26 checks pass (run 35); slice not judged since run 30; top FAIL at run 32 | runs 30, 32, 35 | open |
+| Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 45); slice 22 of 22 with its own bench (run 40); top passes (run 32) | signoff gatesim | met |
+| Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 45), slice bench 99.6% and 98.6%; the top's in CI | `signoff run ... --only coverage` | met |
+| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 40); delivery's own bench 100% and 100% (run 45); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
+| Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes on the changed revision and its new phases fail on the base; on run 45's routed base, ECO 1 adds 61 cells and removes 3, with every endpoint matching the changed netlist (ECO 2: 37 cells on run 35's base); no revision had finished its route when this landed | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst`, run 45 | open |
+| Sign-off | SIGNOFF PASS at every level | delivery OPEN on slack and clock slew with 25 checks passing (run 45); slice OPEN on slack alone (run 40); top not judged whole since run 44's first run, which failed on one crossing that is now listed | runs 40, 44, 45 | open |
 
 ## What is where
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), port and register interface, review findings, constraints, model checking |
+| `doc/` | specification (`spec.rst`), port and register interface, integration guide (`integration.rst`), review findings, constraints, model checking |
 | `rtl/` | the RTL: `common/` wrappers and ring node, `slice/`, `delivery/`, `top/` |
 | `sim/` | the project's own simulation models of the register-file macros |
 | `model/` | reference model (`camas_model.py`) and the Rumur models (`murphi/`) |
@@ -117,51 +119,62 @@ floorplan targets with `scripts/check_floorplan.tcl`. `make place
 LEVEL=<level>` builds one level to placement, `make route` and `make final`
 go on to the routed database and GDS (for the top, with the partitions'
 GDS), `make views` writes a partition's LEF and timing views, and `make
-signoff` rebuilds the two partitions side by side, runs the whole `signoff
-run` on each, then builds and judges the top on their views and runs the
-own checks (hours, outside CI). `make own-checks` runs the project's checks
+signoff` rebuilds everything from the RTL and judges it (hours, outside
+CI): the two partitions side by side (the slice at 9 threads, the delivery
+partition at 6), each to its GDS and views and a whole `signoff run`; the
+delivery partition's two ECO revisions on its routed base as soon as that is
+signed off (`make eco-signoff`); the top on the partitions' final views at
+12 threads with its whole `signoff run`; and last the own checks. `make
+signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
+own-checks` runs the project's checks
 of the targets that `signoff` does not measure (`scripts/checks.mk`): the
 targets, IR, four-state simulation, flat timing and the clock report of
 each level. `make route-map` and `make picture` draw a level's global-route
 demand and placement. `make eco-rtl` writes the delivery partition's
 changed revision into copies under the build folder, and `make eco-bench`
 and `make eco-partition-bench` run the patched benches on it
-(`eco/README.rst`). `make model` runs the two Rumur models (about ten
-minutes, outside CI).
+(`eco/README.rst`). `make eco-top-signoff` judges the frozen top with the
+changed revision's delivery partition, and `make handoff` collects the
+hand-off views of every level of both revisions (`doc/integration.rst`).
+`make model` runs the two Rumur models (about ten minutes, outside CI).
 
-No run of this landing came from one `make signoff`. Runs 35 to 39 ran each
-stage through `make` in build folders of their own (`runs/README.rst`), and
-`runs/signoff.csv` holds the delivery partition's figures of run 35 and the
-others' of the previous landing.
+Run 45 is the first `make signoff` from a clean checkout (commit
+`fa8ab71`, `runs/signoff_run.rst`), and `runs/signoff.csv` holds its
+delivery partition's figures. It had not finished when this landed, so the
+slice's figures come from run 40 and the top's from run 44, which ran each
+stage through `make` in build folders of their own (`runs/README.rst`).
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and cause. The
 main ones are:
 
-- The slice's detailed route. The new floorplan removed the crowding at the
-  macros, but the pick and consumer logic in the middle of the slice takes
-  up to 126% of the tracks on the global routes, and the router left 5,986
-  markers after two iterations of about 30 minutes each. A lower placement
-  density made timing and routing worse (run 39). The slice needs 21.7 GB
-  in detailed routing, so it must not share the machine with other large
-  runs.
-- The top on the final views of both partitions, then its whole sign-off,
+- One `make signoff` within a session. Run 45 took the delivery partition
+  through its sign-off in under three hours, but the slice's clock tree
+  stage (85 minutes, mostly setup repair that stops improving) and its
+  detailed route (more than two hours at 9 threads) leave no time for the
+  top and the ECO revisions in the same session (`runs/signoff_run.rst`).
+- The slice's setup in the pick logic (-63.3 ps in run 40), which the
+  detailed route makes worse than the global routes, its output hold at the
+  fast corner and its shift hold, both of which run 45's stages address.
+- The delivery partition's input path from `cmp_valid` into the completion
+  token registers (-15.9 ps), output setup at `rel_cq[0]` (-11.3 ps), hold
+  at four FIFO inputs (-9.0 ps) and the clock slew at 55 FIFO entry flops
+  (118.9 ps against 60 ps at the typical corner), where one leaf drives
+  flops spread over 33 um of a row.
+- The top on the final views of the closed partitions, then its whole
+  sign-off, the changed revision's top sign-off (`make eco-top-signoff`),
   flat timing and `make check-ir` on those runs.
-- The delivery partition's merge path (-22.8 ps), the shift hold of its core
-  reset register (-19.1 ps) and the clock slew at 13 FIFO entry flops
-  (91.3 ps against 60 ps at the typical corner). A timing repair stage on
-  the routed database was tried and dropped, because the resizer stopped or
-  crashed on a routed database (`runs/delivery_route.rst`).
+- The ECO revisions' layouts and sign-off. ECO 1's patch adds 61 cells and
+  ECO 2's 37 within the 300 allowed, each with every endpoint matching the
+  changed netlist, but no revision has finished its route, sign-off and
+  hand-off yet (`runs/eco_layout.rst`). Release 1.0 waits for them.
+- The timing ECO stage on the routed database, which stops in setup repair
+  with RSZ-0074 and whose route has not finished (`runs/timing_eco.rst`).
 - The configuration rows' small clock gates in the slice, which sit about
   150 ps before their registers and bound the enables' setup.
 - The main bench alone, which binds at a release, catches 22 of 30 and 10
   of 20 of the whole design's draw.
-- The ECO layouts: the stage's patch for ECO 1 must shrink from 707 cells
-  to within the 300 allowed (about 36 when synthesized alone), its
-  detailed route must finish, and then both revisions need their sign-off
-  against the closed base, their hand-off views and the release
-  (`runs/eco_layout.rst`).
 
 With its core clock slowed to 10 ns, the delivery partition's ring node can
 finish a register write that a ring reset interrupts two ring cycles in, so
