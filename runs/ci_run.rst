@@ -99,3 +99,14 @@ Rehearsal of commit 7c76b96
 ``.ci/run`` on a clean clone of ``7c76b96`` with an empty home exited 0
 after about 18 minutes (``== every CI step passed``), with the ECO make
 rules included.
+
+Rehearsal of commit 381514e
+---------------------------
+
+``.ci/run`` on a clean clone of ``381514e`` with an empty home exited 0
+after about 38 minutes (``== every CI step passed``), with the hand-off and
+the changed revision's top rules included. Run 45 held every core of the
+machine at the same time (its slice's detailed route at 9 threads and ECO
+1's route at 6), so the CI stages shared the cores with 15 layout threads;
+on an idle machine the same steps took about 18 minutes in the rehearsals
+above.
