@@ -107,6 +107,20 @@ The whole-block detailed route then ran with every other wire kept, at 6
 threads and about 13 GB. It left 603 markers after its first iteration and
 was in its second when this landed.
 
+Hand-off trial
+--------------
+
+``make handoff-base-camas_delivery`` ran on run 45's delivery partition
+into a trial folder. Each of its six constraint files (two modes, three
+corners) read in plain ``sta`` with no error or warning and gave the same
+six timing figures as the project's SDC on the same layout::
+
+    PASS .../camas_delivery_func_slow.sdc: read with no error or warning, 6 figures as with the project's SDC
+
+A copy that still called the sign-off script failed the check::
+
+    FAIL .../camas_delivery_func_slow.sdc: read_sdc stopped: Error: camas_delivery_func_slow.sdc, 2988 invalid command name "at_mean_arrival"
+
 What was not run
 ----------------
 
