@@ -29,16 +29,19 @@ come with the landing, so this commit stands as the freeze record). One such
 change followed: the top RTL joins the partitions' ring scan chains as the
 layout does (`1307e6b`).
 
-Every level is now routed with no router marker and passes DRC and LVS. The
-slice (run 40) signed off with every check but slack passing, and misses
+Each level has a routed layout with no router marker that passed DRC and
+LVS: the slice's run 40, the delivery partition's run 45 and the top's run
+44. The slice (run 40) signed off with every check but slack passing, and misses
 setup by 63.3 ps in its pick logic, output hold by 10.2 ps and shift hold by
 24.3 ps. The delivery partition, rebuilt by one `make signoff` from a clean
 checkout (run 45), misses setup by 15.9 ps on an input path, output setup
 by 11.3 ps, hold by 9.0 ps at four FIFO inputs and the clock slew limit at
-55 FIFO flops. The top, built on the final views of runs 40 and 35 (run 44), met
-setup by 29.4 ps and hold by 12.4 ps, and its first whole sign-off passed
-every item of every group but one crossing, which is now listed; it was not judged again,
-and it can't be signed off while its partitions are open.
+55 FIFO flops. The top, built on the final views of runs 40 and 35
+(run 44), met setup by 29.4 ps and hold by 12.4 ps, and its first whole
+sign-off passed every item of every group but one crossing, which is now
+listed. It was not judged again, and it can't be signed off while its
+partitions are open.
+
 Run 45 is one `make signoff` from a clean checkout of `fa8ab71`; when this
 landed, its slice was still in detailed routing and the ECO revision rev1
 in its route, and the top had not started (`runs/signoff_run.rst`).
@@ -58,7 +61,7 @@ estimate.
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
 | Core clock, slice | 1.111 ns | WNS -63.3 ps routed, signoff (451 endpoints, TNS -6.78 ns) from the pick logic into the consumers' room flags; output setup -2.4 ps | run 40, scripts of `eed1426` | missed |
 | Core clock, delivery partition | 1.111 ns | WNS -15.9 ps routed, signoff (71 endpoints, TNS -0.37 ns) from the input `cmp_valid` into the completion token registers; output setup -11.3 ps at `rel_cq[0]` | run 45, `make signoff` at `fa8ab71` | missed |
-| Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed the slack group in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
+| Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed every slack item in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
 | Hold, every corner and mode | >= 0 | slice -10.2 ps at 152 outputs (fast corner) and -24.3 ps shift hold at `scan_in[2]` (run 40); delivery -9.0 ps at 4 FIFO inputs from `slice_data` (run 45); top met (run 44) | runs 40, 44, 45 | missed |
 | Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps; ring_clk 190.8 and 199.7 ps against 200 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages of run 45 and run 44 | met on estimated wires |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed (run 33), 58,448 routed (run 40) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
@@ -76,9 +79,9 @@ estimate.
 | Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
 | Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 45); slice 22 of 22 with its own bench (run 40); top passes (run 32) | signoff gatesim | met |
 | Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 45), slice bench 99.6% and 98.6%; the top's in CI | `signoff run ... --only coverage` | met |
-| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 40); delivery's own bench 100% and 100% (run 45); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
+| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20, and the check passed again in run 40; delivery's own bench 100% and 100% (run 45); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
 | Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes on the changed revision and its new phases fail on the base; on run 45's routed base, ECO 1 adds 61 cells and removes 3, with every endpoint matching the changed netlist (ECO 2: 37 cells on run 35's base); no revision had finished its route when this landed | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst`, run 45 | open |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes on the changed revision and its new phases fail on the base; on run 45's routed base, ECO 1 adds 61 cells and removes 3, with every endpoint matching the changed netlist (ECO 2: 37 cells on a rev1 patched from run 35); no revision had finished its route when this landed | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst`, run 45 | open |
 | Sign-off | SIGNOFF PASS at every level | delivery OPEN on slack and clock slew with 25 checks passing (run 45); slice OPEN on slack alone (run 40); top not judged whole since run 44's first run, which failed on one crossing that is now listed | runs 40, 44, 45 | open |
 
 ## What is where
