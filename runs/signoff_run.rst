@@ -24,7 +24,7 @@ Synthesis                 8 min                1 min
 Floorplan to placement    11 min               5 min
 Clock tree                85 min               10 min
 Global route              41 min               19 min
-Detailed route            over 150 min, cut    116 min
+Detailed route            over 180 min, cut    116 min
 Final, GDS and views      not reached          7 min
 ``signoff run``           not reached          23 min
 ========================  ===================  ===================
@@ -86,8 +86,9 @@ output hold repair against the tighter minimum output delay added only 25
 buffers and stopped at -27.4 ps on that target (``out_data[31]``), because
 the same outputs have little setup slack, so the 15 ps margin did not make
 room at the outputs. The detailed route left 27,978 markers after its first
-iteration and 6,648 after its second (run 40: 27,907 and 5,986), and was in
-its third when this landed, more than two and a half hours after it began.
+iteration, 6,648 after its second and 5,462 after its third (run 36:
+27,907 and 5,986 after two), and was in its fourth when this landed, about three
+hours after it began.
 
 ECO revisions
 -------------
@@ -104,8 +105,17 @@ route, so that figure is not in yet::
     ECO route: wires of 939 nets on cells beside the new ones destroyed
 
 The whole-block detailed route then ran with every other wire kept, at 6
-threads and about 13 GB. It left 603 markers after its first iteration and
-was in its second when this landed.
+threads and about 13 GB. It had 2,816 markers after its first iteration and
+603 after its second, and then stopped in the third on a pin that the patch
+had not touched::
+
+    [ERROR DRT-1231] Pin g_slice\[0\].u_fifo.g_entry\[7\].word\[122\]$_DFF_P_/D does not have access point
+    ECO route: 1 pins without access, wires of 44 nets around them destroyed, routing again
+
+The stage's retry freed the 44 nets around that flop and started the route
+again, which had 3,587 markers after its first iteration and was still
+running when this landed. Run 41's timing ECO met the same error on a FIFO
+entry flop of the same partition.
 
 Hand-off trial
 --------------

@@ -124,7 +124,7 @@ under them, and ends incremental global routing, which routes those nets
 again. Detailed routing then runs on the whole block and keeps every wire
 that is left. If it stops with DRT-1231, a pin without an access point, the
 stage destroys the wires of the nets on the cells within 0.5 um of each
-named pin and routes again, up to three times. The router needs about 10 GB
+named pin and routes again, up to three times. The router needs about 13 GB
 on the delivery partition.
 
 Outputs

@@ -43,8 +43,9 @@ listed. It was not judged again, and it can't be signed off while its
 partitions are open.
 
 Run 45 is one `make signoff` from a clean checkout of `fa8ab71`; when this
-landed, its slice was still in detailed routing and the ECO revision rev1
-in its route, and the top had not started (`runs/signoff_run.rst`).
+landed, its slice was in the fourth iteration of its detailed route and
+the ECO revision rev1 in a second route after a DRT-1231 stop, and the top
+had not started (`runs/signoff_run.rst`).
 
 ## Targets and results
 
@@ -81,7 +82,7 @@ estimate.
 | Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 45), slice bench 99.6% and 98.6%; the top's in CI | `signoff run ... --only coverage` | met |
 | Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20, and the check passed again in run 40; delivery's own bench 100% and 100% (run 45); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
 | Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes on the changed revision and its new phases fail on the base; on run 45's routed base, ECO 1 adds 61 cells and removes 3, with every endpoint matching the changed netlist (ECO 2: 37 cells on a rev1 patched from run 35); no revision had finished its route when this landed | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst`, run 45 | open |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes on the changed revision and its new phases fail on the base; on run 45's routed base, ECO 1 adds 61 cells and removes 3, with every endpoint matching the changed netlist (ECO 2: 37 cells on a rev1 patched from run 35); ECO 1's route stopped once with DRT-1231 and was routing again when this landed | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst`, run 45 | open |
 | Sign-off | SIGNOFF PASS at every level | delivery OPEN on slack and clock slew with 25 checks passing (run 45); slice OPEN on slack alone (run 40); top not judged whole since run 44's first run, which failed on one crossing that is now listed | runs 40, 44, 45 | open |
 
 ## What is where
