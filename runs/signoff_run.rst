@@ -138,3 +138,23 @@ The top, its changed revision, the ECO revisions' sign-off, the own checks
 and ``make handoff`` on run 45 had not run when this landed, nor had the
 slice's final stage and sign-off. The top's latest figures are run 44's
 (``top_closure``) and the slice's run 40's (``slice_route``).
+
+Slice sign-off after the landing
+--------------------------------
+
+The slice's route, final stage and ``signoff run`` finished after the
+README and the records above were written, and its verdict is FAIL, on
+electrical and goals, with slack open::
+
+    fail setup/func/SS: -0.065209 ns (at least 0), u_flow_map.u_macro/rdata_out[11] to g_queue[12].u_queue.u_cache.pinned[0]$_SDFF_PP0_/D; 617 of 12101 endpoints miss, by 7.499 ns in all
+    fail output_hold/func/FF: -0.014529 ns (at least 0), u_output.data_n[120]$_SDFF_PP1_/QN to out_data[120]; 57 of 189 endpoints miss, by 0.384 ns in all
+    fail setup/shift/SS: -0.001637 ns (at least 0), u_ring_node.request_addr[5]$_DFFE_PP_/QN to u_consumers.g_consumer[16].room_flag$_SDFF_PP0_/D; 1 of 12104 endpoints miss
+    fail slew/func/SS: 4 pins over; worst g_queue[3].u_queue.follow$_SDFF_PP0_/SI 0.3403 ns (at most 0.32)
+    fail die_area_um2: 17473 (at most 17470)
+
+Shift hold now passes at the slice too. Output hold misses at 57 outputs
+in place of run 40's 152, but by up to 14.5 ps. The die area goal fails by
+3 um2, where run 40 met it on the same floorplan settings, so the slice's
+width follows a synthesized area that moved between the runs; neither
+that cause nor the four slew misses were analysed before the session
+ended, and they have no pending row.
