@@ -796,8 +796,11 @@ at most 12 um separate the five partitions, which gives a strip of about
 The slices synthesize to about 2.4 times their estimated area, so the
 partitions are built taller than this estimate, with the same areas, to keep
 the strip near 5 to 1. A slice is 121.0 um high (440 rows) and the delivery
-partition 127.4 um (464 rows), and their widths follow from their
-synthesized areas (cells and macros) at the starting utilizations. With the
+partition 127.4 um (464 rows), and their widths were derived once, at RTL
+freeze, from their synthesized areas (cells and macros) at the starting
+utilizations. The floorplan stage takes these widths as fixed numbers
+(``die_width`` in each partition's settings), so a later synthesis that
+differs by a few square microns no longer moves the outline. With the
 same bands, four channels of 12 um and 6 um from each outer slice to the die
 edge, the frozen RTL gives the outline below. The delivery partition stops
 five rows and its halo below the core's north edge, where the port buffers of

@@ -2,7 +2,9 @@
 
 # Floorplan
 set utilization 0.46
-# The height sets the top's 5:1 strip, so the width follows from the area
+# The frozen outline (the specification's Outline): the height sets the
+# top's 5:1 strip, and the width came from the area at RTL freeze
+set die_width 103.788
 set die_height 127.5
 set core_margin 1.08
 set macro_halo 1.0
@@ -19,6 +21,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # leaves span more than 40 um, whose FIFO flops saw 84 ps of clock slew at
 # the typical corner, where sign-off allows 60.
 set clock_cluster_diameter 30
+# A leaf driver more than this many um from the centre of its registers
+# is moved there after the tree is built (move_leaf_drivers)
+set leaf_driver_distance 10
 
 # Insertion target of each clock at the slow corner in ps, the same in every
 # partition (the specification's Clocks), and the pad buffer that reaches it
@@ -30,6 +35,9 @@ set clock_pad_buffer BUFx12_ASAP7_75t_L
 # partition's hold reads worse inside the top than alone.
 set setup_margin 10
 set hold_margin 5
+# Slew and capacitance margin of the global route stage's design repair, in
+# percent of the limits
+set design_slew_margin 15
 
 # Repair iteration limits. Hold repair on the delivery's clock tree made no
 # progress after iteration 3,600 of 11,400 and added 2,000 buffers

@@ -41,6 +41,11 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
+# Take leaf drivers that the builder left far from their registers to the
+# registers' centre (move_leaf_drivers in util.tcl)
+puts "Leaf drivers moved to their registers: [move_leaf_drivers $leaf_driver_distance]"
+detailed_placement
+
 # Buffer every clock wire longer than 40 um. The registers behind a clock
 # gate spread over the partition, and the builder's leaves then reached
 # 74 ps of slew at the typical corner, where sign-off allows 60.
@@ -83,41 +88,9 @@ foreach {clock target} $clock_insertion {
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Bring each leaf whose registers come early up to the mean arrival, with a
-# buffer in front of its driver for every 25 ps. The builder balances gated
-# against ungated branches coarsely, which left the delivery partition's
-# ungated completion token registers 40 ps early at the slow corner, and
-# their inputs then missed setup by 17 ps. A leaf driver that feeds only
-# register clock pins is delayed alone, so no other leaf moves with it.
-foreach clock [dict keys $clock_insertion] {
-    set mean [mean_clock_arrival $clock slow]
-    set leaves {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        dict lappend leaves [get_full_name $driver] [expr {[sta::time_sta_ui [dict get $corners slow]]}]
-    }
-    set raised 0
-    set added 0
-    dict for {driver arrivals} $leaves {
-        set cell [get_cells -of_objects [get_pins $driver]]
-        if {![string match BUF* [get_property $cell ref_name]]} {
-            continue
-        }
-        set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
-        if {[llength $sinks] != [llength $arrivals]} {
-            continue
-        }
-        set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set count [expr {int(round($early / 25.0))}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $cell]/A] \
-                -buffer_name [regsub -all {[^A-Za-z0-9]} [get_full_name $cell] _]_raise_$index
-            incr added
-        }
-        incr raised [expr {$count > 0}]
-    }
-    puts "Clock $clock: $raised early leaves raised with $added buffers"
-}
+# Bring each early leaf up to the mean arrival (raise_early_leaves in
+# util.tcl). The global route stage does it again on the routed clock wires.
+raise_early_leaves $clock_insertion raise
 detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(SDC)

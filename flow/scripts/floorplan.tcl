@@ -28,10 +28,18 @@ set row_block [expr {8 * $row_height}]
 set rows [expr {8 * round(($die_height - 2 * $core_margin) / $row_block)}]
 set core_height [expr {$rows * $row_height}]
 
-# Derive the width from the starting utilization, macros included
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+# The width is the outline that RTL freeze fixed (the specification's
+# Outline), which the level's die area goal holds. It was derived once from
+# the frozen RTL's synthesized area at the starting utilization; deriving it
+# again in every run let run 45's slice grow by two sites (17,473 um2
+# against a goal of 17,470), because its synthesis gave 5.9 um2 more cell
+# area than at freeze.
+set core_width [expr {$die_width - 2 * $core_margin}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "die width $die_width gives a core off the $site_width um site grid"
+}
+puts [format "Starting utilization %.2f%% (plan %.0f%%)" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
     $die_width $die_height $core_width $core_height $rows]

@@ -19,8 +19,22 @@ report_worst_slack -min
 
 # Repair slew and capacitance, then timing, on the routed wires. Each repair
 # moves cells, so the moved nets are routed again. The delay cells serve
-# hold repair alone, as in the clock tree stage.
-repair_design
+# hold repair alone, as in the clock tree stage. The slew margin covers the
+# extracted wires: with none, run 45's slice kept 4 pins up to 20 ps over
+# the 320 ps limit at the slow corner after detailed routing (a scan input
+# and a flop output with two loads).
+repair_design -slew_margin $design_slew_margin
+
+# Bring early leaves up to the mean arrival again, now on the routed clock
+# wires (raise_early_leaves in util.tcl). The clock tree stage does it on
+# estimated wires, which left run 45's completion token registers (delivery)
+# 32 ps and a slice queue's cache registers 49 ps early at sign-off, with
+# setup misses of 15.9 and 65.2 ps on the paths into them. The SDC is read
+# again so that the port budgets count from the new mean.
+estimate_parasitics -global_routing
+raise_early_leaves $clock_insertion route_raise 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt

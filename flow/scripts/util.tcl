@@ -110,3 +110,137 @@ proc write_figures {path} {
     }
     close $file
 }
+
+# Move each clock leaf driver that stands far from its registers to their
+# centre. The tree builder leaves some leaf buffers at the branch point that
+# feeds them: in run 45 a delivery FIFO leaf, a BUFx12 at x = 22.5 um, drove
+# nine flops between x = 48.9 and 55.1 um over 116 um of M2 to M4 wire, and
+# its flops saw 118.9 ps of clock slew at the typical corner, where
+# sign-off allows 60. The driver's input wire, on the clock layers from M4
+# up, grows by what the leaf wire loses. Returns the number moved.
+proc move_leaf_drivers {min_distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[$iterm getInst] isBlock]} {
+                set sinks {}
+                break
+            } else {
+                lappend sinks [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        # Only a leaf: every sink a register or one of the builder's dummy loads
+        set leaf 1
+        foreach inst $sinks {
+            set master [$inst getMaster]
+            if {![$master isSequential] && ![string match clkload* [$inst getName]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst $sinks {
+            if {[string match clkload* [$inst getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {$count == 0} {
+            continue
+        }
+        set box [$driver getBBox]
+        set x [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2.0}]
+        set y [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2.0}]
+        set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
+        if {$distance < $min_distance} {
+            continue
+        }
+        $driver setLocation [expr {int($x)}] [expr {int($y)}]
+        $driver setPlacementStatus PLACED
+        # The builder's dummy loads on the leaf go with their driver
+        foreach inst $sinks {
+            if {[string match clkload* [$inst getName]]} {
+                $inst setLocation [expr {int($x)}] [expr {int($y)}]
+                $inst setPlacementStatus PLACED
+            }
+        }
+        incr moved
+    }
+    return $moved
+}
+
+# Bring each leaf whose registers come early up to the mean arrival of its
+# clock at the slow corner, with a buffer in front of its driver for every
+# 25 ps. The builder balances gated against ungated branches coarsely, which
+# left the delivery partition's ungated completion token registers 40 ps
+# early at the slow corner, and their inputs then missed setup by 17 ps. A
+# leaf driver that feeds only register clock pins is delayed alone, so no
+# other leaf moves with it. The tag names the stage in the buffers' names.
+# The arrivals are read on the session's parasitics. insert_buffer stops
+# with a floating point exception on global-route parasitics, so with
+# switch set the buffers go in on placement estimates, which the caller
+# replaces afterwards. Returns the number of buffers added.
+proc raise_early_leaves {clock_insertion tag {switch 0}} {
+    set plan {}
+    foreach clock [dict keys $clock_insertion] {
+        set mean [mean_clock_arrival $clock slow]
+        set leaves {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            dict lappend leaves [get_full_name $driver] [expr {[sta::time_sta_ui [dict get $corners slow]]}]
+        }
+        set raised 0
+        set added 0
+        dict for {driver arrivals} $leaves {
+            set cell [get_cells -of_objects [get_pins $driver]]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+                continue
+            }
+            set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+            if {[llength $sinks] != [llength $arrivals]} {
+                continue
+            }
+            set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set count [expr {int(round($early / 25.0))}]
+            if {$count > 0} {
+                lappend plan [get_full_name $cell] $count
+                incr raised
+                incr added $count
+            }
+        }
+        puts [format "Clock %s: mean %.1f ps at the slow corner, %d early leaves to raise with %d buffers" \
+            $clock $mean $raised $added]
+    }
+    if {$switch} {
+        estimate_parasitics -placement
+    }
+    set total 0
+    foreach {name count} $plan {
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/A] \
+                -buffer_name [regsub -all {[^A-Za-z0-9]} $name _]_${tag}_$index
+            incr total
+        }
+    }
+    return $total
+}
