@@ -121,11 +121,15 @@ The stage starts incremental global routing before its first edit, destroys
 the wires of every net that it touched and of every net on a cell within
 0.5 um of a new cell, because the new cell's pins and blockages may now lie
 under them, and ends incremental global routing, which routes those nets
-again. Detailed routing then runs on the whole block and keeps every wire
-that is left. If it stops with DRT-1231, a pin without an access point, the
-stage destroys the wires of the nets on the cells within 0.5 um of each
-named pin and routes again, up to three times. The router needs about 13 GB
-on the delivery partition.
+again. It then destroys the wires of every other signal net that has a
+global route and routes all of them again in detailed routing; the clock
+nets keep their wires, apart from the leaves that new flops joined. In run
+45 a route that kept the untouched wires took as long per iteration as a
+route from nothing (29 to 40 minutes at 6 threads) and stopped three times
+with DRT-1231 on pins of untouched FIFO flops. If the router still stops
+with DRT-1231, a pin without an access point, the stage destroys the wires
+of the nets on the cells within 0.5 um of each named pin and routes again,
+up to three times. The router needs about 13 GB on the delivery partition.
 
 Outputs
 -------

@@ -79,8 +79,25 @@ puts "ECO route: wires of $neighbours nets on cells beside the new ones destroye
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 lap global_route
 
-# Route the whole block. The router keeps every wire that is left and
-# routes the nets whose wires were destroyed.
+# Route every signal net again from its global route. Keeping the
+# untouched wires saved no time: in run 45 each router iteration over the
+# kept wires took 29 to 40 minutes at 6 threads, as long as in a route from
+# nothing, since the router visits every tile either way, and three times it
+# stopped with DRT-1231 on a pin of an untouched FIFO flop (word[122],
+# word[134]) whose access the kept wires had taken. The clock nets keep their
+# wires, apart from the leaves that the new flops joined, and a net with no
+# global route keeps its own.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO route: wires of $rerouted signal nets destroyed, routed again from their global routes"
 eco_detailed_route $build
 set markers [detailed_route_num_drvs]
 puts "Router violations: $markers"
