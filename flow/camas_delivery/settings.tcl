@@ -38,6 +38,12 @@ set hold_margin 5
 # Slew and capacitance margin of the global route stage's design repair, in
 # percent of the limits
 set design_slew_margin 15
+# Minimum input delay in ps of the scan inputs in the shift hold repairs,
+# 30 ps below the shift SDC's 40. Sign-off takes its port reference
+# register from three corners: in run 45 the slice's sat 16 ps before the
+# mean at the fast corner, and scan_in[2] missed shift hold by 20.1 ps
+# there, although the global route stage's repair had found no miss.
+set scan_in_hold_delay 10
 
 # Repair iteration limits. Hold repair on the delivery's clock tree made no
 # progress after iteration 3,600 of 11,400 and added 2,000 buffers

@@ -44,6 +44,12 @@ set hold_margin 5
 # Slew and capacitance margin of the global route stage's design repair, in
 # percent of the limits
 set design_slew_margin 15
+# Minimum input delay in ps of the scan inputs in the shift hold repairs,
+# 30 ps below the shift SDC's 0. Sign-off takes its port reference
+# register from three corners: in run 45 the slice's sat 16 ps before the
+# mean at the fast corner, and scan_in[2] missed shift hold by 20.1 ps
+# there, although the global route stage's repair had found no miss.
+set scan_in_hold_delay -30
 # The outputs to the delivery partition are repaired for hold on the global
 # routes against a minimum output delay of -55 ps in place of the SDC's
 # -40: run 40's extracted wires left 152 of the 189 outputs up to 10.2 ps

@@ -123,6 +123,9 @@ repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+# Tighten the scan inputs' minimum delay (scan_in_hold_delay in the settings)
+set_input_delay {*}[at_mean_arrival clk] -min $scan_in_hold_delay [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min $scan_in_hold_delay [get_ports {scan_in[3]}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose
 read_sdc $::env(SDC)
