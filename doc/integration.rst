@@ -89,8 +89,7 @@ VSS   15.880 + 32.4 k           2 and 4 where k is even, 1 and 3 odd   46
 The static drop analysis feeds each bump at five points 3 um apart along its
 strap, so it assumes that every bump is connected. Of the 3% allowed on each
 rail, the top takes 2.5% and each partition 0.5%. The top dropped 1.17%
-(run 32), the delivery partition 0.41% (run 35) and the slice 0.145%
-(run 40). The top and the worst partition together dropped 1.48% on runs 30
+(run 32), the delivery partition 0.42% and the slice 0.139% (both run 45). The top and the worst partition together dropped 1.48% on runs 30
 to 32.
 
 Clocks
@@ -114,11 +113,11 @@ within 4.4 ps on ``clk``.
 ====================  ============  ========  ===============  ========  =====================================
 Level                 Clock         Slow      Typical          Fast      Run
 ====================  ============  ========  ===============  ========  =====================================
-``camas_slice``       ``clk``       405.5 ps  not recorded     239.7 ps  36, the tree that run 40 routed,
-                                                                         on estimated wires
-``camas_slice``       ``ring_clk``  190.6 ps  not recorded     112.3 ps  36, as above
-``camas_delivery``    ``clk``       390.9 ps  not recorded     230.6 ps  35, on estimated wires
-``camas_delivery``    ``ring_clk``  199.7 ps  not recorded     119.1 ps  35, on estimated wires
+``camas_slice``       ``clk``       400.6 ps  297.6 ps         239.2 ps  45, sign-off on the extracted
+                                                                         layout
+``camas_slice``       ``ring_clk``  181.8 ps  134.8 ps         108.4 ps  45, as above
+``camas_delivery``    ``clk``       381.9 ps  282.7 ps         226.8 ps  45, as above
+``camas_delivery``    ``ring_clk``  197.2 ps  146.4 ps         118.0 ps  45, as above
 ``camas_evs``         ``clk``       740.1 ps  not recorded     not       43, mean of the top's registers,
                                                                recorded  on trial views
 ``camas_evs``         ``ring_clk``  953.1 ps  not recorded     not       37, the top's registers, on trial
@@ -176,10 +175,10 @@ synchronizers and of the two reset synchronizers are on no chain. Hold
 =========  ==========================================================  ============  ==========================
 Top chain  Contents                                                    Clock         Flip-flops
 =========  ==========================================================  ============  ==========================
-0 to 2     ``u_slice0`` core chains 0 to 2                             ``clk``       1,908 each
-3 to 5     ``u_slice1`` core chains 0 to 2                             ``clk``       1,908 each
-6 to 8     ``u_slice2`` core chains 0 to 2                             ``clk``       1,908 each
-9 to 11    ``u_slice3`` core chains 0 to 2                             ``clk``       1,908 each
+0 to 2     ``u_slice0`` core chains 0 to 2                             ``clk``       1,903, 1,902, 1,902
+3 to 5     ``u_slice1`` core chains 0 to 2                             ``clk``       1,903, 1,902, 1,902
+6 to 8     ``u_slice2`` core chains 0 to 2                             ``clk``       1,903, 1,902, 1,902
+9 to 11    ``u_slice3`` core chains 0 to 2                             ``clk``       1,903, 1,902, 1,902
 12 to 14   ``u_delivery`` core chains 0 to 2                           ``clk``       2,350, 2,350, 2,349
 15         the top's core registers                                    ``clk``       394
 16         the top's ring node, then the ring chains of                ``ring_clk``  521 (104 of the top's,
@@ -187,9 +186,10 @@ Top chain  Contents                                                    Clock    
            ``u_slice3``                                                              delivery partition)
 =========  ==========================================================  ============  ==========================
 
-The lengths come from the trial in the run record Scan insertion (section
-Chains and shift results), on placed copies of the levels, and the slice's
-from an earlier slice netlist. Each level's chain list in the hand-off gives
+The partitions' lengths are those of run 45's layouts. The top's chain 15
+and its own 104 ring flip-flops come from the trial in the run record Scan
+insertion (section Chains and shift results), on a placed copy of the
+top. Each level's chain list in the hand-off gives
 the order, the length and the inversion of every chain of the layout that
 you receive.
 
@@ -345,10 +345,12 @@ Level               Last whole sign-off     Open
                                             setup -11.3 ps at ``rel_cq[0]``, hold -9.0 ps at four FIFO
                                             inputs, clock pin slew 118.9 ps against 60 ps at 55
                                             flip-flops (typical corner)
-``camas_slice``     run 40, open            setup -63.3 ps at 451 endpoints, output hold -10.2 ps at 152
-                                            of 189 outputs (fast corner), shift hold -24.3 ps
+``camas_slice``     run 45, failed          die area 17,473 um2 against 17,470, slew 340.3 ps against
+                                            320 ps at 4 pins (slow corner), setup -65.2 ps at 617
+                                            endpoints, output hold -14.5 ps at 57 outputs (fast
+                                            corner), shift setup -1.6 ps
 ``camas_evs``       run 44, failed, on the  every group passed its items but one crossing, which is now
-                    views of runs 40 and    listed, and the top was not judged again; it can't pass
+                    views of runs 40 and    listed. The top was not judged again, and it can't pass
                     35                      while its partitions are open
 rev2                not signed off          ECO 1's layout was still in its detailed route in run 45
 ==================  ======================  ================================================================

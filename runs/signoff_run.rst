@@ -152,9 +152,40 @@ electrical and goals, with slack open::
     fail slew/func/SS: 4 pins over; worst g_queue[3].u_queue.follow$_SDFF_PP0_/SI 0.3403 ns (at most 0.32)
     fail die_area_um2: 17473 (at most 17470)
 
-Shift hold now passes at the slice too. Output hold misses at 57 outputs
-in place of run 40's 152, but by up to 14.5 ps. The die area goal fails by
-3 um2, where run 40 met it on the same floorplan settings, so the slice's
-width follows a synthesized area that moved between the runs; neither
-that cause nor the four slew misses were analysed before the session
-ended, and they have no pending row.
+The sentence written here after the landing, that shift hold then passed
+at the slice, was wrong: it was read from the slack group's first lines.
+The whole report (``report.json``, slack group) also holds::
+
+    fail hold/shift/SS: -0.020086 ns (at least 0), scan_in[2] to g_queue[19].u_queue.u_cache.flow[1]$_SDFFE_PP0P_/SI; 1 of 12102 endpoints miss
+    fail output_hold/func/TT: -0.003566 ns (at least 0), u_output.data_n[120]$_SDFF_PP1_/QN to out_data[120]; 13 of 189 endpoints miss
+
+Shift hold misses at one endpoint, by 20.1 ps at the slow corner and
+15.6 ps at the fast one, against run 40's 24.3 ps at the same input. Output
+hold misses at 57 outputs in place of run 40's 152, but by up to 14.5 ps.
+
+Causes, read from the run's reports in the next session:
+
+- Die area: the floorplan derived the slice's width from each synthesis.
+  Run 45's synthesis gave 6,708.0 um2 of cells against 6,702.1 at RTL
+  freeze, so the core grew by two sites to 142.290 um (log of the
+  floorplan stage: ``Outline: die 144.450 x 120.960 um``). The floorplan
+  now takes the frozen widths as fixed numbers (commit ``3df445c``).
+- Slew: two nets after extraction, the scan net into
+  ``g_queue[3].u_queue.follow`` (340.3 ps) and the output of
+  ``u_consumers.g_consumer[18].picks[6]`` with two loads (333.5 ps). The
+  global route stage's ``repair_design`` had no margin; it now repairs to
+  15% below the limits (``3df445c``).
+- Setup: the worst path starts at the register file ``u_flow_map.u_macro``,
+  whose clock behind its gate arrives at 454 ps, 54 ps after the mean, and
+  ends at ``g_queue[12].u_queue.u_cache.pinned[0]``, whose gated leaf
+  arrives at 351 ps, 49 ps before it. The clock tree stage had raised 67
+  early leaves on estimated wires; the global route stage now raises
+  early leaves again on the routed clock wires (``3df445c``).
+- Shift hold: sign-off counts the scan inputs' minimum delay from a
+  reference register chosen over three corners, which sat 16 ps before the
+  fast corner's mean, and the capture leaf was raised 32 ps after it. The
+  global route stage's shift repair had found no miss. The partitions'
+  shift hold repairs now work against a minimum input delay 30 ps below
+  the SDC's at the scan inputs (``ea871dc``).
+
+These changes go into run 46.

@@ -47,8 +47,9 @@ landed, its slice was in the fourth iteration of its detailed route and
 the ECO revision rev1 in a second route after a DRT-1231 stop, and the top
 had not started (`runs/signoff_run.rst`). The slice's sign-off finished
 later with FAIL, on the die area goal (17,473 against 17,470 um2) and four
-slew pins, with setup at -65.2 ps; its section at the end of that record
-gives the lines.
+slew pins, with setup at -65.2 ps, output hold at -14.5 ps and shift hold
+at -20.1 ps; its section at the end of that record gives the lines and
+their causes.
 
 ## Targets and results
 
