@@ -65,7 +65,7 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 43   camas_evs       routed, trial     +43.9     0           +5.2       0         0    936         5,565   ``top_closure``
 44   camas_evs       routed, GDS       +29.4     0           +12.4      0         0    not kept    5,627   ``top_closure``
 45   camas_delivery  routed, GDS       -15.9     -372        -9.0       0         0    4,924       28,032  ``signoff_run``
-45   camas_slice     global route      -60.0     -2,984      -12.4      0         n/a  7,618       58,001  ``signoff_run``
+45   camas_slice     routed, GDS       -65.2     -7,499      -20.1      0         0    7,618       58,001  ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery
@@ -120,10 +120,11 @@ sign-off's slack group on those views. Run 44 is the top from its floorplan
 on the final views of runs 35 and 40; its figures are the final stage's, and
 its first sign-off passed every group but crossings (``top_closure``).
 Runs 40 to 44 lost their build folders when the machine was replaced. Run 45 is one ``make signoff`` from a
-clean checkout of ``fa8ab71`` (``signoff_run``); its slice had not finished
-its detailed route when this landed, so the slice's row gives the global
-route stage's figures. Global routing needed 5 extra iterations for the
-delivery partition and 4 for the slice.
+clean checkout of ``fa8ab71`` (``signoff_run``); its slice finished its
+route and sign-off after that landing, and the slice's row gives that
+sign-off's figures (hold is shift mode's at ``scan_in[2]``; output hold
+missed by 14.5 ps at the fast corner). Global routing needed 5 extra
+iterations for the delivery partition and 4 for the slice.
 
 The pictures ``camas_evs_route.png`` (run 32) and
 ``camas_delivery_route.png`` (run 31) are drawn from the routed DEF files by
