@@ -24,20 +24,26 @@ report_worst_slack -min
 # the 320 ps limit at the slow corner after detailed routing (a scan input
 # and a flop output with two loads).
 repair_design -slew_margin $design_slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
 
 # Bring early leaves up to the mean arrival again, now on the routed clock
 # wires (raise_early_leaves in util.tcl). The clock tree stage does it on
 # estimated wires, which left run 45's completion token registers (delivery)
 # 32 ps and a slice queue's cache registers 49 ps early at sign-off, with
-# setup misses of 15.9 and 65.2 ps on the paths into them. The SDC is read
-# again so that the port budgets count from the new mean.
+# setup misses of 15.9 and 65.2 ps on the paths into them. The buffers go
+# in inside incremental routing: inserted before it, their nets stopped
+# the global router in detailed_placement (a segmentation fault in
+# addDirtyNet, run 46). The SDC is read again so that the port budgets
+# count from the new mean.
 estimate_parasitics -global_routing
+global_route -start_incremental
 raise_early_leaves $clock_insertion route_raise 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_raise.rpt
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
 
 # Repair setup with the scan enable at 0, as in the clock tree stage, and
 # hold with it free
