@@ -68,7 +68,7 @@ estimate.
 | Core clock, delivery partition | 1.111 ns | WNS -15.9 ps routed, signoff (71 endpoints, TNS -0.37 ns) from the input `cmp_valid` into the completion token registers; output setup -11.3 ps at `rel_cq[0]` | run 45, `make signoff` at `fa8ab71` | missed |
 | Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed every slack item in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
 | Hold, every corner and mode | >= 0 | slice -10.2 ps at 152 outputs (fast corner) and -24.3 ps shift hold at `scan_in[2]` (run 40); delivery -9.0 ps at 4 FIFO inputs from `slice_data` (run 45); top met (run 44) | runs 40, 44, 45 | missed |
-| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps; ring_clk 190.8 and 199.7 ps against 200 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages of run 45 and run 44 | met on estimated wires |
+| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps; on the extracted layouts at sign-off clk 400.6 and 381.9 ps, ring_clk 181.8 and 197.2 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages and sign-off of run 45, run 44 | met on estimated wires; on the extracted layouts the delivery's clk (381.9 ps) and the slice's ring_clk (181.8 ps) lie outside the 10 ps tolerance |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed (run 33), 58,448 routed (run 40) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
 | Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed (run 35), 28,032 routed with scan and hold buffers (run 45) | `make check-targets`, `signoff` | within the plan |
 | Top's own cells | estimate about 10,000, plan 5,000 | 4,619 placed (run 38), 5,627 routed (run 44) | `make check-targets`, run 44 final stage | within the plan |
