@@ -30,6 +30,9 @@ set clock_cluster_diameter 30
 # A leaf driver more than this many um from the centre of its registers
 # is moved there after the tree is built (move_leaf_drivers)
 set leaf_driver_distance 10
+# A register file's clock gate moves up its tree only to a driver within
+# this many um (lower_late_macro_clocks)
+set macro_gate_distance 50
 
 # Insertion target of each clock at the slow corner in ps, the same in every
 # partition (the specification's Clocks), and the pad buffer that reaches it

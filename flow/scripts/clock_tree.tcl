@@ -91,6 +91,12 @@ estimate_parasitics -placement
 # Bring each early leaf up to the mean arrival (raise_early_leaves in
 # util.tcl). The global route stage does it again on the routed clock wires.
 raise_early_leaves $clock_insertion raise
+
+# Take late register file clocks earlier (lower_late_macro_clocks in
+# util.tcl). On run 46's slice tree this moved four gates up by 24 to 30 ps
+# and took the worst slack before repair from -94.1 to -71.3 ps (TNS -4.29
+# to -3.76 ns), with 268 ps left at the register file's write inputs.
+puts "Register file clock gates moved up the tree: [lower_late_macro_clocks $clock_insertion $macro_gate_distance]"
 detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(SDC)

@@ -244,3 +244,134 @@ proc raise_early_leaves {clock_insertion tag {switch 0}} {
     }
     return $total
 }
+
+# Take the clock of each register file earlier where it arrives late. The
+# tree builder balances a clock gate's input pin against the registers, so
+# a register file behind its gate is clocked the gate's delay after them,
+# and the builder's delay buffers in front of the gate add more: in run 46
+# the slice's u_flow_map.u_macro was clocked at 475 ps at the slow corner
+# on the worst path, 73 ps after the registers' mean, and its read paths
+# missed setup by 95 ps, while its write inputs had 288 ps to spare. The
+# gate's clock pin moves up the chain of buffers that feeds it, to the net
+# whose arrival is earlier by the lateness (to within half a buffer), and
+# only to a driver within max_distance um of the gate. Buffers left with
+# no load are taken out. Returns the number of gates moved.
+proc clock_arrival_ps {pin_name clock} {
+    # Bring the arrivals up to date after edits of the clock network
+    sta::find_timing 1
+    set pin [get_pins $pin_name]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock slow]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $arrivals $clock slow]]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc lower_late_macro_clocks {clock_insertion max_distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach clock [dict keys $clock_insertion] {
+        set mean [mean_clock_arrival $clock slow]
+        foreach inst [$block getInsts] {
+            if {![string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set macro_pin ""
+            set only_macros 1
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    continue
+                }
+                if {[[$iterm getInst] isBlock]} {
+                    set macro_pin [iterm_name $iterm]
+                } else {
+                    set only_macros 0
+                }
+            }
+            if {!$only_macros || $macro_pin eq ""} {
+                continue
+            }
+            set arrival [clock_arrival_ps $macro_pin $clock]
+            if {$arrival eq ""} {
+                continue
+            }
+            set late [expr {$arrival - $mean}]
+            set clk_iterm [$inst findITerm CLK]
+            set gate_arrival [clock_arrival_ps [iterm_name $clk_iterm] $clock]
+            if {$gate_arrival eq ""} {
+                continue
+            }
+            lassign [$inst getLocation] gate_x gate_y
+            # Walk up the buffers that feed the gate
+            set net [$clk_iterm getNet]
+            set best ""
+            set best_shift 0.0
+            while {$late >= 12.5} {
+                set driver [net_driver $net]
+                if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set input [[$driver getInst] findITerm A]
+                set above [clock_arrival_ps [iterm_name $input] $clock]
+                if {$above eq ""} {
+                    break
+                }
+                set shift [expr {$gate_arrival - $above}]
+                set parent [$input getNet]
+                set source [net_driver $parent]
+                if {$source eq ""} {
+                    break
+                }
+                lassign [[$source getInst] getLocation] x y
+                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+                if {$shift > $late + 12.5 || $distance > $max_distance} {
+                    break
+                }
+                set best $parent
+                set best_shift $shift
+                set net $parent
+            }
+            if {$best eq ""} {
+                puts [format "Clock %s: %s at %.1f ps, %.1f ps after the mean, left" $clock $macro_pin $arrival $late]
+                continue
+            }
+            # Edit through the timer, which keeps its clock network up to date
+            set old [$clk_iterm getNet]
+            set gate_pin [get_pins [iterm_name $clk_iterm]]
+            disconnect_pin [get_nets -of_objects $gate_pin] $gate_pin
+            connect_pin [get_nets [$best getName]] $gate_pin
+            # Take out the buffers that now drive nothing
+            while {[llength [$old getITerms]] == 1} {
+                set buffer [[lindex [$old getITerms] 0] getInst]
+                set above [[$buffer findITerm A] getNet]
+                set old_name [$old getName]
+                delete_instance [get_cells [$buffer getName]]
+                delete_net [get_nets $old_name]
+                set old $above
+            }
+            incr moved
+            estimate_parasitics -placement
+            set now [clock_arrival_ps $macro_pin $clock]
+            if {$now eq ""} {
+                error "lower_late_macro_clocks: $macro_pin has no arrival of $clock after the move"
+            }
+            puts [format "Clock %s: %s was %.1f ps after the mean, gate moved %.1f ps up the tree, now %.1f ps" \
+                $clock $macro_pin $late $best_shift [expr {$now - $mean}]]
+        }
+    }
+    return $moved
+}
