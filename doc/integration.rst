@@ -89,7 +89,8 @@ VSS   15.880 + 32.4 k           2 and 4 where k is even, 1 and 3 odd   46
 The static drop analysis feeds each bump at five points 3 um apart along its
 strap, so it assumes that every bump is connected. Of the 3% allowed on each
 rail, the top takes 2.5% and each partition 0.5%. The top dropped 1.17%
-(run 32), the delivery partition 0.42% and the slice 0.139% (both run 45). The top and the worst partition together dropped 1.48% on runs 30
+(run 32), the delivery partition 0.42% (runs 45 and 46) and the slice 0.139%
+(run 45). The top and the worst partition together dropped 1.48% on runs 30
 to 32.
 
 Clocks
@@ -116,8 +117,8 @@ Level                 Clock         Slow      Typical          Fast      Run
 ``camas_slice``       ``clk``       400.6 ps  297.6 ps         239.2 ps  45, sign-off on the extracted
                                                                          layout
 ``camas_slice``       ``ring_clk``  181.8 ps  134.8 ps         108.4 ps  45, as above
-``camas_delivery``    ``clk``       381.9 ps  282.7 ps         226.8 ps  45, as above
-``camas_delivery``    ``ring_clk``  197.2 ps  146.4 ps         118.0 ps  45, as above
+``camas_delivery``    ``clk``       392.5 ps  290.0 ps         232.1 ps  46, as above
+``camas_delivery``    ``ring_clk``  197.2 ps  146.5 ps         118.0 ps  46, as above
 ``camas_evs``         ``clk``       740.1 ps  not recorded     not       43, mean of the top's registers,
                                                                recorded  on trial views
 ``camas_evs``         ``ring_clk``  953.1 ps  not recorded     not       37, the top's registers, on trial
@@ -341,10 +342,9 @@ cause.
 ==================  ======================  ================================================================
 Level               Last whole sign-off     Open
 ==================  ======================  ================================================================
-``camas_delivery``  run 45, open            setup -15.9 ps at 71 endpoints from ``cmp_valid``, output
-                                            setup -11.3 ps at ``rel_cq[0]``, hold -9.0 ps at four FIFO
-                                            inputs, clock pin slew 118.9 ps against 60 ps at 55
-                                            flip-flops (typical corner)
+``camas_delivery``  run 46, failed on a     setup -26.3 ps at 155 endpoints from ``cmp_valid``, output
+                    pending row that no     setup -9.6 ps at ``dlv_data[152]``; hold and clock pin slew
+                    longer failed           are met
 ``camas_slice``     run 45, failed          die area 17,473 um2 against 17,470, slew 340.3 ps against
                                             320 ps at 4 pins (slow corner), setup -65.2 ps at 617
                                             endpoints, output hold -14.5 ps at 57 outputs (fast

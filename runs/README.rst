@@ -66,6 +66,8 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 44   camas_evs       routed, GDS       +29.4     0           +12.4      0         0    not kept    5,627   ``top_closure``
 45   camas_delivery  routed, GDS       -15.9     -372        -9.0       0         0    4,924       28,032  ``signoff_run``
 45   camas_slice     routed, GDS       -65.2     -7,499      -20.1      0         0    7,618       58,001  ``signoff_run``
+46   camas_delivery  routed, GDS       -26.3     -1,128      +1.9       0         0    4,940       28,133  ``signoff_run``
+46   camas_slice     global route      -106.2    -6,288      -11.7      0         n/a  7,649       58,360  ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery
@@ -124,7 +126,10 @@ clean checkout of ``fa8ab71`` (``signoff_run``); its slice finished its
 route and sign-off after that landing, and the slice's row gives that
 sign-off's figures (hold is shift mode's at ``scan_in[2]``; output hold
 missed by 14.5 ps at the fast corner). Global routing needed 5 extra
-iterations for the delivery partition and 4 for the slice.
+iterations for the delivery partition and 4 for the slice. Run 46 is the next ``make signoff`` from a
+clean checkout (``signoff_run``, section Run 46); its slice was in its
+detailed route when this landed, so its row gives the global route stage's
+figures.
 
 The pictures ``camas_evs_route.png`` (run 32) and
 ``camas_delivery_route.png`` (run 31) are drawn from the routed DEF files by

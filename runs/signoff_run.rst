@@ -189,3 +189,112 @@ Causes, read from the run's reports in the next session:
   the SDC's at the scan inputs (``ea871dc``).
 
 These changes go into run 46.
+
+Run 46
+------
+
+Run 46 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone with
+an empty build folder, started at 17:29 on commit ``3df445c``. Its stages
+differ from run 45 in these places, each aimed at one of run 45's misses:
+
+- the partitions' outlines are the frozen widths, no longer derived from
+  each synthesis (die area goal of the slice);
+- the clock tree stage moves clock leaf drivers that stand more than 10 um
+  from the centre of their registers to that centre (clock pin slew at the
+  delivery's FIFO flops);
+- the global route stage raises early clock leaves again, on the routed
+  clock wires, and repairs slew and capacitance to 15% below the limits
+  (setup into the completion token and cache registers; the slice's four
+  slew pins);
+- the shift hold repairs work against a minimum input delay 30 ps below the
+  SDC's at the scan inputs (the slice's shift hold at ``scan_in[2]``);
+- the ECO stage routes every signal net again from its global route (ECO
+  1's DRT-1231 stops).
+
+The clone was brought forward twice before any clock tree stage had run:
+to ``f273e2a`` (the ECO stage) at 17:31 and to ``ea871dc`` (the scan input
+hold delay) at 17:33. The delivery partition's first global route stage
+then stopped, because the raising buffers went in outside incremental
+routing::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     6# dpl::Opendp::updateDbInstLocations() in /usr/local/bin/openroad.bin
+
+The stage now inserts them inside incremental routing (``427762f``, tried
+first on run 45's delivery global routes). The clone was brought forward
+to it at 18:39, before the slice's global route stage began, and the
+delivery partition's branch was started again in the same checkout with
+``make signoff-camas_delivery SIGNOFF_FLAGS=--record``. Its floorplan and
+global placement ran again, because the settings file had gained the scan
+input delay, gave the same databases, and the stages up to the clock tree
+were taken from their stamps.
+
+========================  ===================  ===================
+Stage                     Slice, 9 threads     Delivery, 6 threads
+========================  ===================  ===================
+Synthesis                 8 min                2 min
+Floorplan to placement    16 min               5 min (7 again)
+Clock tree                102 min              14 min
+Global route              56 min               23 min
+Detailed route            from 20:32           113 min
+Final, GDS and views                           6 min
+``signoff run``                                20 min
+========================  ===================  ===================
+
+Delivery partition
+~~~~~~~~~~~~~~~~~~
+
+The clock tree stage moved 64 leaf drivers to their registers and raised 36
+early leaves with 40 buffers; the global route stage raised 27 more. The
+partition routed to no marker in 113 minutes, and its sign-off failed on one
+item only, the pending row of the clock pin slew, under which nothing
+failed any more::
+
+    fail setup/func/SS: -0.02625 ns (at least 0), cmp_valid to u_completion.token[1]$_SDFFE_PP0P_/D; 155 of 15198 endpoints miss, by 1.128 ns in all
+    fail output_setup/func/SS: -0.009561 ns (at least 0), u_output.dlv_data[152]$_SDFF_PP0_/QN to dlv_data[152]; 6 of 215 endpoints miss, by 0.03231 ns in all
+    fail pending/*: nothing fails under the pending row camas_delivery:clocks: remove the row
+    SIGNOFF FAIL camas_delivery (not signed off): 25 passed; failed: clocks; open: slack
+
+The row is removed. Hold in both modes is met, and the clock pin slew fell
+from 118.9 to 52.2 ps. Setup into the completion token registers is worse:
+the path times the capture clock at 369 ps (early side) against the late
+arrival of the port reference register that sign-off picks over three
+corners, ``u_reorder.done[74]``, at 418 ps, around a mean of 392.5 ps, and
+that register's leaf is one that the global route stage raised. The token
+registers' own leaf was raised by neither stage: on the global routes it
+read within half a buffer (12.5 ps) of the mean, which the global routes
+put 17 ps above the extracted mean.
+
+=================================  ===================  ===================
+Delivery partition                 Run 45               Run 46
+=================================  ===================  ===================
+Setup WNS, func SS (ps)            -15.9                -26.3
+Setup TNS (ns)                     -0.37                -1.13
+Output setup (ps)                  -11.3                -9.6
+Hold, worst mode and corner (ps)   -9.0                 +1.9
+Clock pin slew, TT (ps)            118.9 at 55 pins     52.2, none over
+Router markers                     0                    0
+Cells, routed                      28,032               28,133
+IR drop (VDD)                      0.42%                0.42%
+Power (mW)                         25.1                 25.2
+Mutants, all and control           100%, 100%           100%, 100%
+Checks not passing                 slack, clocks        slack
+=================================  ===================  ===================
+
+Slice
+~~~~~
+
+The floorplan gave the frozen outline, 144.342 by 120.960 um
+(17,459.6 um2), at a starting utilization of 48.03%. The clock tree stage
+moved 18 leaf drivers and raised 55 leaves with 66 buffers, and its setup
+repair took the worst slack from -177.1 to -96.3 ps in 600 moves (run 45:
+-137.4 to -71.6). On the global routes setup was -114.5 ps before repair
+and -106.2 ps after it (TNS -6.29 ns; run 45: -60.0 ps), and hold
+-11.7 ps. The worst path at the clock tree stage runs from the register
+file ``u_flow_map.u_macro``, clocked at 475 ps behind its gate and two of
+the tree builder's delay buffers, 73 ps after the mean, into
+``u_readahead.release_valid``. The clock tree stage now moves such gates up
+their tree (``dd6290f``, not in this run); tried on this run's tree it took
+the worst slack before repair from -94.1 to -71.3 ps. The slice's detailed
+route started at 20:32 and had 27,752 markers after its first iteration.
