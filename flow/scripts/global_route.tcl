@@ -52,6 +52,19 @@ set_case_analysis 0 [get_ports scan_en]
 if {$route_setup_iterations > 0} {
     repair_timing -setup -setup_margin $setup_margin -max_iterations $route_setup_iterations -verbose
 }
+
+# Give registers that capture a missing input path a later clock where
+# they can spare it (raise_port_capture_leaves in util.tcl). Tried on run
+# 46's delivery global routes, it raised 42 leaves and took the TNS from
+# -2.17 to -0.83 ns and the worst slack from -33.2 to -28.4 ps, with hold
+# left for the repair below.
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "Input capture leaves raised: [raise_port_capture_leaves 25 $setup_margin $hold_margin port_raise]"
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_port_raise.rpt
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 # A level may give some outputs a larger hold margin here, by a tighter

@@ -375,3 +375,77 @@ proc lower_late_macro_clocks {clock_insertion max_distance} {
     }
     return $moved
 }
+
+# Give the registers that capture an input port a later clock where they
+# miss setup and can spare it. Sign-off times an input from the late
+# arrival of a port reference register that it picks over three corners,
+# and run 46's delivery partition missed setup by 26.3 ps from cmp_valid
+# into the completion token registers, whose leaf arrived 48 ps before that
+# register, while raising leaves toward the mean had left it alone. A leaf
+# whose registers all capture such a miss gets one buffer of step ps in front
+# of its driver when the paths launched from its registers and the hold
+# checks at their data inputs have more than step plus the setup and the
+# hold margin (a
+# scan input's hold is left to hold repair, which has nanoseconds of shift
+# setup to spend there). The
+# arrivals are read on the session's parasitics, and the buffers go in on
+# placement estimates inside the caller's incremental routing (insert_buffer
+# stops on global-route parasitics). Returns the number of leaves raised.
+proc raise_port_capture_leaves {step setup_margin hold_margin tag} {
+    set leaves {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path_end startpoint]
+        if {![$start is_top_level_port]} {
+            continue
+        }
+        set inst [get_cells -of_objects [get_property $path_end endpoint]]
+        set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        dict set leaves [get_full_name $driver] 1
+    }
+    set plan {}
+    foreach driver [dict keys $leaves] {
+        set cell [get_cells -of_objects [get_pins $driver]]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            continue
+        }
+        set launch 1e9
+        set hold 1e9
+        set registers 1
+        foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+            set register [get_cells -of_objects $sink]
+            if {![string match SDF* [get_property $register ref_name]]} {
+                set registers 0
+                break
+            }
+            foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "INF" && $slack ne ""} {
+                    set launch [expr {min($launch, $slack)}]
+                }
+            }
+            set slack [get_property [get_pins [get_full_name $register]/D] slack_min]
+            if {$slack ne "INF" && $slack ne ""} {
+                set hold [expr {min($hold, $slack)}]
+            }
+        }
+        if {!$registers} {
+            continue
+        }
+        set raise [expr {$launch > $step + $setup_margin && $hold > $step + $hold_margin}]
+        puts [format "Input capture leaf %s: launch slack %.1f ps, hold slack %.1f ps%s" $driver $launch $hold \
+            [expr {$raise ? ", raised" : ""}]]
+        if {$raise} {
+            lappend plan [get_full_name $cell]
+        }
+    }
+    estimate_parasitics -placement
+    foreach name $plan {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/A] \
+            -buffer_name [regsub -all {[^A-Za-z0-9]} $name _]_${tag}
+    }
+    return [llength $plan]
+}

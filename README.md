@@ -182,7 +182,12 @@ main ones are:
   at `dlv_data[152]` (-9.6 ps). Raising early clock leaves on the global
   routes mended hold and kept the token registers' leaf where it was, while
   it raised the leaf of the register that sign-off took as the ports'
-  reference.
+  reference. The global route stage now also gives the leaves of registers
+  that capture a missing input path one buffer more where their launched
+  paths and data hold can spare it (tried on run 46's global routes: TNS
+  -2.17 to -0.83 ns, worst slack -33.2 to -28.4 ps, since some token
+  registers share a leaf with registers whose launched paths have 8 ps);
+  not yet in a routed run.
 - The top on the final views of the closed partitions, then its whole
   sign-off, the changed revision's top sign-off (`make eco-top-signoff`),
   flat timing and `make check-ir` on those runs.
