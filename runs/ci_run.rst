@@ -110,3 +110,17 @@ machine at the same time (its slice's detailed route at 9 threads and ECO
 1's route at 6), so the CI stages shared the cores with 15 layout threads;
 on an idle machine the same steps took about 18 minutes in the rehearsals
 above.
+
+Rehearsal of commit 1d6b947
+---------------------------
+
+``.ci/run`` on a clean clone of ``1d6b947`` with an empty home and a
+niceness of 10 exited 0 after 5,918 s, about 99 minutes
+(``== every CI step passed``), with the stage changes of run 46 and the two
+tried after it. Run 46 held every core at the same time (the slice's
+detailed route at 9 threads and ECO 1's route at 6), and the slice's
+global placement alone took 37 minutes of it. An earlier rehearsal of
+``427762f`` beside run 46's clock tree and global route stages took 2,267 s
+(about 38 minutes). Both are within the 180 minutes that CI allows but far
+above its 20-minute aim; on an idle machine the same steps took about 18
+minutes in the rehearsals above.

@@ -123,10 +123,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-A rehearsal on a clean clone of commit `381514e` with an empty home passed
-in about 38 minutes while run 45 held every core, and the rehearsals of
-earlier commits took about 18 minutes on an idle machine
-(`runs/ci_run.rst`). It runs
+A rehearsal on a clean clone of commit `1d6b947` with an empty home passed
+in about 99 minutes while run 46's detailed routes held every core, one of
+`427762f` in about 38 minutes, and the rehearsals of earlier commits took
+about 18 minutes on an idle machine (`runs/ci_run.rst`). It runs
 `signoff` on the RTL and bench of each level, on the mutants and on the
 coverage of the whole design, runs the four-state simulation, takes the
 slice and the delivery partition through scan insertion and placement, runs
