@@ -297,4 +297,20 @@ the tree builder's delay buffers, 73 ps after the mean, into
 ``u_readahead.release_valid``. The clock tree stage now moves such gates up
 their tree (``dd6290f``, not in this run); tried on this run's tree it took
 the worst slack before repair from -94.1 to -71.3 ps. The slice's detailed
-route started at 20:32 and had 27,752 markers after its first iteration.
+route started at 20:32 and had 27,752 markers after its first iteration,
+6,346 after its second, 5,276 after its third and 298 after its fourth
+(run 45: 480) when this landed.
+
+ECO revision 1
+~~~~~~~~~~~~~~
+
+On run 46's base the ECO stage found the same patch as on run 45's (61
+cells added, 3 removed, ``u_reorder.crowded`` on ``clknet_leaf_28_clk_regs``
+and scan chain 0), and then destroyed the wires of all 26,855 signal nets
+with a global route and routed them again::
+
+    ECO route: wires of 26855 signal nets destroyed, routed again from their global routes
+
+The route had 10,880 markers after its first iteration and 1,396 after its
+second, with no DRT-1231 stop, when this landed (base route of run 46:
+9,561 and 1,197). Its sign-off and ECO 2 had not run.
