@@ -195,7 +195,9 @@ proc move_leaf_drivers {min_distance} {
 # left the delivery partition's ungated completion token registers 40 ps
 # early at the slow corner, and their inputs then missed setup by 17 ps. A
 # leaf driver that feeds only register clock pins is delayed alone, so no
-# other leaf moves with it. The tag names the stage in the buffers' names.
+# other leaf moves with it. The builder's dummy loads (clkload*) on a leaf
+# don't count as sinks: counted, they hid 82 early leaves of run 46's slice
+# from this repair. The tag names the stage in the buffers' names.
 # The arrivals are read on the session's parasitics. insert_buffer stops
 # with a floating point exception on global-route parasitics, so with
 # switch set the buffers go in on placement estimates, which the caller
@@ -216,7 +218,12 @@ proc raise_early_leaves {clock_insertion tag {switch 0}} {
             if {![string match BUF* [get_property $cell ref_name]]} {
                 continue
             }
-            set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+            set sinks {}
+            foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+                if {![string match clkload* [get_full_name [get_cells -of_objects $sink]]]} {
+                    lappend sinks $sink
+                }
+            }
             if {[llength $sinks] != [llength $arrivals]} {
                 continue
             }
@@ -417,6 +424,9 @@ proc raise_port_capture_leaves {step setup_margin hold_margin tag} {
         set registers 1
         foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
             set register [get_cells -of_objects $sink]
+            if {[string match clkload* [get_full_name $register]]} {
+                continue
+            }
             if {![string match SDF* [get_property $register ref_name]]} {
                 set registers 0
                 break
