@@ -12,6 +12,7 @@ module camas_tb;
     localparam int RING_RESPONSE_LIMIT = 16;
     localparam int RING_PASS_CYCLES = 7;
     localparam int SETTLE_CYCLES = 16;
+    localparam real SLOW_PERIOD_NS = 40.0;
 
     localparam int PARALLEL = 0;
     localparam int ATOMIC = 1;
@@ -149,6 +150,8 @@ module camas_tb;
     string first_error = "";
     int    errors = 0;
     real   period_ns = 1.111;
+    real   core_period_ns = 1.111;
+    int    ring_limit = RING_RESPONSE_LIMIT;
     int    cycle = 0;
     int    ring_cycle = 0;
 
@@ -277,14 +280,18 @@ module camas_tb;
 
     // Clocks
 
-    // Core clock, with the high phase rounded to the 1 ps precision
+    // Core clock, with the high phase rounded to the 1 ps precision. A run can slow it down
+    // between two cycles (set_core_period).
     initial begin
+        real cycle_ns;
         real high_ns;
         void'($value$plusargs("period_ns=%f", period_ns));
-        high_ns = $floor(period_ns * 500.0) / 1000.0;
+        core_period_ns = period_ns;
         forever begin
+            cycle_ns = core_period_ns;
+            high_ns = $floor(cycle_ns * 500.0) / 1000.0;
             #(high_ns) clk = 1'b1;
-            #(period_ns - high_ns) clk = 1'b0;
+            #(cycle_ns - high_ns) clk = 1'b0;
         end
     end
 
@@ -1025,7 +1032,7 @@ module camas_tb;
             command.hop = node;
             command.address = address;
             command.data = data;
-            command.limit = RING_RESPONSE_LIMIT;
+            command.limit = ring_limit;
             command.reset_after = -1;
             command.check = check;
             command.wanted = wanted;
@@ -1193,6 +1200,27 @@ module camas_tb;
             repeat (count) @(negedge clk);
         endtask
 
+        // A ring access costs over a hundred core cycles at the functional period, so steps that
+        // only configure an idle block or read it back run the core clock at SLOW_PERIOD_NS. The
+        // interface bounds the ring response only at the functional clocks, so the bound grows
+        // with the period meanwhile, and the other steps keep the 16-cycle bound.
+        task automatic set_core_period(input real period);
+            @(negedge clk);
+            core_period_ns = period;
+            ring_limit = RING_RESPONSE_LIMIT;
+            if (period > 1.01 * period_ns) begin
+                ring_limit += $rtoi($ceil(0.8 * period));
+            end
+        endtask
+
+        task automatic core_slow();
+            set_core_period(SLOW_PERIOD_NS);
+        endtask
+
+        task automatic core_functional();
+            set_core_period(period_ns);
+        endtask
+
         task automatic core_reset(input int hold_cycles);
             core_reset_request = hold_cycles;
             while (core_reset_request > 0 || !core_reset_acted) begin
@@ -1300,6 +1328,7 @@ module camas_tb;
         // Reads the counts that must be 0 once traffic has drained
         task automatic check_idle(input bit [3:0] slices, input bit [31:0] inflight, input bit [31:0] history,
                                   input int delivery_error);
+            core_slow();
             for (int s = 0; s < slice_count; s++) begin
                 if (slices[s]) begin
                     reg_expect(node_of(s), 'h121, 0, "slice ERROR");
@@ -1318,15 +1347,18 @@ module camas_tb;
             end
             reg_expect(DELIVERY_NODE, 'h022, 0, "ROBCNT");
             reg_expect(DELIVERY_NODE, 'h021, delivery_error, "delivery ERROR");
+            core_functional();
             $display("cycle %0d: idle registers checked", cycle);
         endtask
 
         task automatic check_queue_counts(input int number, input bit [63:0] indices);
+            core_slow();
             for (int q = 0; q < 64; q++) begin
                 if (indices[q]) begin
                     reg_expect(node_of(number), 'h180 + q, 0, "QCOUNT");
                 end
             end
+            core_functional();
         endtask
 
         task automatic print_rates(input string name);
@@ -1378,11 +1410,13 @@ module camas_tb;
                 first = entry_type == ATOMIC ? 12 - 8 * phase : 20 + 8 * phase;
                 $display("cycle %0d: queue %0d of slice %0d alone, consumers %0d to %0d", cycle, index, number, first, first + 3);
                 streams.delete();
+                core_slow();
                 configure_queue(number, index, entry_type, 0, 128, 32'h0000_000F << first, 0, 32'h0000_000F, 0, 63, 1);
                 for (int c = first; c < first + 4; c++) begin
                     set_share(number, c, 32);
                     delay[c] = 4;
                 end
+                core_functional();
                 producer_on = 1'b1;
                 wait_cycles(150);
                 window(500);
@@ -1404,9 +1438,11 @@ module camas_tb;
                 $display("cycle %0d: queue 18 of slice 2 alone with consumers 0 and 1, through the wrap of their pick numbers",
                          cycle);
                 streams.delete();
+                core_slow();
                 configure_queue(2, 18, ATOMIC, 0, 128, 32'h0000_0003, 0, 32'h0000_000F, 0, 15, 1);
                 set_share(2, 0, 32);
                 set_share(2, 1, 32);
+                core_functional();
                 delay[0] = 4;
                 delay[1] = 5;
                 producer_on = 1'b1;
@@ -1433,9 +1469,11 @@ module camas_tb;
             int highest;
             int first_sent;
             bit seen [int];
+            core_slow();
             configure_queue(3, 20, ATOMIC, 0, 64, 32'h0C00_0000, 0, 32'h0000_0001, 100, 100, 1);
             set_share(3, 26, 32);
             set_share(3, 27, 32);
+            core_functional();
             delay[26] = 6;
             delay[27] = 6;
             previous = -1;
@@ -1469,12 +1507,14 @@ module camas_tb;
             end
             producer_budget = -1;
             streams.delete();
+            core_slow();
             configure_queue(1, 20, ATOMIC, 0, 32, 32'h3C00_0000, 0, 32'h0000_0002, 0, 3, 1);
             configure_queue(1, 21, ATOMIC, 32, 32, 32'h3C00_0000, 0, 32'h0000_0004, 0, 3, 1);
             for (int c = 26; c < 30; c++) begin
                 set_share(1, c, 32);
                 delay[c] = 2 + c % 3;
             end
+            core_functional();
             $display("cycle %0d: four flows over two queues", cycle);
             producer_on = 1'b1;
             wait_cycles(400);
@@ -1494,11 +1534,13 @@ module camas_tb;
             // its way into the queue cache. The entry must then move the flow to consumer 25.
             $display("cycle %0d: completions of flow 7 against the read-ahead of its next entry in another queue", cycle);
             streams.delete();
+            core_slow();
             configure_queue(2, 20, ATOMIC, 0, 8, 32'h0100_0000, 0, 32'h0000_0000, 7, 7, 1);
             configure_queue(2, 21, ATOMIC, 8, 8, 32'h0200_0000, 0, 32'h0000_0000, 7, 7, 1);
             streams.delete();
             set_share(2, 24, 8);
             set_share(2, 25, 8);
+            core_functional();
             delay[24] = 2;
             delay[25] = 2;
             for (int step = -10; step <= 4; step++) begin
@@ -1598,11 +1640,13 @@ module camas_tb;
             // complete, must move to consumer 7 through another queue.
             $display("cycle %0d: consumer 6 of slice 1 past 256 completions", cycle);
             streams.delete();
+            core_slow();
             configure_queue(1, 17, ATOMIC, 0, 32, 32'h0000_0040, 0, 32'h0000_0001, 0, 15, 1);
             configure_queue(1, 19, ATOMIC, 32, 8, 32'h0000_0080, 0, 32'h0000_0000, 0, 0, 1);
             void'(streams.pop_back());
             set_share(1, 6, 32);
             set_share(1, 7, 8);
+            core_functional();
             delay[6] = 4;
             delay[7] = 4;
             producer_budget = 270;
@@ -1655,10 +1699,12 @@ module camas_tb;
             // holds flow 31. The pick of the second flow 30 entry must not take the flow 31 entry along
             // to consumer 2.
             $display("cycle %0d: flow 31 entry behind two of flow 30 in the cache of queue 2 of slice 0", cycle);
+            core_slow();
             configure_queue(0, 2, ATOMIC, 0, 8, 32'h0000_0008, 0, 32'h0000_0000, 0, 0, 1);
             void'(streams.pop_back());
             set_share(0, 2, 8);
             set_share(0, 3, 8);
+            core_functional();
             hold[3] = 1'b1;
             start_count = delivered_to[3];
             send_raw(make_entry(0 * 64 + 2, ATOMIC, 31, 0), 1'b1);
@@ -1695,6 +1741,7 @@ module camas_tb;
             real fraction;
             real wanted;
             // Small rings, so that the producers run out of credits and the window sees the steady state
+            core_slow();
             configure_queue(0, 5, ORDERED, 0, 16, 32'h0000_0300, 3, 32'h0000_0003, 0, 511, 1);
             configure_queue(0, 6, ORDERED, 16, 16, 32'h0000_0300, 13, 32'h0000_0003, 0, 511, 1);
             configure_queue(1, 6, ORDERED, 0, 16, 32'h0000_0300, 21, 32'h0000_0003, 0, 511, 1);
@@ -1711,6 +1758,7 @@ module camas_tb;
                 set_release_share(successors[i], 16);
                 delay[successors[i]] = 3 + i;
             end
+            core_functional();
             delay[8] = 5;
             delay[9] = 7;
             $display("cycle %0d: ordered traffic starts", cycle);
@@ -1736,6 +1784,7 @@ module camas_tb;
         endtask
 
         task automatic run_ordered_slow();
+            core_slow();
             configure_queue(2, 21, PARALLEL, 0, 96, 32'h0000_0C00, 0, 32'h0000_0007, 0, 511, 6);
             configure_queue(2, 22, ORDERED, 96, 16, 32'h0000_3000, 14, 32'h0000_0008, 0, 511, 1);
             for (int c = 10; c < 12; c++) begin
@@ -1749,6 +1798,7 @@ module camas_tb;
             delay[14] = 4;
             set_reorder_share(2, 16);
             set_release_share(14, 8);
+            core_functional();
             producer_on = 1'b1;
             wait_cycles(400);
             window(1000);
@@ -1787,6 +1837,7 @@ module camas_tb;
                 error($sformatf("flow 300 took %0d deliveries at consumer 13, expected 1", delivered_to[13]));
             end
 
+            core_slow();
             configure_queue(0, 23, PARALLEL, 0, 64, 32'h0000_0300, 0, 32'h0000_0003, 0, 511, 2);
             configure_queue(1, 23, PARALLEL, 0, 64, 32'h0000_0300, 0, 32'h0000_0003, 0, 511, 2);
             configure_queue(2, 23, ORDERED, 0, 64, 32'h0000_0300, 12, 32'h0000_000C, 0, 511, 1);
@@ -1796,6 +1847,7 @@ module camas_tb;
             end
             set_reorder_share(2, 16);
             set_release_share(12, 8);
+            core_functional();
             for (int c = 8; c < 13; c++) begin
                 delay[c] = c - 4;
             end
@@ -1878,6 +1930,7 @@ module camas_tb;
             // cleared word of flow 301 names consumer 0. Neither flow may wait for the pick that is in
             // flight at consumers 13 and 0.
             $display("cycle %0d: flows 300 and 301 of slice 3 beside picks in flight at consumers 13 and 0", cycle);
+            core_slow();
             configure_queue(3, 10, PARALLEL, 8, 8, 32'h0000_2000, 0, 32'h0000_0000, 0, 0, 1);
             configure_queue(3, 11, PARALLEL, 16, 8, 32'h0000_0001, 0, 32'h0000_0000, 0, 0, 1);
             configure_queue(3, 22, ATOMIC, 0, 8, 32'h0000_4000, 0, 32'h0000_0000, 0, 0, 1);
@@ -1885,6 +1938,7 @@ module camas_tb;
             set_share(3, 0, 8);
             set_share(3, 13, 8);
             set_share(3, 14, 8);
+            core_functional();
             hold[0] = 1'b1;
             hold[13] = 1'b1;
             send_raw(make_entry(3 * 64 + 10, PARALLEL, 0, 6), 1'b1);
@@ -1933,11 +1987,13 @@ module camas_tb;
             int          scratch;
             int          share;
             int          wanted;
+            core_slow();
             configure_queue(3, 3, PARALLEL, 0, 64, 32'h000F_0000, 0, 32'h0000_0003, 0, 511, 1);
             for (int c = 16; c < 20; c++) begin
                 set_share(3, c, 8);
                 delay[c] = 5;
             end
+            core_functional();
             producer_percent = 50;
             producer_on = 1'b1;
 
@@ -2002,6 +2058,7 @@ module camas_tb;
             int inflight;
             int waited;
             int start_count;
+            core_slow();
             configure_queue(0, 11, PARALLEL, 0, 64, 32'h00F0_0000, 0, 32'h0000_0003, 0, 511, 1);
             configure_queue(1, 12, PARALLEL, 0, 64, 32'h00F0_0000, 0, 32'h0000_000C, 0, 511, 1);
             for (int s = 0; s < 2; s++) begin
@@ -2009,6 +2066,7 @@ module camas_tb;
                     set_share(s, c, 8);
                 end
             end
+            core_functional();
             delay[20] = 150;
             for (int c = 21; c < 24; c++) begin
                 delay[c] = 6;
@@ -2259,9 +2317,11 @@ module camas_tb;
 
         task automatic run_orphan();
             int start_count;
+            core_slow();
             configure_queue(3, 13, PARALLEL, 0, 32, 32'hC000_0000, 0, 32'h0000_0001, 0, 511, 1);
             set_share(3, 30, 8);
             set_share(3, 31, 8);
+            core_functional();
             delay[30] = 5;
             delay[31] = 5;
             producer_on = 1'b1;
@@ -2277,9 +2337,11 @@ module camas_tb;
             consumer_blocked[30] = 1'b1;
 
             streams.delete();
+            core_slow();
             configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
             configure_queue(2, 14, PARALLEL, 0, 32, 32'h8000_0000, 0, 32'h0000_0004, 0, 511, 1);
             set_share(2, 31, 8);
+            core_functional();
             start_count = delivered_to[31];
             producer_on = 1'b1;
             wait_cycles(400);
@@ -2317,6 +2379,7 @@ module camas_tb;
             int inflight;
             int picked;
             $display("cycle %0d: reorder credits of slice 1 run out", cycle);
+            core_slow();
             configure_queue(1, 14, ORDERED, 0, 32, 32'h0000_0003, 8, 32'h0000_0001, 0, 511, 1);
             configure_queue(1, 15, PARALLEL, 32, 32, 32'h0000_0004, 0, 32'h0000_0002, 0, 511, 1);
             set_share(1, 0, 16);
@@ -2324,6 +2387,7 @@ module camas_tb;
             set_share(1, 2, 16);
             set_reorder_share(1, 4);
             set_release_share(8, 16);
+            core_functional();
             hold[0] = 1'b1;
             hold[1] = 1'b1;
             delay[2] = 4;
@@ -2348,6 +2412,7 @@ module camas_tb;
 
             $display("cycle %0d: ROBSHR of 32 in each slice, the reorder buffer fills to 128", cycle);
             streams.delete();
+            core_slow();
             for (int s = 0; s < slice_count; s++) begin
                 configure_queue(s, 16, ORDERED, 64, 48, 32'h0000_001F, 9, 32'h0000_0004, 0, 511, 1);
                 for (int c = 0; c < 5; c++) begin
@@ -2356,6 +2421,7 @@ module camas_tb;
                 set_reorder_share(s, 32);
             end
             set_release_share(9, 16);
+            core_functional();
             delay[9] = 3;
             for (int c = 0; c < 5; c++) begin
                 hold[c] = 1'b1;
@@ -2404,10 +2470,12 @@ module camas_tb;
 
             $display("cycle %0d: SHARE of consumer 10 adds up to 48, its history list fills", cycle);
             streams.delete();
+            core_slow();
             configure_queue(2, 17, PARALLEL, 0, 40, 32'h0000_0400, 0, 32'h0000_0008, 0, 511, 1);
             configure_queue(3, 17, PARALLEL, 0, 40, 32'h0000_0400, 0, 32'h0000_0008, 0, 511, 1);
             set_share(2, 10, 24);
             set_share(3, 10, 24);
+            core_functional();
             hold[10] = 1'b1;
             delay[10] = 3;
             producer_budget = 60;
@@ -2426,9 +2494,11 @@ module camas_tb;
 
             $display("cycle %0d: RELSHR of consumer 12 is 2 and consumer 12 stalls", cycle);
             streams.delete();
+            core_slow();
             configure_queue(0, 18, ORDERED, 0, 32, 32'h0000_0800, 12, 32'h0000_0010, 0, 511, 1);
             set_share(0, 11, 16);
             set_release_share(12, 2);
+            core_functional();
             delay[11] = 3;
             delay[12] = 3;
             hold[12] = 1'b1;
