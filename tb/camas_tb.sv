@@ -1987,6 +1987,7 @@ module camas_tb;
             int          scratch;
             int          share;
             int          wanted;
+            int          address;
             core_slow();
             configure_queue(3, 3, PARALLEL, 0, 64, 32'h000F_0000, 0, 32'h0000_0003, 0, 511, 1);
             for (int c = 16; c < 20; c++) begin
@@ -2052,6 +2053,31 @@ module camas_tb;
             check_idle(4'b1001, 32'h0001_0000, 32'h000F_0000, 2);
             reg_write(DELIVERY_NODE, 'h021, 2);
             reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after its clear");
+
+            // With the core clock at 40 ns the acknowledge of an interrupted handshake is still high
+            // when the request sent at E3 reaches its node, which must wait for it to fall and then
+            // answer. The interface bounds no response time at this clock.
+            $display("cycle %0d: ring resets in mid-handshake with the core clock at 40 ns", cycle);
+            set_core_period(40.0);
+            for (int node = 0; node < 6; node++) begin
+                address = node == TOP_NODE ? 1 : node == DELIVERY_NODE ? 'h01E : 'h11E;
+                reg_read(node, address, scratch);
+                for (int k = 8; k <= 26; k += 6) begin
+                    wanted = node == TOP_NODE ? 'hC000 + k : 1 + k / 6;
+                    ring_send(KIND_WRITE, node, address, wanted, ring_limit, k, answered, header, value, latency);
+                    ring_send(KIND_READ, node, address, 0, ring_limit, -1, answered, header, value, latency);
+                    if (!answered || header !== {2'd2, 3'd0, address[10:0]}) begin
+                        error($sformatf("read of node %0d sent at E3 of a ring reset %0d ring cycles into a write: answered %b, response 0x%04h",
+                                        node, k, answered, header));
+                    end else if (value != scratch && value != wanted) begin
+                        error($sformatf("node %0d 0x%03h reads 0x%04h after a write of 0x%04h over 0x%04h met a ring reset",
+                                        node, address, value, wanted, scratch));
+                    end
+                    scratch = value;
+                end
+            end
+            core_functional();
+            $display("cycle %0d: ring resets in mid-handshake done", cycle);
         endtask
 
         task automatic run_shares();
