@@ -12,6 +12,7 @@ module camas_tb;
     localparam int RING_RESPONSE_LIMIT = 16;
     localparam int RING_PASS_CYCLES = 7;
     localparam int SETTLE_CYCLES = 16;
+    localparam int PICK_WINDOW = 64;
     localparam real SLOW_PERIOD_NS = 40.0;
 
     localparam int PARALLEL = 0;
@@ -110,6 +111,7 @@ module camas_tb;
         int        flow_low;
         int        flow_high;
         int        weight;
+        int        budget;
     endclass
 
     class RingCommand;
@@ -187,6 +189,12 @@ module camas_tb;
     int      flow_owner [4][512];
     int      flow_count [4][512];
     int      sequence_next [256];
+
+    // Consumer round-robin. A slice's last pick is unknown after a core reset (-1). Tokens that the
+    // slice may not yet have applied at a pick are kept for PICK_WINDOW cycles.
+    int      last_picked [4];
+    bit      order_check = 1'b0;
+    Lagged   applied [$];
 
     // Configuration as written over the ring
     bit [31:0] elig_limit [256];
@@ -426,6 +434,7 @@ module camas_tb;
         for (int s = 0; s < slice_count; s++) begin
             rob_out[s] = 0;
             rob_limit[s] = 0;
+            last_picked[s] = -1;
             for (int c = 0; c < consumer_count; c++) begin
                 slice_out[s][c] = 0;
                 slice_out_peak[s][c] = 0;
@@ -449,6 +458,7 @@ module camas_tb;
         release_order.delete();
         credits_owed.delete();
         lagged.delete();
+        applied.delete();
         streams.delete();
         producer_on = 1'b0;
     endtask
@@ -462,6 +472,10 @@ module camas_tb;
             if (item.atomic) begin
                 flow_count[item.slice_number][item.flow]--;
             end
+            applied.push_back(item);
+        end
+        while (applied.size() > 0 && applied[0].due + PICK_WINDOW <= now) begin
+            void'(applied.pop_front());
         end
         for (int s = 0; s < slice_count; s++) begin
             for (int c = 0; c < consumer_count; c++) begin
@@ -555,6 +569,10 @@ module camas_tb;
         if (!elig_limit[queue][consumer]) begin
             error($sformatf("entry of queue 0x%02h delivered to consumer %0d, which is not eligible", queue, consumer));
         end
+        if (order_check && entry_type != ATOMIC && last_picked[number] >= 0) begin
+            check_consumer_order(queue, number, consumer, now);
+        end
+        last_picked[number] = consumer;
         record = new;
         record.data = data;
         record.consumer = consumer;
@@ -600,6 +618,39 @@ module camas_tb;
         credits_owed.push_back(owing);
         owed[consumer].push_back(record);
         owed_total++;
+    endtask
+
+    // True when consumer c surely had room in slice s at the pick. The pick came at most PICK_WINDOW
+    // cycles before its delivery, so a token applied since then may not have counted yet.
+    function automatic bit sure_room(input int s, input int c, input int now);
+        int count;
+        if (share_limit[s][c] != share_target[s][c]) begin
+            return 1'b0;
+        end
+        count = slice_out[s][c];
+        foreach (applied[i]) begin
+            if (applied[i].slice_number == s && applied[i].consumer == c && applied[i].due + PICK_WINDOW > now) begin
+                count++;
+            end
+        end
+        return count < share_limit[s][c];
+    endfunction
+
+    // A parallel or ordered pick takes the first eligible consumer with room after the slice's last
+    // pick, so no consumer between the two may have had room for sure
+    task automatic check_consumer_order(input int queue, input int number, input int consumer, input int now);
+        int c;
+        for (int step = 1; step < consumer_count; step++) begin
+            c = (last_picked[number] + step) % consumer_count;
+            if (c == consumer) begin
+                break;
+            end
+            if (elig_limit[queue][c] && sure_room(number, c, now)) begin
+                error($sformatf("queue 0x%02h delivered to consumer %0d after consumer %0d, passing over consumer %0d with room",
+                                queue, consumer, last_picked[number], c));
+                break;
+            end
+        end
     endtask
 
     task automatic observe_release(input int now, input logic [4:0] consumer, input logic [159:0] data);
@@ -776,6 +827,9 @@ module camas_tb;
             error($sformatf("producer port %0d holds a credit for queue 0x%02h, whose ring is disabled", port, stream.queue));
         end
         credit[port][stream.queue]--;
+        if (stream.budget > 0) begin
+            stream.budget--;
+        end
         serial++;
         data[127:0] = {serial[31:0], $urandom, $urandom, $urandom};
         data[135:128] = stream.queue;
@@ -804,6 +858,9 @@ module camas_tb;
     endtask
 
     function automatic bit stream_has_credit(input Stream stream);
+        if (stream.budget == 0) begin
+            return 1'b0;
+        end
         for (int p = 0; p < port_count; p++) begin
             if (stream.ports[p] && credit[p][stream.queue] > 0) begin
                 return 1'b1;
@@ -1090,6 +1147,7 @@ module camas_tb;
             stream.flow_low = flow_low;
             stream.flow_high = flow_high;
             stream.weight = weight;
+            stream.budget = -1;
             streams.push_back(stream);
         endtask
 
@@ -1387,6 +1445,7 @@ module camas_tb;
                 end
             end
             $display("cycle %0d: workload configured, traffic starts", cycle);
+            order_check = 1'b1;
             producer_on = 1'b1;
             wait_cycles(200);
             window(1000);
@@ -1417,6 +1476,7 @@ module camas_tb;
                     delay[c] = 4;
                 end
                 core_functional();
+                order_check = 1'b1;
                 producer_on = 1'b1;
                 wait_cycles(150);
                 window(500);
@@ -1762,6 +1822,7 @@ module camas_tb;
             delay[8] = 5;
             delay[9] = 7;
             $display("cycle %0d: ordered traffic starts", cycle);
+            order_check = 1'b1;
             producer_on = 1'b1;
             wait_cycles(600);
             window(1000);
@@ -1799,6 +1860,7 @@ module camas_tb;
             set_reorder_share(2, 16);
             set_release_share(14, 8);
             core_functional();
+            order_check = 1'b1;
             producer_on = 1'b1;
             wait_cycles(400);
             window(1000);
@@ -2339,6 +2401,165 @@ module camas_tb;
             reg_write(node, 'h121, 7);
             reg_write(node, 'h122, 0);
             check_idle(4'b0100, 32'h0000_0001, 32'h0000_0003, 0);
+
+            $display("cycle %0d: core reset, then every queue of every slice", cycle);
+            core_reset(12);
+            wait_core_live();
+            run_sweep(12);
+        endtask
+
+        // Sweep of every queue of every slice
+
+        // Rows of eight consumers, every other one of a half. Even rounds write the low half and odd
+        // rounds the high half, and each keeps the other, so that over rounds 0 to 2 a queue meets
+        // every consumer of the low half and one parity of the high half.
+        function automatic bit [15:0] sweep_half(input int number, input int index, input int round);
+            return (number + index + round / 2) % 2 ? 16'hAAAA : 16'h5555;
+        endfunction
+
+        function automatic int sweep_type(input int number, input int index, input int round);
+            return (index + number + round) % 3;
+        endfunction
+
+        // Shares that keep to configuration rules 3 to 5
+        task automatic sweep_shares();
+            core_slow();
+            for (int s = 0; s < slice_count; s++) begin
+                for (int c = 0; c < consumer_count; c++) begin
+                    set_share(s, c, 1 + (c + 3 * s) % 5);
+                end
+                set_reorder_share(s, ROB_SLOTS / slice_count);
+            end
+            for (int c = 0; c < consumer_count; c++) begin
+                release_limit[c] = 1 + c % 4;
+                reg_write(DELIVERY_NODE, c, release_limit[c]);
+            end
+            core_functional();
+        endtask
+
+        // Ring, type, successor and half a row of every queue. Odd rounds go from the last queue
+        // down, so that a write that also lands on another queue's register leaves a wrong value
+        // there in one round or the other.
+        task automatic sweep_configure(input int queues, input int round, input int entries);
+            int        size;
+            int        index;
+            int        queue;
+            int        node;
+            int        entry_type;
+            bit [15:0] half;
+            bit [31:0] ports;
+            size = 128 / queues;
+            streams.delete();
+            core_slow();
+            for (int s = 0; s < slice_count; s++) begin
+                node = node_of(s);
+                for (int k = 0; k < queues; k++) begin
+                    index = round % 2 ? queues - 1 - k : k;
+                    queue = s * 64 + index;
+                    entry_type = sweep_type(s, index, round);
+                    successor_of[queue] = (7 * index + 3 * s + round) % consumer_count;
+                    half = sweep_half(s, index, round);
+                    ports = 32'd1 << ((3 * index + 5 * s) % port_count) | 32'd1 << ((3 * index + 5 * s + 11) % port_count);
+                    if (round == 0) begin
+                        reg_write(node, 'h000 + index, index * size | size << 8);
+                        queue_enabled[queue] = 1'b1;
+                        for (int p = 0; p < port_count; p++) begin
+                            credit_share[p][queue] = ports[p] ? size / 2 + (p == (3 * index + 5 * s) % port_count ? size % 2 : 0) : 0;
+                            credit[p][queue] = credit_share[p][queue];
+                        end
+                    end
+                    reg_write(node, 'h040 + index, entry_type | successor_of[queue] << 8);
+                    if (round % 2) begin
+                        reg_write(node, 'h081 + 2 * index, half);
+                        elig_limit[queue][31:16] = half;
+                    end else begin
+                        reg_write(node, 'h080 + 2 * index, half);
+                        elig_limit[queue][15:0] = half;
+                    end
+                    add_stream(queue, entry_type, ports, 0, entry_type == ATOMIC ? 5 : 511, 1);
+                    streams[streams.size() - 1].budget = entries;
+                end
+            end
+            core_functional();
+            $display("cycle %0d: sweep round %0d configured, %0d queues in each slice", cycle, round, queues);
+        endtask
+
+        task automatic sweep_traffic(input int round, input int size);
+            int waited;
+            int queues;
+            int partner;
+            bit left;
+
+            // Every queue at once
+            for (int c = 0; c < consumer_count; c++) begin
+                delay[c] = (c + round) % 8 == 0 ? 60 : 4 + (c + 5 * round) % 17;
+            end
+            order_check = 1'b1;
+            producer_on = 1'b1;
+            left = 1'b1;
+            waited = 0;
+            while (left && waited < 8000) begin
+                @(negedge clk);
+                waited++;
+                left = 1'b0;
+                foreach (streams[i]) begin
+                    left |= streams[i].budget != 0;
+                end
+            end
+            if (left) begin
+                error($sformatf("sweep round %0d: producers still hold entries after %0d cycles", round, waited));
+            end
+            drain(4000);
+
+            // Queues k and k + 3 of each slice take the same fresh flows in turn, so that the head of
+            // one meets the other's pick of its flow in the record cycle
+            queues = streams.size() / slice_count;
+            for (int k = 0; k < queues; k++) begin
+                partner = (k + 3) % queues;
+                for (int s = 0; s < slice_count; s++) begin
+                    for (int i = 0; i < (size < 4 ? size : 4); i++) begin
+                        send_raw(make_entry(s * 64 + k, sweep_type(s, k, round), 8 + 4 * k + i, k), 1'b1);
+                        send_raw(make_entry(s * 64 + partner, sweep_type(s, partner, round), 8 + 4 * k + i, k), 1'b1);
+                    end
+                end
+                waited = 0;
+                while ((raw_enqueue.size() > 0 || expected_total > 0) && waited < 2000) begin
+                    @(negedge clk);
+                    waited++;
+                end
+            end
+            drain(4000);
+            order_check = 1'b0;
+        endtask
+
+        // Type 3 entries to queue 0 of every slice
+        task automatic sweep_drops();
+            for (int s = 0; s < slice_count; s++) begin
+                send_raw(make_entry(s * 64, RELEASE, 0, 0), 1'b0);
+            end
+            wait_cycles(12);
+            core_slow();
+            for (int s = 0; s < slice_count; s++) begin
+                reg_expect(node_of(s), 'h121, 4, "slice ERROR after a type 3 enqueue");
+                reg_expect(node_of(s), 'h122, 1, "DROPS after a type 3 enqueue");
+                reg_write(node_of(s), 'h121, 4);
+                reg_write(node_of(s), 'h122, 0);
+            end
+            check_idle(4'hF, 32'h0000_0000, 32'hFFFF_FFFF, 0);
+        endtask
+
+        task automatic run_sweep(input int entries);
+            int queues;
+            reg_read(node_of(0), 'h123, queues);
+            for (int s = 1; s < slice_count; s++) begin
+                reg_expect(node_of(s), 'h123, queues, "PARAM");
+            end
+            sweep_shares();
+            for (int round = 0; round < 3; round++) begin
+                sweep_configure(queues, round, entries);
+                sweep_traffic(round, 128 / queues);
+            end
+            sweep_drops();
         endtask
 
         task automatic run_orphan();
@@ -2549,8 +2770,8 @@ module camas_tb;
     // Watchdog
 
     initial begin
-        #100000;
-        error("watchdog: the run did not finish in 100 us of simulated time");
+        #1000000;
+        error("watchdog: the run did not finish in 1 ms of simulated time");
         finish_run();
     end
 
