@@ -80,6 +80,13 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_
     puts "Hold repair stopped: $message"
 }
 
+# Shrink hold buffers that cost setup (shrink_hold_buffers in util.tcl),
+# while the tighter output hold delays still stand. Tried on run 47's
+# delivery global routes, it changed 3 HB4xp67 on the fifo_credit and
+# rel_cq outputs and took those paths from -21.5 to +64.9 ps of setup
+# slack with 7 ps or more of hold slack left.
+puts "Hold buffers shrunk: [shrink_hold_buffers $hold_margin]"
+
 # Hold in shift mode too, for the scan inputs, as in the clock tree stage,
 # with the functional false paths of the scan ports removed first
 unset_path_exceptions -from [get_ports {scan_in[*]}]

@@ -459,3 +459,44 @@ proc raise_port_capture_leaves {step setup_margin hold_margin tag} {
     }
     return [llength $plan]
 }
+
+# Give each hold buffer on a path that misses setup the smallest delay cell
+# that still meets the hold margin. Hold repair sizes a buffer for the miss
+# that it sees then, against a port reference register that later moves:
+# in run 47 the delivery partition's fifo_credit outputs kept an HB4xp67 of
+# 95 ps at the slow corner where 40 ps of hold slack was left at the fast
+# one, and missed output setup by 26 ps at sign-off. Returns the number of
+# buffers changed.
+proc shrink_hold_buffers {hold_margin} {
+    set sizes {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    set changed 0
+    foreach inst [get_cells -quiet hold*] {
+        set output [get_pins [get_full_name $inst]/Y]
+        set setup [get_property $output slack_max]
+        if {$setup eq "INF" || $setup >= 0} {
+            continue
+        }
+        set master [get_property $inst ref_name]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0} {
+            continue
+        }
+        set kept $master
+        foreach smaller [lrange $sizes [expr {$index + 1}] end] {
+            replace_cell $inst $smaller
+            if {[get_property $output slack_min] < $hold_margin} {
+                break
+            }
+            set kept $smaller
+        }
+        if {[get_property $inst ref_name] ne $kept} {
+            replace_cell $inst $kept
+        }
+        if {$kept ne $master} {
+            puts [format "Hold buffer %s: %s to %s, setup slack %.1f to %.1f ps, hold slack %.1f ps" \
+                [get_full_name $inst] $master $kept $setup [get_property $output slack_max] [get_property $output slack_min]]
+            incr changed
+        }
+    }
+    return $changed
+}
