@@ -87,6 +87,20 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_
 # slack with 7 ps or more of hold slack left.
 puts "Hold buffers shrunk: [shrink_hold_buffers $hold_margin]"
 
+# Pad the outputs that hold repair left (pad_output_hold in util.tcl). The
+# cells are sized on placement estimates, which read the outputs' setup
+# about 11 ps better than the global routes on run 47's slice, so they keep
+# 15 ps more than the setup margin. Tried there, 164 outputs went from
+# -14.3 to +9.9 ps of hold against the SDC, and the worst output setup from
+# -9.5 to -4.4 ps, on two outputs that were not padded.
+if {[info exists output_hold_ports]} {
+    global_route -start_incremental
+    puts "Outputs padded for hold: [pad_output_hold [lindex $output_hold_ports 2] $hold_margin [expr {$setup_margin + 15}]]"
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_output_hold.rpt
+    estimate_parasitics -global_routing
+}
+
 # Hold in shift mode too, for the scan inputs, as in the clock tree stage,
 # with the functional false paths of the scan ports removed first
 unset_path_exceptions -from [get_ports {scan_in[*]}]

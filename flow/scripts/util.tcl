@@ -500,3 +500,51 @@ proc shrink_hold_buffers {hold_margin} {
     }
     return $changed
 }
+
+# Put a delay cell in front of the port buffer of each output that still
+# misses hold, and grow it until the hold margin is met or the setup margin
+# would be lost. Hold repair stalls on the first output whose port net it
+# won't buffer (RSZ-0064): in run 47 the slice's out_cq and out_data kept
+# -14.3 ps of hold at the fast corner where out_data[7] had 100.9 ps of setup
+# slack. The cells go in on placement estimates, inside the caller's
+# incremental routing. Returns the number of outputs padded.
+proc pad_output_hold {ports hold_margin setup_margin} {
+    set sizes {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set misses {}
+    set block [ord::get_db_block]
+    foreach port [get_ports $ports] {
+        set driver [get_pins [iterm_name [net_driver [[$block findBTerm [get_full_name $port]] getNet]]]]
+        set hold [get_property $driver slack_min]
+        if {$hold ne "INF" && $hold < $hold_margin} {
+            lappend misses [get_full_name $port] $driver
+        }
+    }
+    estimate_parasitics -placement
+    set padded 0
+    foreach {name driver} $misses {
+        set buffer [get_cells -of_objects $driver]
+        set input [get_pins -of_objects $buffer -filter "direction == input"]
+        if {[llength $input] != 1} {
+            continue
+        }
+        set cell [regsub -all {[^A-Za-z0-9]} $name _]_hold_pad
+        insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $input -buffer_name $cell -net_name ${cell}_net
+        set cell [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]]
+        set kept [lindex $sizes 0]
+        foreach size [lrange $sizes 1 end] {
+            if {[get_property $driver slack_min] >= $hold_margin} {
+                break
+            }
+            replace_cell [get_cells $cell] $size
+            if {[get_property $driver slack_max] < $setup_margin} {
+                replace_cell [get_cells $cell] $kept
+                break
+            }
+            set kept $size
+        }
+        puts [format "Output %s: %s, setup slack %.1f ps, hold slack %.1f ps" $name $kept \
+            [get_property $driver slack_max] [get_property $driver slack_min]]
+        incr padded
+    }
+    return $padded
+}
