@@ -74,6 +74,21 @@ if {[info exists output_hold_ports]} {
     lassign $output_hold_ports clock delay ports
     set_output_delay {*}[at_mean_arrival $clock] -min $delay [get_ports $ports]
 }
+# Pad the outputs that miss hold (pad_output_hold in util.tcl) ahead of
+# hold repair, which stalled on the first of them for 470 iterations in run
+# 47's slice. The cells are sized on placement estimates, which read the
+# outputs' setup about 11 ps better than the global routes there, so they
+# keep 15 ps more than the setup margin. Tried after that repair, 164
+# outputs went from -14.3 to +9.9 ps of hold against the SDC, and the worst
+# output setup from -9.5 to -4.4 ps, on two outputs that were not padded.
+if {[info exists output_hold_ports]} {
+    global_route -start_incremental
+    puts "Outputs padded for hold: [pad_output_hold [lindex $output_hold_ports 2] $hold_margin [expr {$setup_margin + 15}]]"
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_output_hold.rpt
+    estimate_parasitics -global_routing
+}
+
 # Hold repair stops with RSZ-0060 at its buffer limit. The stage then
 # goes on, and the misses that remain show in its report and at sign-off.
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose} message]} {
@@ -86,20 +101,6 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_
 # rel_cq outputs and took those paths from -21.5 to +64.9 ps of setup
 # slack with 7 ps or more of hold slack left.
 puts "Hold buffers shrunk: [shrink_hold_buffers $hold_margin]"
-
-# Pad the outputs that hold repair left (pad_output_hold in util.tcl). The
-# cells are sized on placement estimates, which read the outputs' setup
-# about 11 ps better than the global routes on run 47's slice, so they keep
-# 15 ps more than the setup margin. Tried there, 164 outputs went from
-# -14.3 to +9.9 ps of hold against the SDC, and the worst output setup from
-# -9.5 to -4.4 ps, on two outputs that were not padded.
-if {[info exists output_hold_ports]} {
-    global_route -start_incremental
-    puts "Outputs padded for hold: [pad_output_hold [lindex $output_hold_ports 2] $hold_margin [expr {$setup_margin + 15}]]"
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_output_hold.rpt
-    estimate_parasitics -global_routing
-}
 
 # Hold in shift mode too, for the scan inputs, as in the clock tree stage,
 # with the functional false paths of the scan ports removed first
