@@ -71,4 +71,10 @@ set route_setup_iterations 400
 
 # Routing
 set routing_layers {M2 M6}
-set route_adjustment 0.25
+# Keep more of M2 and M3 free for pin access, where most detailed-route
+# violations lie. On run 46's global routes (0.25 on every layer) the first
+# detailed-route pass left 27,752 violations, 18,306 of them on M2. With
+# these adjustments on run 47's it left 18,595 (11,684 on M2) and the
+# second pass 3,391 (run 46: 5,988), in 19% less CPU time over the two,
+# with no overflow and 3.7% more wire.
+set route_adjustment {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15}

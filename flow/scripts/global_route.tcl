@@ -6,8 +6,14 @@ estimate_parasitics -placement
 read_sdc $::env(SDC)
 file mkdir $build/reports
 
-# Route every net
-set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
+# Route every net, with one adjustment for every layer or one per layer
+if {[llength $route_adjustment] == 1} {
+    set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
+} else {
+    foreach {layer value} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $value
+    }
+}
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
@@ -95,13 +101,6 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_
     puts "Hold repair stopped: $message"
 }
 
-# Shrink hold buffers that cost setup (shrink_hold_buffers in util.tcl),
-# while the tighter output hold delays still stand. Tried on run 47's
-# delivery global routes, it changed 3 HB4xp67 on the fifo_credit and
-# rel_cq outputs and took those paths from -21.5 to +64.9 ps of setup
-# slack with 7 ps or more of hold slack left.
-puts "Hold buffers shrunk: [shrink_hold_buffers $hold_margin]"
-
 # Hold in shift mode too, for the scan inputs, as in the clock tree stage,
 # with the functional false paths of the scan ports removed first
 unset_path_exceptions -from [get_ports {scan_in[*]}]
@@ -118,6 +117,25 @@ read_sdc $::env(SDC)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
+
+# Shrink hold buffers that cost setup (shrink_hold_buffers in util.tcl),
+# against the port reference that the SDC takes last, with the tighter
+# output hold delays. Hold repair sizes a buffer against the reference of
+# its own time: in a trial of this stage on run 47's delivery clock tree
+# database, shrinking right after hold repair changed none, and the
+# HB4xp67 on the fifo_credit outputs ended at -23.5 ps of setup. Shrunk on
+# run 47's final global routes, three of them went from -21.5 to +64.9 ps
+# with 7 ps or more of hold slack left.
+if {[info exists output_hold_ports]} {
+    lassign $output_hold_ports clock delay ports
+    set_output_delay {*}[at_mean_arrival $clock] -min $delay [get_ports $ports]
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "Hold buffers shrunk: [shrink_hold_buffers $hold_margin]"
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_shrink.rpt
+read_sdc $::env(SDC)
 
 check_placement -verbose
 global_connect
