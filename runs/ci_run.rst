@@ -124,3 +124,27 @@ global placement alone took 37 minutes of it. An earlier rehearsal of
 (about 38 minutes). Both are within the 180 minutes that CI allows but far
 above its 20-minute aim; on an idle machine the same steps took about 18
 minutes in the rehearsals above.
+
+Rehearsal of commit 5c27e3f
+---------------------------
+
+``.ci/run`` on a clean clone of ``5c27e3f`` with an empty home exited 0
+after 1,541 s, about 26 minutes (``== every CI step passed``), with the
+main bench's sweep and ring reset phases. Run 47's slice global route
+stage and ECO 1's layout (6 threads) ran beside it. The main bench passed
+its twelve runs at the top (111 s of wall time for the bench check), the
+mutant check passed with the notes ``all: 90.0% by the design's own bench
+alone`` and ``control: 100.0%``, and coverage passed at 99.7% of lines and
+99.4% of branches by the main bench alone.
+
+Rehearsal of commit ccd3ac1
+---------------------------
+
+``.ci/run`` on a clean clone of ``ccd3ac1`` with an empty home and a
+niceness of 10 exited 0 after 3,606 s, about 60 minutes
+(``== every CI step passed``), beside ECO 1's route and three trials of
+the global route stage. Against ``5c27e3f`` it adds the output padding and
+hold buffer shrinking of the global route stage, which CI does not run.
+The later commit ``e2bf978`` changes the global route stage and the
+slice's routing adjustments only, which CI does not reach either, and was
+not rehearsed.

@@ -314,3 +314,189 @@ with a global route and routed them again::
 The route had 10,880 markers after its first iteration and 1,396 after its
 second, with no DRT-1231 stop, when this landed (base route of run 46:
 9,561 and 1,197). Its sign-off and ECO 2 had not run.
+
+Run 47
+------
+
+Run 47 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``260ea03`` with an empty build folder, started at 23:59. Against run 46
+its stages move the register files' late clock gates up their tree
+(``dd6290f``) and raise the clock leaves of registers that capture a
+missing input path on the global routes (``1d6b947``). The clone was
+brought forward to ``686ce17`` at 01:10, after the delivery partition's
+global route stage and before the slice's. That commit makes both leaf
+raising procedures skip the tree builder's dummy loads (``clkload*``): a
+leaf that also drove one no longer matched its register arrivals and was
+left alone. The slice's branch was stopped at the start of its detailed
+route, because a route of about four and a half hours could not finish in
+the session and the following stage changes move its inputs again.
+
+========================  ===================  ===================
+Stage                     Slice, 9 threads     Delivery, 6 threads
+========================  ===================  ===================
+Synthesis                 5 min                1 min
+Floorplan to placement    12 min               3 min
+Clock tree                95 min               11 min
+Global route              76 min               17 min
+Detailed route            stopped              100 min
+Final, GDS and views                           5 min
+``signoff run``                                16 min
+========================  ===================  ===================
+
+The slice's clock tree stage spent 63 minutes in its 600 setup repair
+moves, whose reported worst slack stood at -94.2 ps from move 80 to move
+600. Its global route stage spent 470 hold repair iterations at -28.2 ps on
+one output without a change, which is the cause of the output padding
+below.
+
+Delivery partition
+~~~~~~~~~~~~~~~~~~
+
+The partition routed to no marker in 100 minutes, and sign-off came out
+``OPEN`` on slack alone, with every other check passing::
+
+    fail setup/func/SS: -0.020072 ns (at least 0), cmp_valid to u_completion.token[15]$_SDFFE_PP0P_/D; 117 of 15198 endpoints miss, by 0.6302 ns in all
+    fail output_setup/func/SS: -0.025996 ns (at least 0), g_slice[3].u_fifo.credit$_SDFF_PP0_/QN to fifo_credit[3]; 8 of 215 endpoints miss, by 0.08925 ns in all
+    SIGNOFF OPEN camas_delivery (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The input path from ``cmp_valid`` is 6 ps better than in run 46. Its
+capture leaf, ``clkbuf_leaf_16_clk_regs``, clocks two token registers at
+364.6 ps (early side) against the port reference register
+``u_share.g_count[7].count[3]`` at 417.5 ps. The global route stage did not
+raise it, because the leaf also drives the dummy load ``clkload16``, which
+is the case that ``686ce17`` mends.
+
+The output setup miss is new. Each ``fifo_credit`` output runs through an
+``HB4xp67`` hold buffer of 95 ps at the slow corner::
+
+    0.0782    0.4843 v g_slice[3].u_fifo.credit$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+    0.0960    0.5803 v hold9573/Y (HB4xp67_ASAP7_75t_L)
+    0.0162    0.5965 ^ _21897_/Y (INVx1_ASAP7_75t_L)
+    0.0354    0.6319 ^ output921/Y (BUFx2_ASAP7_75t_L)
+
+On the stage's own global routes the same output kept 40.1 ps of hold
+slack at the fast corner with the buffer in place, so hold repair had sized
+it for a miss against an earlier port reference. The global route stage now
+shrinks such buffers (``5c27e3f``, moved to the end of the stage in
+``e2bf978``). On this run's global routes that changed three ``HB4xp67``
+(to ``HB1xp67`` and ``BUFx2``), and the paths through them went from -21.5
+to +64.9 ps of setup with at least 7 ps of hold slack left. A trial of the
+whole stage on this run's clock tree database, with the shrinking right
+after hold repair, shrank none: the buffers were sized there, and the
+outputs' setup fell to -23.5 ps only once the SDC took its last port
+reference.
+
+=================================  ===================  ===================
+Delivery partition                 Run 46               Run 47
+=================================  ===================  ===================
+Setup WNS, func SS (ps)            -26.3                -20.1
+Setup TNS (ns)                     -1.13                -0.63
+Output setup (ps)                  -9.6 (6 outputs)     -26.0 (8 outputs)
+Hold, worst mode and corner (ps)   +1.9                 +2.6
+Clock pin slew, TT (ps)            52.2                 49.7
+Router markers                     0                    0
+Cells, placed                      28,133               28,198
+IR drop (VDD)                      0.42%                0.35%
+Power (mW)                         25.2                 25.2
+Mutants, all and control           100%, 100%           100%, 100%
+Checks not passing                 slack                slack
+=================================  ===================  ===================
+
+Slice
+~~~~~
+
+The clock tree stage moved 18 leaf drivers, raised 55 leaves with 66
+buffers and moved four register file clock gates up the tree, among them
+``u_flow_map.u_macro``'s read and write gates (39.9 and 41.5 ps after the
+mean before, -5.1 and -4.1 ps after). Its setup repair took the worst slack
+from -180.7 to -79.7 ps (run 46: -177.1 to -96.3). On the global routes,
+with ``686ce17``, the stage raised 85 early ``clk`` leaves with 96 buffers
+and 8 ``ring_clk`` leaves, and setup came out at -46.5 ps (TNS -1.02 ns),
+against -106.2 ps (TNS -6.29 ns) in run 46 and -60.0 ps in run 45.
+
+Hold came out at -13.2 ps, at 164 outputs to the delivery partition.
+Hold repair stopped on ``out_cq[0]`` for all of its 470 iterations
+(RSZ-0064), although those outputs had setup to spare (``out_data[7]``:
++100.9 ps). The global route stage now puts a delay cell in front of the
+port buffer of each output that still misses hold and grows it while setup
+keeps its margin plus 15 ps (``ac09227``, ahead of hold repair since
+``ccd3ac1``). On this run's global routes, after its hold repair, 164
+outputs went from -14.3 to +9.9 ps of hold against the SDC, and the worst
+output setup from -9.5 to -4.4 ps, on two outputs that were not padded.
+The stage with the padding ahead of hold repair has not yet run whole on
+the slice.
+
+=================================  ===================  ===================
+Slice, global routes               Run 46               Run 47
+=================================  ===================  ===================
+Setup WNS (ps)                     -106.2               -46.5
+Setup TNS (ns)                     -6.29                -1.02
+Hold WNS, fast (ps)                -11.7                -13.2
+Cells                              58,360               58,463
+Utilization                        53.6%                53.6%
+=================================  ===================  ===================
+
+Trial of the changed global route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route stage of ``e2bf978`` ran whole on run 47's delivery clock
+tree database, at 2 threads in place of 6, so its figures are close to but
+not those of a ``make`` run. It raised 55 early leaves with 67 buffers and
+48 input capture leaves (run 47: 24 and 15), ``clkbuf_leaf_16_clk_regs``
+among them, and at its end shrank the two ``HB4xp67`` on ``fifo_credit``::
+
+    Hold buffer hold9720: HB4xp67_ASAP7_75t_L to BUFx2_ASAP7_75t_L, setup slack -23.5 to 62.9 ps, hold slack 7.7 ps
+
+=================================  ===================  ===================
+Delivery, global routes            Run 47               Trial of e2bf978
+=================================  ===================  ===================
+Setup WNS (ps)                     -30.0                -21.0
+Setup TNS (ns)                     -0.79                -0.45
+Hold WNS, fast (ps)                +4.7                 +4.7
+Cells                              28,198               28,342
+=================================  ===================  ===================
+
+The worst paths now run from ``cmp_valid`` into token registers on
+``clkbuf_leaf_11_clk_regs``, which the stage can't raise because other
+registers on that leaf launch paths with little setup slack. A trial of
+the slice's stage was still running when this was written.
+
+Detailed route of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's detailed route took about four and a half hours at 9 threads in
+runs 45 and 46, most of it in its first passes, whose violations lie mostly
+on M2 (run 46, first pass)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0      2   2624     86    730     16    345     10     92      4     55
+    eolKeepOut           0      0   9960      0   1323      0    883      0     84      0      3
+
+The global routes used 53% of M2 and 51% of M3 against 34% of M4 and 23%
+of M5 at an adjustment of 0.25 on every layer. On run 47's global route
+database, the nets were routed globally again with adjustments of 0.6 on M2,
+0.45 on M3 and 0.15 on M4 to M6, and the detailed router ran two passes at 9
+threads beside ECO 1's route:
+
+=================================  ===================  ===================
+Slice detailed route               Run 46, 0.25 each    Run 47, per layer
+=================================  ===================  ===================
+Global-route overflow              0                    0
+Global-route wire (um)             564,015              584,670
+Violations after pass 1            27,752 (M2: 18,306)  18,595 (M2: 11,684)
+Violations after pass 2            5,988                3,391
+CPU time, passes 1 and 2           12 h 57 min          10 h 31 min
+Elapsed time, passes 1 and 2       92 min               86 min
+=================================  ===================  ===================
+
+The two databases are not the same (run 47's has its own tree and
+repairs), so the comparison is indicative. The slice now routes with these
+adjustments (``e2bf978``). The timing on the changed global routes was not
+judged, and the full route was not run, so its time is not known; at the
+same rate as run 46's passes it would still take over three hours.
+
+ECO revision 1
+~~~~~~~~~~~~~~
+
+The delivery partition's ECO revision 1 began its layout at 02:33 and was
+in its route when this was written; neither revision reached sign-off.

@@ -30,29 +30,25 @@ change followed: the top RTL joins the partitions' ring scan chains as the
 layout does (`1307e6b`).
 
 Each level has a routed layout with no router marker that passed DRC and
-LVS: the slice's runs 40 and 45, the delivery partition's runs 45 and 46 and
+LVS: the slice's runs 40 and 45, the delivery partition's runs 45 to 47 and
 the top's run 44. The delivery partition, rebuilt by `make signoff` from a
-clean checkout in run 46, passes every check but slack: it misses setup by
-26.3 ps on the input path from `cmp_valid` and output setup by 9.6 ps,
-while hold and the clock pin slew are now met (its sign-off verdict was FAIL
-only because the pending row of the clock slew no longer failed, and that
-row is removed). The slice's last whole sign-off (run 45) failed on the die
-area goal and four slew pins, whose causes run 46 addresses, and misses
-setup by 65.2 ps (run 40: 63.3 ps), output hold by 14.5 ps and shift hold by
-20.1 ps. The top, built on the final views of runs 40 and 35 (run 44), met
-setup by 29.4 ps and hold by 12.4 ps, and its first whole sign-off passed
-every item of every group but one crossing, which is now listed. It was not
-judged again, and it can't be signed off while its partitions are open.
+clean checkout in run 47, passes every check but slack (`SIGNOFF OPEN`): it
+misses setup by 20.1 ps on the input path from `cmp_valid` and output setup
+by 26.0 ps at `fifo_credit[3]`, behind a hold buffer that hold repair had
+sized for a miss that no longer stands. The slice's last whole sign-off (run
+45) failed on the die area goal and four slew pins, whose causes run 46
+addresses, and misses setup by 65.2 ps (run 40: 63.3 ps), output hold by
+14.5 ps and shift hold by 20.1 ps. Run 47's slice reached -46.5 ps of setup
+on its global routes and was not routed. The top, built on the final views
+of runs 40 and 35 (run 44), met setup by 29.4 ps and hold by 12.4 ps, and
+its first whole sign-off passed every item of every group but one crossing,
+which is now listed. It was not judged again, and it can't be signed off
+while its partitions are open.
 
-Run 45 is one `make signoff` from a clean checkout of `fa8ab71`; its
-slice finished its sign-off after that landing with FAIL, on the die area
-goal (17,473 against 17,470 um2) and four slew pins, with setup at
--65.2 ps, output hold at -14.5 ps and shift hold at -20.1 ps. Run 46 is
-the next `make signoff` from a clean checkout (`3df445c`, brought forward
-to `427762f` before the stages that changed ran); when this landed its
-slice was in its detailed route, with setup at -106.2 ps on its global
-routes, worse than run 45's -60.0 ps, and the ECO revision rev1 was in its
-route. `runs/signoff_run.rst` gives both runs' lines and causes.
+Runs 45 to 47 are `make signoff` from clean checkouts (`fa8ab71`,
+`3df445c` and `260ea03`, each brought forward before the stages that changed
+ran); none had its slice and its top signed off within one session.
+`runs/signoff_run.rst` gives their lines and causes.
 
 ## Targets and results
 
@@ -67,10 +63,10 @@ estimate.
 | Enqueue rate, sustained workload | 900 M/s | 900.1 M/s | `signoff run` bench, run `test=workload`, commit `e4dda78` | met |
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
-| Core clock, slice | 1.111 ns | WNS -65.2 ps routed, signoff (617 endpoints, TNS -7.50 ns) from the register file `u_flow_map.u_macro` into a queue cache's flags; shift setup -1.6 ps; run 40 had -63.3 ps | run 45, `make signoff` at `fa8ab71` | missed |
-| Core clock, delivery partition | 1.111 ns | WNS -26.3 ps routed, signoff (155 endpoints, TNS -1.13 ns) from the input `cmp_valid` into the completion token registers; output setup -9.6 ps at `dlv_data[152]`; run 45 had -15.9 ps | run 46, `make signoff` at `ea871dc` with the global route stage of `427762f` | missed |
+| Core clock, slice | 1.111 ns | WNS -65.2 ps routed, signoff (617 endpoints, TNS -7.50 ns) from the register file `u_flow_map.u_macro` into a queue cache's flags; shift setup -1.6 ps; run 40 had -63.3 ps; run 47 reached -46.5 ps (TNS -1.02 ns) on its global routes, not routed | run 45, `make signoff` at `fa8ab71`; run 47 at `260ea03` with the global route stage of `686ce17` | missed |
+| Core clock, delivery partition | 1.111 ns | WNS -20.1 ps routed, signoff (117 endpoints, TNS -0.63 ns) from the input `cmp_valid` into the completion token registers; output setup -26.0 ps at `fifo_credit[3]` behind an oversized hold buffer; run 46 had -26.3 and -9.6 ps | run 47, `make signoff` at `260ea03` | missed |
 | Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed every slack item in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
-| Hold, every corner and mode | >= 0 | slice -14.5 ps at 57 outputs (fast corner) and -20.1 ps shift hold at `scan_in[2]` (run 45); delivery met, +1.9 ps (run 46); top met (run 44) | runs 44, 45, 46 | missed at the slice |
+| Hold, every corner and mode | >= 0 | slice -14.5 ps at 57 outputs (fast corner) and -20.1 ps shift hold at `scan_in[2]` (run 45); delivery met, +2.6 ps (run 47); top met (run 44) | runs 44, 45, 47 | missed at the slice |
 | Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps; on the extracted layouts at sign-off clk 400.6 and 381.9 ps, ring_clk 181.8 and 197.2 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages and sign-off of run 45, run 44 | met on estimated wires; on the extracted layouts the delivery's clk (381.9 ps) and the slice's ring_clk (181.8 ps) lie outside the 10 ps tolerance |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed (run 33), 58,448 routed (run 40) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
 | Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed (run 35), 28,032 routed with scan and hold buffers (run 45) | `make check-targets`, `signoff` | within the plan |
@@ -81,19 +77,19 @@ estimate.
 | Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
 | SLVT cells | <= 25% | 0% (LVT only) | `make check-targets` | met |
 | Signal layers | partitions M6, top M7 | slice and delivery M2 to M6 (runs 40 and 45), top M2 to M7 (run 44) | `make check-targets`, `signoff` | met |
-| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: slice run 45, delivery run 46, top run 44 | `signoff` drc, lvs and routing | met |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery 0.42% (runs 45 and 46), slice 0.139% (run 45), top 1.17% (run 32, the last figure kept); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
+| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: slice run 45, delivery run 47, top run 44 | `signoff` drc, lvs and routing | met |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery 0.35% (run 47), slice 0.139% (run 45), top 1.17% (run 32, the last figure kept); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
 | Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,472.7 (run 45, two sites wider than frozen), 17,459.6 on the frozen outline in run 46's floorplan; delivery 13,226.7 (run 46); top 106,066 (run 44) | signoff goals, floorplan stage log | missed at the slice in run 45; run 46's slice not yet judged |
-| Slew, capacitance and fanout | within the limits at every corner | delivery none over (run 46); slice 4 slew pins up to 340.3 ps against 320 ps at the slow corner (run 45); top none over (run 44) | signoff electrical | missed at the slice |
-| Clock pin slew | 60 ps at the typical corner | delivery 52.2 ps (run 46; run 45 had 118.9 ps); slice 58.4 ps (run 45) | signoff clocks | met |
+| Slew, capacitance and fanout | within the limits at every corner | delivery none over (run 47); slice 4 slew pins up to 340.3 ps against 320 ps at the slow corner (run 45); top none over (run 44) | signoff electrical | missed at the slice |
+| Clock pin slew | 60 ps at the typical corner | delivery 49.7 ps (run 47; run 45 had 118.9 ps); slice 58.4 ps (run 45) | signoff clocks | met |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
 | Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
-| Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 46); slice 24 of 24 with its own bench (run 45); top passes (run 32) | signoff gatesim | met |
-| Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 46), slice bench 99.6% and 98.6% (run 45); the top's in CI | `signoff run ... --only coverage` | met |
-| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 45); delivery's own bench 100% and 100% (run 46); over the whole design 26 of 30 and 19 of 20; the main bench alone 22 of 30 and 10 of 20 | `signoff run ... --only mutants` | met, but the main bench alone binds at a release |
+| Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 47); slice 24 of 24 with its own bench (run 45); top passes (run 32) | signoff gatesim | met |
+| Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 47), slice bench 99.6% and 98.6% (run 45); the top's main bench alone 99.7% and 99.4% (CI rehearsal of `5c27e3f`) | `signoff run ... --only coverage` | met |
+| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 45); delivery's own bench 100% and 100% (run 47); the main bench alone, which binds at a release, 27 of 30 (90.0%) and 20 of 20 over the whole design, as is the whole design with the sweep bench (CI rehearsal of `5c27e3f`) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
 | Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
 | Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches done: the patched top bench passes on the changed revision and its new phases fail on the base; on run 45's routed base, ECO 1 adds 61 cells and removes 3, with every endpoint matching the changed netlist (ECO 2: 37 cells on a rev1 patched from run 35); in run 45, ECO 1's route over the kept wires stopped twice with DRT-1231 and was cut off; run 46 routes every signal net again from its global routes, and was routing when this landed | `make eco-bench`, `make eco-partition-bench`, `runs/eco_layout.rst`, run 45 | open |
-| Sign-off | SIGNOFF PASS at every level | delivery: every check but slack passes (run 46; the verdict FAIL came from the pending row of the clock slew, which no longer failed and is removed); slice FAIL on die area and 4 slew pins, slack open (run 45); top not judged whole since run 44's first run, which failed on one crossing that is now listed | runs 44, 45, 46 | open |
+| Sign-off | SIGNOFF PASS at every level | delivery: `SIGNOFF OPEN`, every check but slack passes (run 47); slice FAIL on die area and 4 slew pins, slack open (run 45); top not judged whole since run 44's first run, which failed on one crossing that is now listed | runs 44, 45, 47 | open |
 
 ## What is where
 
@@ -123,10 +119,12 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-A rehearsal on a clean clone of commit `1d6b947` with an empty home passed
-in about 99 minutes while run 46's detailed routes held every core, one of
-`427762f` in about 38 minutes, and the rehearsals of earlier commits took
-about 18 minutes on an idle machine (`runs/ci_run.rst`). It runs
+A rehearsal on a clean clone of commit `ccd3ac1` with an empty home passed
+in about 60 minutes beside layout runs, one of `5c27e3f` in about 26
+minutes beside run 47's layout stages, one of `1d6b947` in
+about 99 minutes while run 46's detailed routes held every core, and the
+rehearsals of earlier commits took about 18 minutes on an idle machine
+(`runs/ci_run.rst`). It runs
 `signoff` on the RTL and bench of each level, on the mutants and on the
 coverage of the whole design, runs the four-state simulation, takes the
 slice and the delivery partition through scan insertion and placement, runs
@@ -154,8 +152,8 @@ changed revision's delivery partition, and `make handoff` collects the
 hand-off views of every level of both revisions (`doc/integration.rst`).
 `make model` runs the two Rumur models (about ten minutes, outside CI).
 
-Runs 45 and 46 are `make signoff` from clean checkouts
-(`runs/signoff_run.rst`). `runs/signoff.csv` holds run 46's delivery
+Runs 45 to 47 are `make signoff` from clean checkouts
+(`runs/signoff_run.rst`). `runs/signoff.csv` holds run 47's delivery
 partition figures, written by its `--record`. The slice's figures come from
 run 45 and the top's from run 44, which ran each stage through `make` in a
 build folder of its own (`runs/README.rst`).
@@ -165,43 +163,44 @@ build folder of its own (`runs/README.rst`).
 Every miss is listed in `signoff/pending` with its figure and cause. The
 main ones are:
 
-- One `make signoff` within a session. Runs 45 and 46 took the delivery
+- One `make signoff` within a session. Runs 45 to 47 took the delivery
   partition through its sign-off in under three hours, but the slice's
-  clock tree stage (85 and 102 minutes, mostly setup repair) and its
-  detailed route (nearly four hours at 9 threads in run 45) leave no time
-  for the top and the ECO revisions in the same session
-  (`runs/signoff_run.rst`).
-- The slice's setup (-65.2 ps in run 45, -63.3 ps in run 40), where a
-  register file's clock arrives 54 to 73 ps after the registers' mean
-  behind its gate; the clock tree stage now moves such gates up their tree
-  (`dd6290f`, tried on run 46's tree, not yet in a routed run). Its output
-  hold at the fast corner (-14.5 ps), and its shift hold (-20.1 ps), die
-  area and slew pins, which run 46's stages address.
+  clock tree stage (85 to 102 minutes, most of it setup repair), its global
+  route stage (56 to 76 minutes) and its detailed route (about four and a
+  half hours at 9 threads) leave no time for the top and the ECO revisions
+  in the same session. The slice now routes globally with adjustments that
+  keep M2 and M3 for pin access (`e2bf978`): on run 47's slice the first
+  two detailed-route passes left 18,595 and 3,391 violations against run
+  46's 27,752 and 5,988, in 19% less CPU time (`runs/signoff_run.rst`).
+  That alone does not bring the run within a session.
+- The slice's setup (-65.2 ps in run 45; -46.5 ps on run 47's global
+  routes, after the register files' late gates were moved up their tree and
+  the leaves that also drive the tree builder's dummy loads were raised),
+  its output hold at the fast corner (-14.5 ps in run 45, now padded at the
+  global route stage), and its shift hold (-20.1 ps), die area and slew
+  pins, which run 46's stages address. None of these is judged on a routed
+  slice yet.
 - The delivery partition's input path from `cmp_valid` into the completion
-  token registers (-26.3 ps in run 46, -15.9 ps in run 45) and output setup
-  at `dlv_data[152]` (-9.6 ps). Raising early clock leaves on the global
-  routes mended hold and kept the token registers' leaf where it was, while
-  it raised the leaf of the register that sign-off took as the ports'
-  reference. The global route stage now also gives the leaves of registers
-  that capture a missing input path one buffer more where their launched
-  paths and data hold can spare it (tried on run 46's global routes: TNS
-  -2.17 to -0.83 ns, worst slack -33.2 to -28.4 ps, since some token
-  registers share a leaf with registers whose launched paths have 8 ps);
-  not yet in a routed run.
+  token registers (-20.1 ps in run 47), whose leaf the global route stage
+  skipped because of a dummy load (mended in `686ce17`), and its output
+  setup at `fifo_credit` (-26.0 ps), behind hold buffers that the global
+  route stage now shrinks (`5c27e3f`, `e2bf978`). Neither change is in a
+  routed run; a trial of the changed stage on run 47's clock tree database
+  gave -21.0 ps on the global routes (run 47: -30.0 ps), now at token
+  registers whose shared leaf launches paths with 5 ps of slack.
 - The top on the final views of the closed partitions, then its whole
   sign-off, the changed revision's top sign-off (`make eco-top-signoff`),
   flat timing and `make check-ir` on those runs.
 - The ECO revisions' layouts and sign-off. ECO 1's patch adds 61 cells and
   ECO 2's 37 within the 300 allowed, each with every endpoint matching the
   changed netlist, but no revision has finished its route, sign-off and
-  hand-off yet (`runs/eco_layout.rst`); run 46 routes ECO 1 again from
-  the global routes. Release 1.0 waits for them.
+  hand-off yet (`runs/eco_layout.rst`). Release 1.0 waits for them.
 - The timing ECO stage on the routed database, which stops in setup repair
   with RSZ-0074 and whose route has not finished (`runs/timing_eco.rst`).
 - The configuration rows' small clock gates in the slice, which sit about
   150 ps before their registers and bound the enables' setup.
-- The main bench alone, which binds at a release, catches 22 of 30 and 10
-  of 20 of the whole design's draw.
+- Three mutants of the whole design's draw survive the main bench
+  (`tb/README.rst`).
 
 With its core clock slowed to 10 ns, the delivery partition's ring node can
 finish a register write that a ring reset interrupts two ring cycles in, so
