@@ -134,7 +134,7 @@ detailed route when this landed, so its row gives the global route stage's
 figures.
 
 The pictures ``camas_evs_route.png`` (run 32) and
-``camas_delivery_route.png`` (run 31) are drawn from the routed DEF files by
+``camas_delivery_route.png`` (run 47) are drawn from the routed DEF files by
 ``scripts/layout_picture.py``.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
