@@ -45,7 +45,33 @@ read_sdc $::env(SDC)
 foreach corner $corners {
     read_spef -corner $corner $build/final_$corner.spef
 }
+set ::vt_swapped {}
+
+# Swap the drivers of slow clock leaves and of nets over the data slew
+# limit (swap_slew_vt in util.tcl). Sign-off holds clock pins to 60 ps at
+# the typical corner, which reads about 4% below the slow corner timed here,
+# and data pins to Liberty's 320 ps. In run 49 the slice read 60.2 ps at a
+# clock pin and 340.7 ps at the row_size registers, and the delivery
+# partition 61.0 ps at a FIFO leaf.
+set clock_slew_target 56.0
+set data_slew_target 300.0
+puts "Drivers swapped to SLVT for slew: [swap_slew_vt $clock_slew_target $data_slew_target $hold_margin]"
 puts "Cells swapped to SLVT: [swap_setup_vt $setup_margin $hold_margin]"
+
+# Take back swaps that break hold in shift mode, which the functional SDC
+# hides. The functional false paths at the scan ports stay after read_sdc,
+# so remove them.
+read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
+unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
+unset_path_exceptions -to [get_ports -quiet {scan_out[*]}]
+foreach corner $corners {
+    read_spef -corner $corner $build/final_$corner.spef
+}
+puts "Swaps taken back for shift hold: [restore_vt_for_hold $hold_margin]"
+read_sdc $::env(SDC)
+foreach corner $corners {
+    read_spef -corner $corner $build/final_$corner.spef
+}
 
 # Write the layout, and the netlist without taps and fillers
 write_db $build/final.odb

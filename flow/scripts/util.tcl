@@ -578,9 +578,10 @@ proc pad_output_hold {ports hold_margin setup_margin} {
 # their SLVT twins, slowest stage first, until the path meets the margin.
 # An SLVT cell has the LVT cell's footprint and pins, so the routed wires
 # and the parasitics stay as they are. A swap that leaves a hold check at
-# the cell under the hold margin is taken back. Sequential cells, hold
-# buffers and clock cells keep their flavour. The requirements allow SLVT
-# for at most a quarter of the cells. Returns the number of cells swapped.
+# the cell under the hold margin is taken back, so a hold buffer swaps only
+# where hold has room. Sequential cells and clock gates keep their flavour. The requirements allow SLVT
+# for at most a quarter of the cells. Returns the number of cells swapped,
+# and adds each to ::vt_swapped.
 proc swap_setup_vt {setup_margin hold_margin} {
     set swapped 0
     set refused {}
@@ -617,7 +618,7 @@ proc swap_setup_vt {setup_margin hold_margin} {
                 set master [get_property $cell ref_name]
                 set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
                 if {$twin eq $master || [dict exists $refused $name] || [get_lib_cells -quiet */$twin] eq ""
-                    || [string match {[SD]*F*} $master] || [string match {HB*} $master] || [string match {ICG*} $master]} {
+                    || [string match {[SD]*F*} $master] || [string match {ICG*} $master]} {
                     continue
                 }
                 replace_cell $cell $twin
@@ -633,6 +634,7 @@ proc swap_setup_vt {setup_margin hold_margin} {
                     dict set refused $name 1
                     continue
                 }
+                dict set ::vt_swapped $name $master
                 incr swapped
                 incr progress
             }
@@ -643,4 +645,106 @@ proc swap_setup_vt {setup_margin hold_margin} {
         }
     }
     return $swapped
+}
+
+# Worst setup and hold slack at the pins of a list of cells
+proc cell_slacks {cells} {
+    set setup 1e9
+    set hold 1e9
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack ne ""} {
+                set setup [expr {min($setup, $slack)}]
+            }
+            set slack [get_property $pin slack_min]
+            if {$slack ne "INF" && $slack ne ""} {
+                set hold [expr {min($hold, $slack)}]
+            }
+        }
+    }
+    return [list $setup $hold]
+}
+
+# Give the driver of each net whose loads see more than a slew target its
+# SLVT twin, which has the LVT cell's footprint and pins, so the routed wires
+# stay. Clock nets take the clock target and the rest the data target, both
+# against the worst corner loaded. A swap that leaves hold at the driver or
+# its loads under the hold margin, or setup there below zero and below what
+# it was, is taken back. Flops keep their flavour. Returns the number of
+# drivers swapped, and adds each to ::vt_swapped.
+proc swap_slew_vt {clock_target data_target hold_margin} {
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type in {POWER GROUND}} {
+            continue
+        }
+        set target [expr {$type eq "CLOCK" ? $clock_target : $data_target}]
+        set driver ""
+        set worst 0.0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [get_pins -quiet [iterm_name $iterm]]
+            if {$pin eq ""} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew ne "INF"} {
+                set worst [expr {max($worst, $slew)}]
+            }
+            lappend loads [get_cells [[$iterm getInst] getName]]
+        }
+        if {$driver eq "" || $worst <= $target} {
+            continue
+        }
+        set name [$driver getName]
+        set master [[$driver getMaster] getName]
+        set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
+        if {$twin eq $master || [string match {[SD]*F*} $master] || [get_lib_cells -quiet */$twin] eq ""} {
+            puts [format "Slew %.1f ps on %s behind %s, left as it is" $worst [$net getName] $master]
+            continue
+        }
+        set cells [concat [list [get_cells $name]] $loads]
+        lassign [cell_slacks $cells] setup_before hold_before
+        replace_cell [get_cells $name] $twin
+        lassign [cell_slacks $cells] setup hold
+        if {($hold < $hold_margin && $hold < $hold_before) || ($setup < 0 && $setup < $setup_before)} {
+            replace_cell [get_cells $name] $master
+            puts [format "Slew %.1f ps on %s: %s kept, the twin left setup %.1f and hold %.1f ps" \
+                $worst [$net getName] $master $setup $hold]
+            continue
+        }
+        puts [format "Slew %.1f ps on %s: %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+            $worst [$net getName] $master $twin $setup_before $setup $hold_before $hold]
+        dict set ::vt_swapped $name $master
+        incr swapped
+    }
+    return $swapped
+}
+
+# Take back each swap in ::vt_swapped that leaves hold at its cell under the
+# margin in the mode now loaded. The swaps are judged in the functional
+# mode, where case analysis hides the scan paths. Returns the number taken
+# back.
+proc restore_vt_for_hold {hold_margin} {
+    set restored 0
+    dict for {name master} $::vt_swapped {
+        set cell [get_cells $name]
+        lassign [cell_slacks [list $cell]] setup hold
+        if {$hold >= $hold_margin} {
+            continue
+        }
+        replace_cell $cell $master
+        lassign [cell_slacks [list $cell]] setup after
+        puts [format "Vt swap of %s taken back: hold %.1f to %.1f ps" $name $hold $after]
+        dict unset ::vt_swapped $name
+        incr restored
+    }
+    return $restored
 }
