@@ -83,6 +83,14 @@ The bench already lists twelve runs, the most that ``signoff`` takes, so the
 new phases extend ``full_lists`` and ``orphan`` and no design JSON changes.
 No port of the partition changes.
 
+The patches must be made again when a file that they touch changes in the
+base, because the ``--fuzz=0`` of ``eco-rtl`` refuses a hunk whose context
+has moved. To avoid losing either side, apply the old patches to a copy of
+the base that they were made on, merge each patched file into the new base
+with ``git merge-file``, and make the patch with ``diff -u`` against the new
+base. Go through the patches in the order in which ``eco-rtl`` applies
+them, because each is made against the result of the ones before.
+
 Partition bench
 ---------------
 
@@ -234,10 +242,11 @@ full_lists    release with 111 reorder slots held came 3 cycles after the one be
 ============  ======================================================================
 
 The further faults that the new checks catch are listed in the ``rev2`` copy
-of ``tb/README.rst``. The new phases add 4,518 cycles to ``full_lists``,
-1,854 to ``orphan`` and 144 to ``core_reset``, 5% of the twelve runs'
-simulated time. The twelve ``rev2`` runs took 32 s of CPU time together,
-four at a time at a load average of 10 to 15 on 15 cores.
+of ``tb/README.rst``. Against the base bench on the base RTL, the ``rev2``
+runs are 4,248 core cycles longer in ``full_lists``, 1,820 in ``orphan`` and
+144 in ``core_reset``, and 92,825 cycles in all against 86,860. The twelve
+``rev2`` runs took 27 s of CPU time together, three at a time at a load
+average of about 8 on 15 cores, where the base bench took 28 s.
 
 ``make eco-partition-bench`` passes all twelve runs on ``rev2``, and with
 ``ECO_PARTITION_REV=rev1`` the ``rev1`` partition bench passes all twelve

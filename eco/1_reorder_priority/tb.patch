@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -106,9 +106,10 @@
+@@ -121,9 +121,10 @@
                     63, the consumer's slice stops while other slices carry on, and a
                     core reset clears the list.
  full_lists         Reorder credits run out, the reorder buffer fills from four slices    R5, R9, reorder credits
@@ -14,7 +14,7 @@
  =================  ====================================================================  ==========================
  
  The runs mostly use queue indices and consumers of their own, all below
-@@ -201,6 +202,19 @@
+@@ -253,6 +254,19 @@
      must stay at 128 with delivery ERROR bit 2 set, and once the tokens
      return every ordered entry must be released once and in order.
  
@@ -34,24 +34,26 @@
  Release type (every run)
      The scoreboard checks the type field of every delivery, below.
  
-@@ -286,8 +300,11 @@
+@@ -362,9 +376,12 @@
  Each check added for the directed cases and the sweep was run once against a
  copy of the RTL or of the bench with a fault put in, and failed as shown,
  while the same copies without the fault passed. The faults live only in
--those copies. Five of the last eight faults are mutants that ``signoff``
--draws, run on its mutated netlist with the mutant selected by its plusarg.
+-those copies. Five of the eight faults before the last six are mutants that
+-``signoff`` draws, and so are the last six. Each was run on the mutated
+-netlist of ``signoff`` with the mutant selected by its plusarg.
 +those copies. Five of the eight faults from the pick against read-ahead to
-+the consumer alone in its row are mutants that ``signoff`` draws, run on its
-+mutated netlist with the mutant selected by its plusarg. The rows after them
-+check the changed revision, and their faults were put into its RTL, or are
-+the frozen RTL itself.
++the consumer alone in its row are mutants that ``signoff`` draws, and so are
++the six from the consumer round-robin to every ELIG row written. Each was run
++on the mutated netlist of ``signoff`` with the mutant selected by its plusarg.
++The rows after them check the changed revision, and their faults were put
++into its RTL, or are the frozen RTL itself.
  
  =============================  ======================================  ============  ==================================================
  Check                          Fault                                   Run           First error
-@@ -329,6 +346,14 @@
- Consumer alone in its row      consumer search clears bit 1 of its     shares        entry of queue 0x4c delivered to consumer 20, which
-                                position among consumers 16 to 23 once                is not eligible
-                                it wraps (queue 12 of slice 1)
+@@ -420,6 +437,14 @@
+                                writes queue 23                                       8000 cycles (its drops lost their credits)
+ Every ELIG row written         ELIG low row of queue 0 of slice 3      config        write node 5 0x080: response 0xc080 0x0000
+                                refuses writes
 +Releases first above 96 held   merge ignores the reorder flag (the     full_lists    release with 111 reorder slots held came 3 cycles
 +                               frozen RTL)                                           after the one before, not 2
 +Release priority ends at 96    flag set above 95 held slots            full_lists    release with 96 slots held went ahead of the
@@ -65,7 +67,7 @@
  Not checked
 --- a/tb/camas_tb.sv
 +++ b/tb/camas_tb.sv
-@@ -236,6 +236,7 @@
+@@ -247,6 +247,7 @@
      bit           log_on = 1'b0;
      int           log_consumer [$];
      logic [159:0] log_data [$];
@@ -73,7 +75,7 @@
  
      // Ring host
      logic [15:0] ring_tx [$];
-@@ -513,6 +514,7 @@
+@@ -534,6 +535,7 @@
          if (log_on) begin
              log_consumer.push_back(consumer);
              log_data.push_back(data);
@@ -81,7 +83,7 @@
          end
          queue = data[135:128];
          entry_type = data[137:136];
-@@ -2312,10 +2314,79 @@
+@@ -2621,10 +2623,79 @@
              check_idle(4'b1000, 32'h4000_0000, 32'hC000_0000, 0);
          endtask
  
@@ -159,9 +161,9 @@
              int picked;
 +            int waited;
              $display("cycle %0d: reorder credits of slice 1 run out", cycle);
+             core_slow();
              configure_queue(1, 14, ORDERED, 0, 32, 32'h0000_0003, 8, 32'h0000_0001, 0, 511, 1);
-             configure_queue(1, 15, PARALLEL, 32, 32, 32'h0000_0004, 0, 32'h0000_0002, 0, 511, 1);
-@@ -2445,7 +2516,60 @@
+@@ -2762,7 +2833,60 @@
              hold[12] = 1'b0;
              drain(2000);
              producer_budget = -1;

@@ -207,7 +207,7 @@
              $finish;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -591,7 +591,11 @@
+@@ -716,7 +716,11 @@
  reorder_full  Slices 0 and 1 send 180 ordered entries to consumers 0 to 15, which hold their
                tokens, and slices 2 and 3 send 300 parallel and atomic entries to consumers
                16 to 31. The buffer must fill (ROBCNT 128, ERROR bit 2) while slices 2 and 3
@@ -220,7 +220,7 @@
  full_lists    For each group of eight consumers, 32 deliveries each with the tokens held,
                then a head for a full list in every slice and a release whose successor's list
                is full. ERROR bit 0 and HISTCNT 32 are read while the other consumers carry
-@@ -621,9 +625,10 @@
+@@ -746,9 +750,10 @@
  =================  ===========================================================================
  Merge              A slice's FIFO head is a candidate from the cycle after its push unless its
                     consumer's history list holds 32 entries or, if it is ordered, the reorder
@@ -234,7 +234,7 @@
  First delivery     The head of its slice's FIFO, whole, to its ``slice_cq``, with ``crd_*``
                     and ``fifo_credit`` in the same cycle
  Release            The oldest retired slot's entry with type 3, to its successor, with fewer
-@@ -666,6 +671,24 @@
+@@ -791,6 +796,24 @@
  ring reset           fall                                                          reset 3 ring cycles into a write
  ===================  ================================================  ==========  ==================================================
  

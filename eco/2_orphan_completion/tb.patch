@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -87,8 +87,9 @@
+@@ -100,8 +100,9 @@
                     a core reset (error response, no access), and core resets that meet   disabled rings, flow map
                     a write in progress (one response). Entries and tokens driven from    after a reset
                     A3 to E2 (ignored), an entry and a token at E3 (taken), and register
@@ -9,13 +9,13 @@
 +                   reads after the reset, where the token at E3 is an orphan and sets
 +                   STATUS bit 0. Then the flow map and disabled-ring cases described
 +                   below.
- ring_reset         Ring resets under core traffic: once with the ring idle and flits     R8
-                    driven during the reset, then with SCRATCH and SHARE writes in
+ ring_reset         Ring resets under core traffic: once with the ring idle and flits     R8, ring reset in
+                    driven during the reset, then with SCRATCH and SHARE writes in        mid-handshake
                     flight. Each write is performed whole or not at all, DROPS and ERROR
-@@ -102,9 +103,11 @@
-                    at its first and last index, writes to read-only registers, unmapped
+@@ -117,9 +118,11 @@
                     addresses, requests with hop counts 6 and 7, and each enqueue drop
-                    with its ERROR bit and DROPS count, type 3 included.
+                    with its ERROR bit and DROPS count, type 3 included. Then, after a
+                    core reset, the sweep of every queue of every slice described below.
 -orphan             A token for a consumer with no delivery outstanding. HISTCNT reads    R13
 -                   63, the consumer's slice stops while other slices carry on, and a
 -                   core reset clears the list.
@@ -27,7 +27,7 @@
  full_lists         Reorder credits run out, the reorder buffer fills from four slices    R5, R9, reorder credits
                     with a ROBSHR of 32 each, reorder credits move between slices while   moved under traffic,
                     every slot is held (below), a history list fills from SHAREs that     releases ahead of slice
-@@ -215,6 +218,16 @@
+@@ -267,6 +270,16 @@
      four releases with 95 to 92 held must leave at least nine first
      deliveries between them.
  
@@ -44,7 +44,7 @@
  Release type (every run)
      The scoreboard checks the type field of every delivery, below.
  
-@@ -354,13 +367,23 @@
+@@ -445,13 +458,23 @@
  held                                                                                 after the one before, not 2
  Slices take turns between      a release that wins by priority moves   full_lists    slices 0111 (3 down to 0) took the cycles between
  releases                       the round-robin pointer                               releases with more than 96 slots held, not all four
@@ -67,11 +67,11 @@
 +the cycle in which an orphan token sets bit 0, because the bench cannot put a
 +ring access on a chosen core cycle. The order between queues, slices and
  releases, which the round-robin arbiters choose, is not checked beyond the
- rates. Shift mode and ``scan_out`` are not exercised, because ``scan_out`` is
- driven low in the RTL and follows the chains only after scan insertion. The
+ rates, and the consumer round-robin only in the runs named above. Shift mode
+ and ``scan_out`` are not exercised, because ``scan_out`` is driven low in the
 --- a/tb/camas_tb.sv
 +++ b/tb/camas_tb.sv
-@@ -193,7 +193,6 @@
+@@ -204,7 +204,6 @@
      int        share_settle [4][CONSUMERS];
      int        release_limit [CONSUMERS];
      int        rob_limit [4];
@@ -79,7 +79,7 @@
  
      // Producers. A queue's producers hold credits only while software has its ring enabled.
      int           credit [32][256];
-@@ -213,6 +212,8 @@
+@@ -224,6 +223,8 @@
      int          token_cycle_of [CONSUMERS];
      bit          hold [CONSUMERS];
      logic [31:0] raw_tokens [$];
@@ -88,7 +88,7 @@
      int          corrupt_tokens = 0;
      bit          reset_noise = 1'b0;
  
-@@ -520,9 +521,6 @@
+@@ -541,9 +542,6 @@
          entry_type = data[137:136];
          number = queue >> 6;
          flow = data[146:138];
@@ -98,7 +98,7 @@
          if (entry_type == RELEASE) begin
              observe_release(now, consumer, data);
              return;
-@@ -676,6 +674,12 @@
+@@ -734,6 +732,12 @@
              cmp_token = raw_tokens.pop_front();
              return;
          end
@@ -111,7 +111,7 @@
          best = -1;
          for (int c = 0; c < consumer_count; c++) begin
              if (!hold[c] && owed[c].size() > 0 && owed[c][0].cycle + delay[c] <= now) begin
-@@ -1859,7 +1863,8 @@
+@@ -1973,7 +1977,8 @@
              reg_expect(DELIVERY_NODE, 'h047, 0, "HISTCNT of the consumer of the tokens driven in reset");
              reg_expect(node_of(1), 'h122, 1, "DROPS after the enqueue at E3");
              reg_expect(node_of(1), 'h121, 1, "slice ERROR after the enqueue at E3");
@@ -121,7 +121,7 @@
              reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR");
              reg_expect(DELIVERY_NODE, 'h00C, 0, "RELSHR");
              reg_expect(node_of(0), 'h017, 0, "QRING");
-@@ -1924,7 +1929,7 @@
+@@ -2040,7 +2045,7 @@
              check_idle(4'b1001, 32'h0000_6C01, 32'h0000_6C01, 0);
              check_queue_counts(0, 64'd1 << 23);
              check_queue_counts(3, 64'h0040_0C00);
@@ -130,16 +130,16 @@
          endtask
  
          task automatic run_ring_reset();
-@@ -2261,6 +2266,8 @@
+@@ -2566,6 +2571,8 @@
  
          task automatic run_orphan();
              int start_count;
 +            int sent;
 +            int latency;
+             core_slow();
              configure_queue(3, 13, PARALLEL, 0, 32, 32'hC000_0000, 0, 32'h0000_0001, 0, 511, 1);
              set_share(3, 30, 8);
-             set_share(3, 31, 8);
-@@ -2273,35 +2280,86 @@
+@@ -2580,37 +2587,88 @@
              $display("cycle %0d: token for consumer 30 with nothing outstanding", cycle);
              raw_tokens.push_back({8'hA7, 9'd300, 2'd1, 8'hCD, 5'd30});
              wait_cycles(20);
@@ -162,9 +162,11 @@
 +
 +            // Both consumers take traffic as before
              streams.delete();
+             core_slow();
              configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
              configure_queue(2, 14, PARALLEL, 0, 32, 32'h8000_0000, 0, 32'h0000_0004, 0, 511, 1);
              set_share(2, 31, 8);
+             core_functional();
 -            start_count = delivered_to[31];
 +            start_count = delivered_to[30];
              producer_on = 1'b1;
@@ -243,7 +245,7 @@
              configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
              set_share(3, 30, 8);
              start_count = delivered_to[30];
-@@ -2312,6 +2370,7 @@
+@@ -2621,6 +2679,7 @@
                  error("consumer 30 took no delivery after the core reset");
              end
              check_idle(4'b1000, 32'h4000_0000, 32'hC000_0000, 0);
@@ -251,7 +253,7 @@
          endtask
  
          // Checks the merge order of the logged deliveries once the held ordered entries' tokens are
-@@ -2589,7 +2648,6 @@
+@@ -2906,7 +2965,6 @@
          for (int c = 0; c < consumer_count; c++) begin
              delay[c] = 4;
              hold[c] = 1'b0;

@@ -258,7 +258,7 @@
              $display("FIGURE cycles %0d", cycle);
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -627,9 +627,13 @@
+@@ -752,9 +752,13 @@
                deliveries, ordered first deliveries and releases. Each sets ERROR bit 1 and
                still completes its delivery. A write of 0x5 to ERROR must leave bit 1 set.
  orphan        A consumer uses all 32 places of its list and then gets an orphan token, which
@@ -275,7 +275,7 @@
  core_reset    Three core resets of 2 to 20 cycles, each while every slice FIFO holds a head
                and a release waits, with noise on every core input, then the registers read
                at their reset values. A write during a 2,000-cycle core reset gets an error
-@@ -658,7 +662,8 @@
+@@ -783,7 +787,8 @@
                     than RELSHR releases in flight, where a release token counts from 3 cycles
                     after it
  History lists      HISTCNT counts each delivery from the cycle after its grant and each token
@@ -285,7 +285,7 @@
                     outstanding
  Completion         ``rel_valid`` of the source slice and ``rel_cq`` 3 cycles after each token
                     that completes a slice's entry, and at no other time
-@@ -666,6 +671,8 @@
+@@ -791,6 +796,8 @@
                     its token and only once the release before it has left
  ERROR              Every bit whose event surely happened since the last clearing write is set,
                     and no bit whose event cannot have happened
@@ -294,7 +294,7 @@
  Idle outputs       ``dlv_*`` and ``crd_*`` data keep their value while their valid is 0, and
                     every output reads 0 from the second cycle of a core reset
  Ring               One response per request within 11 ring cycles at the functional core
-@@ -685,8 +692,6 @@
+@@ -810,8 +817,6 @@
  Reorder done bits    slot 77 always done                               ordered     slot 77 of slice 1 retired before its token
  Release count        a release and a release completion of consumer    ordered     merge passed over source 4 (winner -1, last
                       17 in one cycle count up                                      winner 4)
@@ -303,7 +303,7 @@
  RELSHR reset         RELSHR of consumer 9 resets to 4                  registers   RELSHR after reset (0x009) reads 0x0004
  Credit port          ``crd_port`` taken one bit low                    merge       credit 1 port 9 queue 0x14, expected port 20
  History fold         fold leaves out user bits 3:0                     tokens      ERROR after correct tokens reads 0x0002
-@@ -710,6 +715,14 @@
+@@ -835,6 +840,14 @@
                                                                                    reorder slots held
  Last winner kept   a release that wins by priority moves the        reorder_full  merge passed over source 1 (winner 0, last
                     round-robin pointer                                            winner 0)
@@ -318,7 +318,7 @@
  =================  ===============================================  ============  =================================================
  
  With this bench alone, ``--only mutants`` catches 30 of 30 and 20 of 20 of
-@@ -720,11 +733,14 @@
+@@ -845,11 +858,14 @@
  of consumer 21 on the falling edge, which moves a write by half a cycle.
  
  The delivery bench leaves out shift mode and ``scan_out``, the cycle in
