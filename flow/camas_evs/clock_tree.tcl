@@ -354,6 +354,10 @@ read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 # fast corner clocked 70 ps after the register that the port counts from.
 set_input_delay {*}[at_mean_arrival clk] -min -60 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min -60 [get_ports {scan_in[16]}]
+# Free the scan enable, which the shift SDC holds at 1, so that shift paths
+# into gated flops are timed: a clock gate whose test enable is held at 1
+# passes no edge in OpenSTA
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 # Hold repair stops with RSZ-0060 at its buffer limit. The stage then
 # goes on, and the misses that remain show in its report and at sign-off.

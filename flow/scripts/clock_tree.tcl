@@ -132,6 +132,11 @@ read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 # Tighten the scan inputs' minimum delay (scan_in_hold_delay in the settings)
 set_input_delay {*}[at_mean_arrival clk] -min $scan_in_hold_delay [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min $scan_in_hold_delay [get_ports {scan_in[3]}]
+# Free the scan enable again, which the shift SDC holds at 1. A clock gate
+# whose test enable is held at 1 passes no edge in OpenSTA, so the shift
+# paths into gated flops went untimed and unrepaired: run 49's slice missed
+# shift hold at scan_in[2] into a gated u_cache flop by 21.6 ps at sign-off.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose
 read_sdc $::env(SDC)

@@ -60,10 +60,12 @@ puts "Cells swapped to SLVT: [swap_setup_vt $setup_margin $hold_margin]"
 
 # Take back swaps that break hold in shift mode, which the functional SDC
 # hides. The functional false paths at the scan ports stay after read_sdc,
-# so remove them.
+# so remove them, and free the scan enable, because a clock gate whose test
+# enable is held at 1 passes no edge in OpenSTA.
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
 unset_path_exceptions -to [get_ports -quiet {scan_out[*]}]
+unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
     read_spef -corner $corner $build/final_$corner.spef
 }

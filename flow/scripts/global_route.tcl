@@ -109,6 +109,9 @@ read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 # Tighten the scan inputs' minimum delay (scan_in_hold_delay in the settings)
 set_input_delay {*}[at_mean_arrival clk] -min $scan_in_hold_delay [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min $scan_in_hold_delay [get_ports {scan_in[3]}]
+# Free the scan enable, which the shift SDC holds at 1, so that shift paths
+# into gated flops are timed (see the clock tree stage)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose} message]} {
     puts "Hold repair stopped: $message"
