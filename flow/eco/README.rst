@@ -40,6 +40,27 @@ revision the make rules run these steps:
    it is and no timing repair adds cells to the patch.
 6. ``scripts/scan_shift.py`` shifts every chain of ``final.v``.
 
+To try the patch without routing, you run the stage with
+``ECO_STOP_AFTER=proof``. It then leaves incremental global routing off,
+stops once every endpoint is proved and the cell count is within bounds,
+and writes ``5_2_proved.odb`` and ``eco_figures.txt``. The start database
+need not be routed, so a clock tree database will do. The make rules always
+run the stage whole, so you synthesize, list and run it yourself::
+
+    make synth LEVEL=camas_delivery BUILD=build/trial/eco/camas_delivery_rev1 THREADS=3 \
+        RTL_FILES="$(ls build/trial/eco/rev1/rtl/delivery/*.v build/trial/eco/rev1/rtl/common/*.v | sort | tr '\n' ' ')"
+    make BUILD_ROOT=build/trial THREADS=3 build/trial/eco/camas_delivery_rev1/synth.txt \
+        build/trial/eco/camas_delivery_rev1/structure.txt build/trial/eco/camas_delivery_base/structure.txt
+    LEVEL=camas_delivery BUILD=build/trial/eco/camas_delivery_rev1 SDC=flow/sdc/camas_delivery_func.sdc \
+        ECO_NAME=rev1 ECO_STOP_AFTER=proof STAGE_IN=build/trial/base/final.odb \
+        STAGE_OUT=build/trial/eco/camas_delivery_rev1/5_2_detail_route.odb \
+        ECO_NETLIST=build/trial/eco/camas_delivery_rev1/structure.txt \
+        ECO_REFERENCE=build/trial/eco/camas_delivery_base/structure.txt \
+        ECO_SYNTH=build/trial/eco/camas_delivery_rev1/synth.v \
+        ECO_SYNTH_LISTING=build/trial/eco/camas_delivery_rev1/synth.txt \
+        ECO_CHAINS_IN=build/trial/base/scan_chains.txt ECO_POINTS=flow/eco/rev1.points \
+        openroad -exit -no_init -threads 3 flow/eco/eco.tcl
+
 ``make eco-signoff`` copies each design description into the ECO folder
 with its RTL paths moved there, and passes it with ``-D description``. You
 do the same for a sign-off run of your own::
@@ -99,6 +120,25 @@ the rounds. In ``rev2`` the history lists see a token only when its list
 holds an entry, and the rounds build ``u_completion.orphan`` and
 ``u_registers.status``.
 
+Signatures only sample a function, so the stage then proves every
+endpoint of the patched database equal to the revision's synthesized
+netlist (``synth.v``, listed as ``synth.txt``). Both sides are cut at the
+same leaves, ABC sweeps the miter of each endpoint pair, and Yosys proves
+by SAT what the sweep leaves open. The work of each proof is kept in the
+revision's ``proof`` folder.
+
+Each endpoint that is not proved gets its cone rebuilt from the
+synthesized netlist. Every net of the cone whose signature matches a
+database net, or the inverse of one, is paired with up to three such nets,
+and all pairs are proved in one run. A net with a proved pair is read from
+the database, through an inverter where the pair is inverted. Any other
+net is copied cell by cell with the synthesized netlist's masters, down to
+the leaves, which the database holds by name. The endpoint pin is then
+rewired to the new cone, the cells that no longer drive anything are
+removed, and every endpoint is proved again. The stage stops and writes
+``5_2_unproved.odb`` if an endpoint is still not proved or if more than
+300 cells are added.
+
 Placement, clock and scan
 -------------------------
 
@@ -142,8 +182,12 @@ File in the revision folder   Content
 ``structure.txt``
 ``5_2_detail_route.odb``      patched and routed database
 ``scan_chains.txt``           chains with the new flops
-``eco_figures.txt``           changed endpoints, cells added, removed and moved,
-                              pins rewired, flops and fillers, seconds a step
+``eco_figures.txt``           changed endpoints, endpoints not proved before the
+                              rebuild, cells rebuilt, cells added, removed and
+                              moved, pins rewired, flops and fillers, seconds a step
+``proof``                     miters, logs and results of each proof
+``5_2_unproved.odb``          the database where the stage stopped on its proof or
+                              cell bound
 ``final.*``, ``*.lef``,       as for the base (``flow/README.rst``)
 ``*.lib``
 ============================  ====================================================

@@ -16,6 +16,22 @@ proc lap {name} {
     set clock_start $now
 }
 
+proc write_figures {path figures} {
+    global times
+    dict for {name seconds} $times {
+        dict set figures seconds_$name $seconds
+    }
+    set file [open $path w]
+    dict for {key value} $figures {
+        puts "$key $value"
+        puts $file "$key $value"
+    }
+    foreach cell $::eco::new_flops {
+        puts $file "flop $cell"
+    }
+    close $file
+}
+
 # Note where every start cell stands
 set places {}
 foreach inst [$block getInsts] {
@@ -37,32 +53,69 @@ if {$changed eq {}} {
 }
 lap compare
 
-# Track every net that the edits touch from here on
-set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
-global_route -start_incremental
+# Track every net that the edits touch from here on. A run that stops after
+# the proof routes nothing, so it also takes a start database that was
+# never routed.
+set stop_after [expr {[info exists ::env(ECO_STOP_AFTER)] ? $::env(ECO_STOP_AFTER) : ""}]
+if {$stop_after ni {"" proof}} {
+    error "eco: ECO_STOP_AFTER is $stop_after, not proof"
+}
+if {$stop_after eq ""} {
+    set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
+    global_route -start_incremental
+}
 
 # Gate the key points, patch what still differs and remove what no longer
 # drives anything
 eco_run $changed [eco_read_points $::env(ECO_POINTS)]
-set new_insts [lmap name $::eco::added {$block findInst $name}]
+lap patch
+
+# Prove every endpoint against the synthesized netlist. The compare above
+# samples 2,048 patterns, and in run 47 it passed a patch that left 173
+# registers wrong.
+eco_read_netlist $::env(ECO_SYNTH_LISTING) synth
+set unproved [eco_prove_endpoints synth endpoints]
+set unproved_first [llength $unproved]
+lap proof
+
+# Copy the cones of the endpoints not proved from the synthesized netlist
+# and prove again. The stage stops on any endpoint still not proved.
+if {$unproved ne {}} {
+    eco_rebuild synth $unproved
+    set unproved [eco_prove_endpoints synth rebuilt]
+    lap rebuild
+}
 foreach name $::eco::added {
     puts "  added $name ([[[$block findInst $name] getMaster] getName])"
 }
 foreach name $::eco::removed {
     puts "  removed $name"
 }
-lap patch
-
-# Prove every endpoint against the synthesized netlist. The compare above
-# samples 2,048 patterns, and in run 47 it passed a patch that left 173
-# registers wrong, so the stage stops on any endpoint that is not proved.
-eco_read_netlist $::env(ECO_SYNTH_LISTING) synth
-set unproved [eco_prove_endpoints synth endpoints]
+puts "ECO proof: $unproved_first endpoints not proved after the patch, [llength $unproved] after the rebuild, [llength $::eco::added] cells added"
 if {$unproved ne {}} {
     write_db $build/5_2_unproved.odb
-    error "eco: [llength $unproved] endpoints not proved equal to $::env(ECO_SYNTH), see $build/proof/endpoints"
+    error "eco: [llength $unproved] endpoints not proved equal to $::env(ECO_SYNTH), see $build/proof/rebuilt"
 }
-lap proof
+set cell_bound 300
+if {[llength $::eco::added] > $cell_bound} {
+    write_db $build/5_2_unproved.odb
+    error "eco: [llength $::eco::added] cells added, more than the $cell_bound that an ECO may add or move"
+}
+set new_insts [lmap name $::eco::added {$block findInst $name}]
+
+# Write the figures so far and stop, for a trial of the patch alone
+if {$stop_after eq "proof"} {
+    write_figures $build/eco_figures.txt [dict create \
+        endpoints_changed [llength $changed] \
+        endpoints_unproved $unproved_first \
+        cells_rebuilt $::eco::rebuilt_cells \
+        cells_added [llength $::eco::added] \
+        cells_removed [llength $::eco::removed] \
+        pins_rewired $::eco::rewired \
+        flops_added [llength $::eco::new_flops]]
+    write_db $build/5_2_proved.odb
+    exit
+}
 
 # Place the new cells on fillers near their neighbours
 set aims [eco_aims $new_insts]
@@ -134,6 +187,8 @@ foreach name $moved {
 # Write the figures
 set figures [dict create \
     endpoints_changed [llength $changed] \
+    endpoints_unproved $unproved_first \
+    cells_rebuilt $::eco::rebuilt_cells \
     cells_added [llength $::eco::added] \
     cells_removed [llength $::eco::removed] \
     cells_moved [llength $moved] \
@@ -141,17 +196,6 @@ set figures [dict create \
     flops_added [llength $::eco::new_flops] \
     fillers_removed $fillers \
     nets_touched [array size ::eco::touched]]
-dict for {name seconds} $times {
-    dict set figures seconds_$name $seconds
-}
-set file [open $build/eco_figures.txt w]
-dict for {key value} $figures {
-    puts "$key $value"
-    puts $file "$key $value"
-}
-foreach cell $::eco::new_flops {
-    puts $file "flop $cell"
-}
-close $file
+write_figures $build/eco_figures.txt $figures
 
 write_db $::env(STAGE_OUT)

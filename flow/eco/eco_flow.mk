@@ -90,7 +90,7 @@ $(call eco_layout,$(1))/synth.txt: $(call eco_layout,$(1))/synth.v
 $(call eco_layout,$(1))/5_2_detail_route.odb: $(call eco_layout,$(1))/stamps/eco
 	@echo "== $(ECO_LEVEL) $(1): ECO stage on $(ECO_START_$(1))/final.odb"
 	@mkdir -p $(call eco_layout,$(1))/logs
-	LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$(1)) SDC=$$(SDC_$(ECO_LEVEL)) ECO_NAME=$(1) \
+	LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$(1)) SDC=$$(SDC_$(ECO_LEVEL)) ECO_NAME=$(1) ECO_STOP_AFTER= \
 	    STAGE_IN=$(ECO_START_$(1))/final.odb STAGE_OUT=$$@ \
 	    ECO_NETLIST=$(call eco_layout,$(1))/structure.txt \
 	    ECO_REFERENCE=$(call eco_layout,$(ECO_REFERENCE_$(1)))/structure.txt \

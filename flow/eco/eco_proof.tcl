@@ -4,6 +4,7 @@ namespace eval ::eco {
     variable proof_count 0
     variable functions
     variable proof_seconds 0
+    variable rebuilt_cells 0
 }
 
 # Verilog expression of an output pin's Liberty function over wire names
@@ -311,4 +312,273 @@ proc eco_prove_endpoints {side name} {
         puts "  not proved: $label"
     }
     return $failed
+}
+
+# Exact rebuild
+
+# Endpoints of a listing with the given proof labels
+proc eco_labelled_endpoints {side labels} {
+    set wanted {}
+    foreach label $labels {
+        dict set wanted $label 1
+    }
+    set found {}
+    foreach endpoint [eco_new_endpoints $side] {
+        lassign $endpoint kind cell pin
+        if {[dict exists $wanted "$kind [eco_register $cell] $pin"]} {
+            lappend found $endpoint
+        }
+    }
+    return $found
+}
+
+# Database net of a proof leaf, as {net inverted}. A register output that
+# the database leaves unconnected gets a new net.
+proc eco_leaf_net {name} {
+    set block [ord::get_db_block]
+    set kind ""
+    regexp {^([a-z]+):(.*)$} $name -> kind object
+    switch $kind {
+        port {
+            set bterm [$block findBTerm $object]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "eco: the database has no input port $object"
+            }
+            return [list [eco_port_net $bterm] 0]
+        }
+        register {
+            set pin ""
+            if {![info exists ::eco::db_register($object)]} {
+                regexp {^(.*)/([^/]+)$} $object -> object pin
+            }
+            if {![info exists ::eco::db_register($object)]} {
+                error "eco: the database has no register $object"
+            }
+            set inst $::eco::db_register($object)
+            set choices [expr {$pin eq "" ? {QN Q} : [list $pin]}]
+        }
+        gate - macro {
+            regexp {^(.*)/([^/]+)$} $object -> object pin
+            set inst [$block findInst $object]
+            if {$inst eq "NULL"} {
+                error "eco: the database has no $kind $object"
+            }
+            set choices [list $pin]
+        }
+        default {
+            error "eco: no database net for leaf $name"
+        }
+    }
+    foreach pin $choices {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            set net [eco_new_net]
+            $iterm connect $net
+        }
+        return [list [$iterm getNet] [expr {$pin eq "QN" && $kind eq "register"}]]
+    }
+    error "eco: [$inst getName] has no output [join $choices { or }] for leaf $name"
+}
+
+# Inverter on a database net, one a net
+proc eco_rebuild_inverse {net} {
+    set name [$net getName]
+    if {![info exists ::eco::rebuilt_inverse($name)]} {
+        set inverter [eco_new_inst INVx1_ASAP7_75t_L]
+        set output [eco_new_net]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $output
+        eco_touch $net
+        set ::eco::rebuilt_inverse($name) $output
+    }
+    return $::eco::rebuilt_inverse($name)
+}
+
+# Database net that carries a net of a listing: a database net proved equal
+# to it, a leaf, a tie, or a copy of its cell with the listing's master
+proc eco_rebuild_net {side net} {
+    if {[info exists ::eco::rebuilt($net)]} {
+        return $::eco::rebuilt($net)
+    }
+    if {[info exists ::eco::equal($net)]} {
+        lassign $::eco::equal($net) source inverted
+        if {$inverted} {
+            set source [eco_rebuild_inverse $source]
+        }
+        return [set ::eco::rebuilt($net) $source]
+    }
+    set driver [eco_proof_driver $side $net]
+    switch [lindex $driver 0] {
+        const {
+            set value [lindex $driver 1]
+            set inst [eco_new_inst [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+            set output [eco_new_net]
+            [$inst findITerm [expr {$value ? "H" : "L"}]] connect $output
+            return [set ::eco::rebuilt($net) $output]
+        }
+        leaf {
+            lassign $driver - name inverted
+            lassign [eco_leaf_net $name] source source_inverted
+            if {$inverted != $source_inverted} {
+                set source [eco_rebuild_inverse $source]
+            }
+            eco_touch $source
+            return [set ::eco::rebuilt($net) $source]
+        }
+    }
+    lassign $driver - master pin inputs
+    if {[eco_kind $master] eq "buffer"} {
+        return [set ::eco::rebuilt($net) [eco_rebuild_net $side [lindex $inputs 0 1]]]
+    }
+
+    # Copy the cell once for all its outputs
+    upvar #0 ::eco::${side}_driver driver_of
+    set cell [lindex $driver_of($net) 1]
+    if {[info exists ::eco::rebuilt_cell($cell)]} {
+        set inst $::eco::rebuilt_cell($cell)
+    } else {
+        set inst [eco_new_inst $master]
+        set ::eco::rebuilt_cell($cell) $inst
+        foreach item $inputs {
+            lassign $item input_pin input
+            set source [eco_rebuild_net $side $input]
+            [$inst findITerm $input_pin] connect $source
+            eco_touch $source
+        }
+    }
+    set output [eco_new_net]
+    [$inst findITerm $pin] connect $output
+    return [set ::eco::rebuilt($net) $output]
+}
+
+# Rebuild the cones of the endpoints with the given proof labels from a
+# listing and rewire each endpoint to its new cone. A net of the cones is
+# taken from the database only where the proof holds the pair equal,
+# because signatures matched the wrong nets in run 47. The endpoints must be
+# proved again afterwards.
+proc eco_rebuild {side labels} {
+    upvar #0 ::eco::${side}_sig sig_of ::eco::${side}_id id_of
+    set block [ord::get_db_block]
+    set start [clock seconds]
+    set endpoints [eco_labelled_endpoints $side $labels]
+    array unset ::eco::equal
+    array unset ::eco::rebuilt
+    array unset ::eco::rebuilt_cell
+    array unset ::eco::rebuilt_inverse
+
+    # Sign every database net
+    eco_refresh
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            eco_db_net_info $net
+        }
+    }
+
+    # Group driven nets by signature, three at most
+    set classes {}
+    foreach {net sig} [array get ::eco::db_sig] {
+        if {[info exists ::eco::db_alias($net)] || [eco_driver $net] eq ""} {
+            continue
+        }
+        if {![dict exists $classes $sig] || [llength [dict get $classes $sig]] < 3} {
+            dict lappend classes $sig $net
+        }
+    }
+
+    # Pair cone nets with database nets
+    set pairs {}
+    set seen {}
+    set stack [lmap endpoint $endpoints {lindex $endpoint 3}]
+    while {[llength $stack] > 0} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        set driver [eco_proof_driver $side $net]
+        if {[lindex $driver 0] ne "cell"} {
+            continue
+        }
+        eco_net_info $side $net
+        set sig $sig_of($net)
+        set matches {}
+        if {[info exists ::eco::db_source($id_of($net))]} {
+            lappend matches [list $::eco::db_source($id_of($net)) 0]
+        }
+        if {$sig != 0 && $sig != $::eco::mask} {
+            foreach inverted {0 1} class [list $sig [expr {$sig ^ $::eco::mask}]] {
+                if {[dict exists $classes $class]} {
+                    foreach match [dict get $classes $class] {
+                        lappend matches [list $match $inverted]
+                    }
+                }
+            }
+        }
+        foreach match [lsort -unique $matches] {
+            lassign $match match inverted
+            lappend pairs [list [llength $pairs] $net $match $inverted]
+        }
+        foreach item [lindex $driver 3] {
+            lappend stack [lindex $item 1]
+        }
+    }
+    puts "ECO rebuild: [llength $endpoints] endpoints, [dict size $seen] nets in their cones, [llength $pairs] pairs with database nets"
+
+    # Keep one proved pair a net, preferring no inverter
+    if {$pairs ne {}} {
+        set failed {}
+        foreach label [eco_prove rebuild_pairs $side db $pairs] {
+            dict set failed $label 1
+        }
+        foreach pair [lsort -integer -index 3 $pairs] {
+            lassign $pair label net match inverted
+            if {![dict exists $failed $label] && ![info exists ::eco::equal($net)]} {
+                set ::eco::equal($net) [list $match $inverted]
+            }
+        }
+    }
+    puts "ECO rebuild: [array size ::eco::equal] nets of the cones proved equal to database nets"
+
+    # Copy the cones and rewire the endpoints
+    set before $::eco::added
+    set rewired 0
+    foreach endpoint $endpoints {
+        lassign $endpoint kind cell pin net
+        set target [eco_db_endpoint $kind $cell $pin]
+        if {$target eq {}} {
+            puts "ECO rebuild: no database pin for $kind $cell $pin"
+            continue
+        }
+        set source [eco_rebuild_net $side $net]
+        lassign $target type object
+        set old [$object getNet]
+        if {$old eq "NULL"} {
+            $object connect $source
+            eco_touch $source
+            incr rewired
+        } elseif {$type eq "iterm"} {
+            incr rewired [eco_rewire $object $source]
+        } elseif {$old ne $source} {
+            $object disconnect
+            $object connect $source
+            lappend ::eco::loose [$old getName]
+            eco_touch $old
+            eco_touch $source
+            incr rewired
+        }
+    }
+    incr ::eco::rewired $rewired
+    set removed [llength $::eco::removed]
+    eco_sweep
+    eco_refresh
+    set cells [llength [lsearch -all -inline -not -exact [lmap name $::eco::added {
+        expr {$name in $before ? "" : $name}
+    }] ""]]
+    set ::eco::rebuilt_cells $cells
+    puts "ECO rebuild: $cells cells added, $rewired endpoints rewired, [expr {[llength $::eco::removed] - $removed}] cells removed, [expr {[clock seconds] - $start}] s"
+    return $cells
 }
