@@ -136,3 +136,43 @@ ps comes from the same reuse, since the new flop's next state now runs
 through the release logic. Placement, frozen views, DRC, LVS, routing,
 mutants and the bench on the RTL passed. This revision is not handed off:
 its patch search is not yet exact, and no later ECO layout has run.
+
+Exact rebuild of unproved endpoints
+-----------------------------------
+
+The stage now proves every endpoint of the patched database against the
+revision's synthesized netlist and rebuilds the cone of each endpoint that
+the proof leaves open, copying the synthesized netlist's cells down to the
+leaves and reusing only database nets that are proved equal (``0759a73``).
+It was tried with ``ECO_STOP_AFTER=proof``, which ends the stage after the
+second proof, on copies of the delivery partition's clock tree and global
+route databases of a run that was stopped before detailed routing. These
+trials placed and routed nothing.
+
+=====================  ========  =========  ==========  =======  ===========  =======
+Start database         Revision  Changed    Unproved    Rebuilt  Added and    Rebuild
+                                 endpoints  before and  cells    removed      and
+                                            after                in all       proof
+=====================  ========  =========  ==========  =======  ===========  =======
+clock tree stage       rev1      375        4, then 0   17       42 and 16    69 s
+global route stage     rev1      375        4, then 0   17       42 and 16    67 s
+rev1 trial's result    rev2      170        2, then 0   15       33 and 10    54 s
+=====================  ========  =========  ==========  =======  ===========  =======
+
+The four endpoints of rev1 that the rounds left wrong are the enable of
+the clock gate of slice 2's FIFO entry 0, ``u_registers.error[0]``,
+``u_registers.error[2]`` and ``u_reorder.crowded``, the same faults that
+gave run 47's 173 wrong registers (the words behind that gate count as one
+endpoint in the proof, which treats the gate as a leaf). The rebuild paired
+1,753 nets of the cones with database nets by structure and signature, and
+191 of those pairs were not equal, the hazard of a signature compare.
+
+The stop was seen to work on two bad inputs in scratch copies: a rebuilt
+``u_reorder.crowded`` cone inverted on purpose left that register unproved,
+and a bound lowered to 40 cells stopped the stage at 42 cells added. Both
+wrote ``5_2_unproved.odb`` and failed.
+
+Weaknesses that remain: at most three database nets are tried for each
+signature, so an equal net beyond the third is copied instead; the copy
+follows the synthesized netlist, with no search for a smaller cut; and the
+cells moved are counted only after routing.
