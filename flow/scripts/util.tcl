@@ -578,8 +578,8 @@ proc pad_output_hold {ports hold_margin setup_margin} {
 # their SLVT twins, slowest stage first, until the path meets the margin.
 # An SLVT cell has the LVT cell's footprint and pins, so the routed wires
 # and the parasitics stay as they are. A swap that leaves a hold check at
-# the cell under the hold margin is taken back, so a hold buffer swaps only
-# where hold has room. Sequential cells and clock gates keep their flavour. The requirements allow SLVT
+# the cell under the hold margin is taken back, so a hold buffer or a flop
+# swaps only where hold has room. Clock gates keep their flavour. The requirements allow SLVT
 # for at most a quarter of the cells. Returns the number of cells swapped,
 # and adds each to ::vt_swapped.
 proc swap_setup_vt {setup_margin hold_margin} {
@@ -618,7 +618,7 @@ proc swap_setup_vt {setup_margin hold_margin} {
                 set master [get_property $cell ref_name]
                 set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
                 if {$twin eq $master || [dict exists $refused $name] || [get_lib_cells -quiet */$twin] eq ""
-                    || [string match {[SD]*F*} $master] || [string match {ICG*} $master]} {
+                    || [string match {ICG*} $master]} {
                     continue
                 }
                 replace_cell $cell $twin
@@ -671,7 +671,7 @@ proc cell_slacks {cells} {
 # stay. Clock nets take the clock target and the rest the data target, both
 # against the worst corner loaded. A swap that leaves hold at the driver or
 # its loads under the hold margin, or setup there below zero and below what
-# it was, is taken back. Flops keep their flavour. Returns the number of
+# it was, is taken back. Returns the number of
 # drivers swapped, and adds each to ::vt_swapped.
 proc swap_slew_vt {clock_target data_target hold_margin} {
     set block [ord::get_db_block]
@@ -706,7 +706,7 @@ proc swap_slew_vt {clock_target data_target hold_margin} {
         set name [$driver getName]
         set master [[$driver getMaster] getName]
         set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
-        if {$twin eq $master || [string match {[SD]*F*} $master] || [get_lib_cells -quiet */$twin] eq ""} {
+        if {$twin eq $master || [get_lib_cells -quiet */$twin] eq ""} {
             puts [format "Slew %.1f ps on %s behind %s, left as it is" $worst [$net getName] $master]
             continue
         }
