@@ -597,8 +597,22 @@ proc swap_setup_vt {setup_margin hold_margin} {
                 set arrival [get_property $point arrival]
                 if {$previous ne "" && [get_property $pin direction] eq "output"} {
                     lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+                } elseif {$previous eq "" && [get_property $pin direction] eq "output"} {
+                    set launch [get_full_name [get_cells -quiet -of_objects $pin]]
                 }
                 set previous $arrival
+            }
+
+            # Try the launch and capture flops last, since a flop's swap
+            # moves every path through it
+            if {[info exists launch] && $launch ne ""} {
+                lappend stages [list $launch 0.0]
+            }
+            unset -nocomplain launch
+            set capture ""
+            catch {set capture [get_cells -quiet -of_objects [get_property $path_end endpoint]]}
+            if {$capture ne ""} {
+                lappend stages [list [get_full_name $capture] 0.0]
             }
             lappend paths [list [get_full_name [get_property $path_end endpoint]] $stages]
         }
