@@ -72,6 +72,9 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 47   camas_slice     global route      -46.5     -1,018      -13.2      0         n/a  7,657       58,463  ``signoff_run``
 49   camas_delivery  routed, GDS       -1.4      -2          +1.6       0         0    4,966       n/a     ``signoff_run``
 49   camas_slice     routed, GDS       -4.6      -11         -21.6      0         0    7,662       n/a     ``signoff_run``
+51   camas_delivery  routed, GDS       -3.7      -6          +1.7       0         0    4,960       28,302  ``signoff_run``
+51   camas_slice     global route      -44.3     -842        +5.1       0         n/a  7,668       58,601  ``signoff_run``
+52   camas_delivery  routed, GDS       +2.3      0           +1.7       0         0    4,960       28,302  ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery

@@ -1,18 +1,18 @@
 name,figure,value
 camas_delivery,bench_cycles,6800
-camas_delivery,cell_area_um2,4966.15
+camas_delivery,cell_area_um2,4960
 camas_delivery,core_area_um2,12732
 camas_delivery,die_area_um2,13226.7
 camas_delivery,excepted_endpoints,994
 camas_delivery,exceptions,20
-camas_delivery,hold_slack_ns,0.001589
+camas_delivery,hold_slack_ns,0.001683
 camas_delivery,max_delays_ns,1.111
 camas_delivery,period_ns,1.111
-camas_delivery,power_mw,25.3114
-camas_delivery,setup_slack_ns,-0.001401
+camas_delivery,power_mw,25.3166
+camas_delivery,setup_slack_ns,-0.003659
 camas_delivery,synth_cells,22334
 camas_delivery,timed_endpoints,30832
-camas_delivery,wire_length_um,211826
+camas_delivery,wire_length_um,211637
 camas_evs,bench_cycles,11966
 camas_evs,bench_delivery_mevents_per_s,900.1
 camas_evs,bench_enqueue_mevents_per_s,900.1

@@ -574,3 +574,131 @@ Power (mW)                         11.9                 25.3
 =================================  ===================  ===================
 
 ``runs/signoff.csv`` is renewed from this run's ``--record``.
+
+Run 51
+------
+
+Run 51 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``52ec7bf`` with an empty build folder, started at 19:43 with the slice at
+10 threads and the delivery partition at 5. A first attempt on ``a563d21``
+(run 50) was stopped after 95 minutes, before either partition had routed,
+once the cause of the slice's shift hold miss was found. Against run 49 the
+final stage swaps the drivers of slow clock leaves and of nets over the
+data slew target to SLVT, lets hold buffers swap where hold has room and
+takes back any swap that breaks hold in shift mode (``a563d21``), and every
+shift hold repair frees the scan enable after reading the shift SDC
+(``52ec7bf``).
+
+Cause of the slice's shift hold miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift SDC holds ``scan_en`` at 1, and a clock gate whose test enable is
+held at 1 passes no edge in OpenSTA, so the flow never timed the shift
+paths into gated flops, which sign-off does. On run 50's slice clock tree
+database the endpoint of runs 45 and 49 reads::
+
+    shift SDC as the flow loads it:   scan_in[2] -> g_queue[17].u_queue.u_cache.flow[23]/SI   No paths found.
+    scan enable free:                 -28.9 ps (SS), -15.5 ps (TT), -9.7 ps (FF)
+
+With the enable free, run 51's shift repairs found 15 endpoints in the
+delivery partition's clock tree stage, and 171 in the slice's clock tree
+stage and 3 at its global route, and mended them with 7, 173 and 3
+buffers. The 30 ps of extra input hold margin of ``ea871dc`` had no effect
+on these paths, since they were not timed at all.
+
+Delivery partition
+~~~~~~~~~~~~~~~~~~
+
+=========================  ==========
+Stage                      Run 51
+=========================  ==========
+Synthesis to placement     5 min
+Clock tree                 12 min
+Global route               20 min
+Detailed route             100 min
+Final, GDS and views       9 min
+``signoff run``            about 23 min
+=========================  ==========
+
+Detailed routing ended at 0 markers after seven passes (9,684, 1,247, 811,
+32, 1, 1, 0). The final stage swapped 16 clock gates (the register files'
+read and write gates, 62 to 64 ps at the slow corner) and one clock buffer
+for slew, and 258 cells on setup paths, and took no swap back in shift
+mode. Sign-off::
+
+    OPEN  slack        34 of 36 items passed
+        fail setup/func/SS: -0.002475 ns (at least 0), slice_data[21] to g_slice[0].u_fifo.g_entry[4].word[21]$_DFF_P_/D; 1 of 15198 endpoints miss
+        fail output_setup/func/SS: -0.003659 ns (at least 0), u_output.dlv_data[133]$_SDFF_PP0_/QN to dlv_data[133]; 1 of 215 endpoints miss
+    FAIL  clocks       16 of 17 items passed
+        fail pending/*: nothing fails under the pending row camas_delivery:clocks: remove the row
+    SIGNOFF FAIL camas_delivery (not signed off): 25 passed; failed: clocks; open: slack
+
+Clock pin slew now passes, and the clocks item failed only on its stale
+pending row, which is removed. Both setup paths have every cell SLVT apart
+from their flops: the output path launches from ``dlv_data[133]`` (77 ps
+from clock to QN) and the input path ends at a FIFO word flop with 26 ps
+of setup time. The swap never tried a flop, because a path's points start
+at the launch flop's output and the capture flop's setup time is not a
+stage, and flops had been kept out of it. The final stage now tries both
+flops of each path after its other cells (``d19ffab``, ``3b7d1ee``).
+
+The ECO revisions ran after the base sign-off with the code of
+``52ec7bf``: rev1's stage stopped at its proof with 4 endpoints not proved
+(``u_registers.error[2]`` among them), as the trials of the exact rebuild
+in ``eco_layout.rst`` found on an earlier database, since that rebuild
+came later (``0759a73``).
+
+Slice
+~~~~~
+
+The slice reached placement in 17 minutes, its clock tree in 54 and its
+global route in 55. On the global routes setup is -44.3 ps (TNS -842 ps)
+and hold +5.1 ps, as in run 49 (-44.8 ps, +5.0 ps). Its detailed route
+started at 21:49 with 18,967 violations after the first pass (run 49:
+3,675) and had not ended when this record was written, so the slice, the
+top, the changed revision's top and the own checks of this run have no
+result here.
+
+Run 52
+------
+
+Run 52 is the final stage of ``3b7d1ee`` on run 51's routed delivery
+database, run by hand with ``make final views LEVEL=camas_delivery
+THREADS=5 -o build/camas_delivery/5_4_fill.odb`` in a clone of that commit,
+and a whole ``signoff run -j 5 signoff/camas_delivery.toml`` with its own
+``--out``, without ``--record``. It is not a ``make signoff`` from a clean
+checkout: everything up to fill is run 51's.
+
+The final stage swapped 17 drivers for slew, as in run 51, and 275 cells
+for setup, 17 more than run 51, the flops of the two paths that run 51
+missed among them. On the extracted layout the stage read setup +2.9 ps
+and hold +1.7 ps. A trial of the swap alone on run 51's final database
+gave::
+
+    worst slack max -8.39
+    Vt swap round 0: 71 paths under the margin, 70 cells swapped
+    worst slack max 6.90
+
+Sign-off, after the two pending rows under which nothing failed were
+removed (``camas_delivery:clocks`` and ``camas_delivery:slack``)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks
+    figures: ... power_mw=25.318 period_ns=1.111 setup_slack_ns=0.002343 hold_slack_ns=0.001683 ...
+    SIGNOFF PASS camas_delivery: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=================================  ==================  ==================  ==================
+Delivery partition, sign-off       Run 49              Run 51              Run 52
+=================================  ==================  ==================  ==================
+Setup WNS, func SS (ps)            -1.4                -2.5                met
+Output setup (ps)                  met                 -3.7                met
+Worst setup slack, all (ps)        -1.4                -3.7                +2.3
+Hold, worst mode and corner (ps)   +1.6                +1.7                +1.7
+Clock pin slew, TT                 61.0 ps             passes              passes
+SLVT cells swapped                 224                 275                 292
+Power (mW)                         25.3                25.3                25.3
+Verdict                            FAIL                FAIL                PASS
+=================================  ==================  ==================  ==================
+
+The lock item did not apply in that clone. ``make check-targets``, ``make check-ir``, the
+clock report and flat timing were not run on this database.

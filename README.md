@@ -30,22 +30,26 @@ change followed: the top RTL joins the partitions' ring scan chains as the
 layout does (`1307e6b`).
 
 Each level has a routed layout with no router marker that passed DRC and
-LVS: the slice's and the delivery partition's run 49 and the top's run 44.
-In run 49, `make signoff` of both partitions on a clean clone of `8857826`,
-the slice met its core setup for the first time on a routed layout and
-routed in 65 minutes (runs 45 and 46: about four and a half hours). Both
-partitions fail sign-off by small margins: the delivery partition misses
-setup by 1.4 ps at two endpoints and clock pin slew by 1.0 ps; the slice
-misses output setup by 4.6 ps, shift hold by 21.6 ps at `scan_in[2]`,
-clock pin slew by 0.2 ps and the data slew limit at 36 pins. The top,
-built on the final views of runs 40 and 35 (run 44), met setup by 29.4 ps
-and hold by 12.4 ps, and was not judged again on run 49's partitions. The
-delivery partition's ECO revisions did not run in run 49, because the
-ECO bench patches no longer apply to the main bench.
+LVS: the delivery partition's run 51, the slice's run 49 and the top's run
+44. In run 51, `make signoff` on a clean clone of `52ec7bf`, the delivery
+partition passed every sign-off item but slack, where it missed setup by
+2.5 ps and output setup by 3.7 ps behind flops that the final stage's SLVT
+swap did not yet try. Run 52 is the final stage of `3b7d1ee`, which tries
+them, and `signoff run` on run 51's routed delivery database: SIGNOFF PASS, with
+setup +2.3 ps and hold +1.7 ps.
+The slice of run 49 misses output setup by 4.6 ps, shift hold by 21.6 ps
+at `scan_in[2]`, clock pin slew by 0.2 ps and the data slew limit at 36
+pins. The cause of the shift hold miss is found and fixed (`52ec7bf`), and
+the final stage now swaps slow clock leaves and slow data drivers to SLVT
+(`a563d21`), but run 51's slice was still in detailed routing when these
+figures were written. The top, built on the final views of runs 40 and 35
+(run 44), met setup by 29.4 ps and hold by 12.4 ps, and has not been judged
+on later partitions.
 
-Runs 45 to 47 and 49 are `make signoff` from clean checkouts (`fa8ab71`,
-`3df445c`, `260ea03` and `8857826`); none had its slice and its top signed off within one session.
-`runs/signoff_run.rst` gives their lines and causes.
+Runs 45 to 47, 49 and 51 are `make signoff` from clean checkouts
+(`fa8ab71`, `3df445c`, `260ea03`, `8857826` and `52ec7bf`); none had its
+slice and its top signed off within one session. `runs/signoff_run.rst`
+gives their lines and causes.
 
 ## Targets and results
 
@@ -61,9 +65,9 @@ estimate.
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
 | Core clock, slice | 1.111 ns | core setup met routed at sign-off, after the final stage swapped 535 cells to SLVT; output setup -4.6 ps at 3 of 189 outputs (`out_data[151]`); run 45 had -65.2 ps | run 49, `make signoff-camas_slice` at `8857826` | missed by 4.6 ps at outputs |
-| Core clock, delivery partition | 1.111 ns | WNS -1.4 ps routed, signoff (2 endpoints from `slice_data[0]`), after 224 SLVT swaps; output setup met; run 47 had -20.1 and -26.0 ps | run 49, `make signoff-camas_delivery` at `8857826` | missed by 1.4 ps |
+| Core clock, delivery partition | 1.111 ns | setup +2.3 ps routed at sign-off, output setup met, after 17 swaps for slew and 275 for setup, flops included; run 51 had -2.5 ps (`slice_data[21]`) and output setup -3.7 ps (`dlv_data[133]`) after 258 swaps, run 49 -1.4 ps | run 52, final stage of `3b7d1ee` and `signoff run` on run 51's routed database; run 51, `make signoff` at `52ec7bf` | met, signed off (run 52) |
 | Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed every slack item in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
-| Hold, every corner and mode | >= 0 | slice -21.6 ps shift hold at `scan_in[2]`, function hold met (run 49); delivery met, +1.6 ps (run 49); top met (run 44) | runs 44, 49 | missed at the slice |
+| Hold, every corner and mode | >= 0 | slice -21.6 ps shift hold at `scan_in[2]`, function hold met (run 49), cause fixed in `52ec7bf` and not yet judged; delivery met (runs 51 and 52); top met (run 44) | runs 44, 49, 51, 52 | missed at the slice |
 | Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps; on the extracted layouts at sign-off clk 400.6 and 381.9 ps, ring_clk 181.8 and 197.2 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages and sign-off of run 45, run 44 | met on estimated wires; on the extracted layouts the delivery's clk (381.9 ps) and the slice's ring_clk (181.8 ps) lie outside the 10 ps tolerance |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed (run 33), 58,448 routed (run 40) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
 | Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed (run 35), 28,032 routed with scan and hold buffers (run 45) | `make check-targets`, `signoff` | within the plan |
@@ -72,21 +76,21 @@ estimate.
 | Utilization at the floorplan | slice 48%, delivery 46% | 47.99%, 45.98% | `make check-targets` | met |
 | Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
 | Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
-| SLVT cells | <= 25% | slice 535 and delivery 224 cells swapped by the final stage (about 1% of each level); the top not rebuilt since | run 49 final stage logs; `make check-targets` counts them on `final.odb` and was not run on run 49 | met at the partitions |
+| SLVT cells | <= 25% | slice 535 cells swapped by the final stage (run 49), delivery 17 for slew and 275 for setup (run 52), about 1% of each level; the top not rebuilt since | final stage logs of runs 49 and 52; `make check-targets` counts them on `final.odb` and was not run on these runs | met at the partitions |
 | Signal layers | partitions M6, top M7 | slice and delivery M2 to M6 (runs 40 and 45), top M2 to M7 (run 44) | `make check-targets`, `signoff` | met |
-| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: slice and delivery run 49, top run 44 | `signoff` drc, lvs and routing | met |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery 0.32%, slice 0.16% (run 49), top 1.17% (run 32, the last figure kept); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
+| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: delivery runs 51 and 52, slice run 49, top run 44 | `signoff` drc, lvs and routing | met |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery passes (run 51), slice 0.16% (run 49), top 1.17% (run 32, the last figure kept); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
 | Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,472.7 (run 45, two sites wider than frozen), 17,459.6 on the frozen outline in run 46's floorplan; delivery 13,226.7 (run 46); top 106,066 (run 44) | signoff goals, floorplan stage log | missed at the slice in run 45; run 46's slice not yet judged |
-| Slew, capacitance and fanout | within the limits at every corner | delivery none over (run 49); slice 36 data pins up to 340.7 ps against 320 ps at the slow corner, the `row_size` registers (run 49); top none over (run 44) | signoff electrical | missed at the slice |
-| Clock pin slew | 60 ps at the typical corner | delivery 61.0 ps at 2 FIFO flops, slice 60.2 ps at 3 flops (run 49) | signoff clocks | missed by 1.0 and 0.2 ps |
+| Slew, capacitance and fanout | within the limits at every corner | delivery none over (runs 51 and 52); slice 36 data pins up to 340.7 ps against 320 ps at the slow corner, the `row_size` registers (run 49); top none over (run 44) | signoff electrical | missed at the slice |
+| Clock pin slew | 60 ps at the typical corner | delivery passes after 17 SLVT swaps for slew (runs 51 and 52; run 49 had 61.0 ps); slice 60.2 ps at 3 flops (run 49), not yet judged with the swaps | signoff clocks | met at the delivery partition, missed at the slice by 0.2 ps |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
 | Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
 | Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 47); slice 24 of 24 with its own bench (run 45); top passes (run 32) | signoff gatesim | met |
 | Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 47), slice bench 99.6% and 98.6% (run 45); the top's main bench alone 99.7% and 99.4% (CI rehearsal of `5c27e3f`) | `signoff run ... --only coverage` | met |
 | Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 45); delivery's own bench 100% and 100% (run 47); the main bench alone, which binds at a release, 27 of 30 (90.0%) and 20 of 20 over the whole design, as is the whole design with the sweep bench (CI rehearsal of `5c27e3f`) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
 | Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written; the bench patches no longer apply to the main bench since its later changes, so `make eco-rtl` stops (run 49); run 47's ECO 1 layout (61 cells added, 3 removed) failed equivalence at sign-off on 173 registers; the ECO stage now proves every endpoint and stops on any not proved, and the exact rebuild of such an endpoint is not written | `runs/eco_layout.rst`, runs 47 and 49 | open |
-| Sign-off | SIGNOFF PASS at every level | delivery FAIL on clock pin slew (1.0 ps over), slack open at -1.4 ps; slice FAIL on clock pin slew (0.2 ps over) and data slew, slack open (output setup -4.6 ps, shift hold -21.6 ps) (run 49); top not judged whole since run 44 | runs 44, 49 | open |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written, the bench patches made again on the main bench (`bf924cf`: the rev2 benches pass, and the frozen RTL fails the runs that the ECOs change); run 47's ECO 1 layout failed equivalence at sign-off on 173 registers; the stage now proves every endpoint and rebuilds each unproved cone exactly (`0759a73`), which proved rev1 (4 endpoints open, 17 cells) and rev2 (2 open, 15 cells) in trials stopped after the proof; run 51's ECO stage, on code before the rebuild, stopped at its proof; no ECO layout has been routed since run 47 | `runs/eco_layout.rst`, runs 47 and 51 | open |
+| Sign-off | SIGNOFF PASS at every level | delivery SIGNOFF PASS (run 52; run 51 FAIL on a stale pending row with slack open at -3.7 ps); slice FAIL on clock pin slew (0.2 ps over) and data slew, slack open (output setup -4.6 ps, shift hold -21.6 ps) (run 49); top not judged whole since run 44 | runs 44, 49, 51, 52 | open |
 
 ## What is where
 
@@ -150,36 +154,36 @@ changed revision's delivery partition, and `make handoff` collects the
 hand-off views of every level of both revisions (`doc/integration.rst`).
 `make model` runs the two Rumur models (about ten minutes, outside CI).
 
-`runs/signoff_run.rst` records runs 45 to 49. `runs/signoff.csv` holds the
-partitions' figures of run 49, written by its `--record`, and the top's
-from run 32.
+`runs/signoff_run.rst` records runs 45 to 52. `runs/signoff.csv` holds the
+delivery partition's figures of run 51 and the slice's of run 49, written
+by their `--record`, and the top's from run 32.
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and cause. The
 main ones are:
 
-- One `make signoff` within a session. In run 49 both partitions reached
-  sign-off in under three hours (slice: clock tree 40 minutes, global
-  route 37, detailed route 65), so the top and the ECO revisions now fit in
-  the same session once the partitions close.
-- The slice's output setup (-4.6 ps at 3 outputs), shift hold at
-  `scan_in[2]` (-21.6 ps), clock pin slew (60.2 ps) and data slew at the
-  `row_size` registers (36 pins up to 340.7 ps), and the delivery
-  partition's setup (-1.4 ps from `slice_data[0]`) and clock pin slew
-  (61.0 ps), all from run 49. Their causes have not been read yet.
+- One `make signoff` within a session. Run 51's delivery partition took
+  2.5 hours to its sign-off and its slice was still routing after 3 hours
+  (detailed route slower than run 49's: 18,967 violations after its first
+  pass against 3,675; trials of the final stage and a CI rehearsal shared
+  the machine with it), so the top and the own checks of one call did not
+  fit in this session.
+- The slice on the final stage of `3b7d1ee` and the shift repair of
+  `52ec7bf`: run 49's misses were output setup (-4.6 ps at 3 outputs),
+  shift hold at `scan_in[2]` (-21.6 ps, gated flops that the flow did not
+  time in shift), clock pin slew (60.2 ps) and data slew at the `row_size`
+  registers (36 pins up to 340.7 ps). The fixes were tried on the delivery
+  partition only.
 - The top on the final views of the closed partitions, then its whole
   sign-off, the changed revision's top sign-off (`make eco-top-signoff`),
   flat timing and `make check-ir` on those runs.
-- The ECO revisions' layouts and sign-off. Run 47's ECO 1 layout failed
-  equivalence at sign-off (173 registers), because the patch search reused
-  nets that agree on random patterns only (`runs/eco_layout.rst`). The ECO
-  stage now proves every endpoint of the patched database against the
-  revision's synthesized netlist and stops on any that is not proved; the
-  step that rebuilds an unproved endpoint's cone exactly is not written,
-  and the proof has not run inside a whole stage. The ECO bench patches no
-  longer apply to the main bench, which stops `make eco-rtl`. Release 1.0
-  waits for both revisions.
+- The ECO revisions' layouts and sign-off. The stage now rebuilds every
+  endpoint that its proof leaves open from the synthesized netlist, and
+  both revisions proved in trials stopped after the proof; no revision has
+  been placed, routed and signed off with it. The ECO route still routes
+  every signal net again (about 80 minutes at 5 threads on the delivery
+  partition). Release 1.0 waits for both revisions.
 - The timing ECO stage on the routed database, which stops in setup repair
   with RSZ-0074 and whose route has not finished (`runs/timing_eco.rst`).
 - The configuration rows' small clock gates in the slice, which sit about
