@@ -654,10 +654,10 @@ Slice
 The slice reached placement in 17 minutes, its clock tree in 54 and its
 global route in 55. On the global routes setup is -44.3 ps (TNS -842 ps)
 and hold +5.1 ps, as in run 49 (-44.8 ps, +5.0 ps). Its detailed route
-started at 21:49 with 18,967 violations after the first pass (run 49:
-3,675) and had not ended when this record was written, so the slice, the
-top, the changed revision's top and the own checks of this run have no
-result here.
+started at 21:49 and was stopped at 23:23, after three passes with 18,967,
+3,395 and 2,992 violations (run 49: 3,675, 3,068 and 120), because the
+session's time ran out. The slice, the top, the changed revision's top and
+the own checks of this run have no result.
 
 Run 52
 ------

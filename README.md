@@ -41,8 +41,8 @@ The slice of run 49 misses output setup by 4.6 ps, shift hold by 21.6 ps
 at `scan_in[2]`, clock pin slew by 0.2 ps and the data slew limit at 36
 pins. The cause of the shift hold miss is found and fixed (`52ec7bf`), and
 the final stage now swaps slow clock leaves and slow data drivers to SLVT
-(`a563d21`), but run 51's slice was still in detailed routing when these
-figures were written. The top, built on the final views of runs 40 and 35
+(`a563d21`), but run 51's slice was stopped in detailed routing after
+three passes, so these fixes are not yet judged on the slice. The top, built on the final views of runs 40 and 35
 (run 44), met setup by 29.4 ps and hold by 12.4 ps, and has not been judged
 on later partitions.
 
@@ -164,10 +164,10 @@ Every miss is listed in `signoff/pending` with its figure and cause. The
 main ones are:
 
 - One `make signoff` within a session. Run 51's delivery partition took
-  2.5 hours to its sign-off and its slice was still routing after 3 hours
-  (detailed route slower than run 49's: 18,967 violations after its first
-  pass against 3,675; trials of the final stage and a CI rehearsal shared
-  the machine with it), so the top and the own checks of one call did not
+  2.5 hours to its sign-off and its slice was stopped in its detailed route
+  after 3 hours 40 minutes (18,967, 3,395 and 2,992 violations after its
+  first three passes, against run 49's 3,675, 3,068 and 120; trials of the
+  final stage and a CI rehearsal shared the machine with it), so the top and the own checks of one call did not
   fit in this session.
 - The slice on the final stage of `3b7d1ee` and the shift repair of
   `52ec7bf`: run 49's misses were output setup (-4.6 ps at 3 outputs),
