@@ -262,44 +262,55 @@ ci-top: ci-slice ci-delivery
 	$(MAKE) --no-print-directory synth LEVEL=camas_evs
 	$(SIGNOFF) signoff/camas_evs.toml --early $(BUILD_ROOT)/camas_evs/synth.v --out build/signoff/camas_evs.early
 
-# Sign-off of every level: the two partitions rebuilt side by side to their
-# GDS and views and each judged by a whole run, the delivery partition's two
-# ECO revisions on its routed base while the slice still routes, then the
-# top on the partitions' views and on the changed revision's delivery
-# partition, then the own checks that read the runs (flat
-# timing, clock report, IR and the targets). Every part runs to its end, and
-# the target fails if any did. The thread counts are pinned so that a run
-# repeats: the slice, the longest, takes 10 of the 15 cores and the delivery
-# partition 5, and the top takes 12. SIGNOFF_FLAGS=--record renews
+# Sign-off of every level. The two partitions are rebuilt side by side to
+# their GDS and views and each is judged by a whole run. The delivery
+# partition's two ECO revisions follow on its routed base while the slice
+# still routes, and the top starts on the partitions' views as soon as both
+# have them, beside the ECO revisions rather than after them: in run 51 the
+# top waited for both revisions' layouts, and the call did not reach it in a
+# session. Then the top on the changed revision's delivery partition, and
+# last the own checks that read the runs (flat timing, clock report, IR and
+# the targets). A failed build stops the parts that need its layout; a
+# failed sign-off run is written down in SIGNOFF_FAILED and the parts after
+# it still run, so that every part runs to its end; the target fails if any
+# part did. The thread counts are pinned so that a run repeats: the slice,
+# the longest, takes 10 of the 15 cores and the delivery partition 5, then
+# the top 10 beside the ECO revisions' 5. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 THREADS_camas_slice ?= 10
 THREADS_camas_delivery ?= 5
-TOP_THREADS ?= 12
+TOP_THREADS ?= 10
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED := $(BUILD_ROOT)/signoff_failed
 
-.PHONY: signoff signoff-partitions $(addprefix signoff-,$(PARTITIONS))
+.PHONY: signoff signoff-partitions signoff-camas_evs signoff-eco $(addprefix signoff-,$(PARTITIONS))
 signoff:
+	rm -rf $(SIGNOFF_FAILED)
+	mkdir -p $(SIGNOFF_FAILED)
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-partitions || status=1; \
-	echo "== camas_evs: build and sign-off"; \
-	{ $(MAKE) --no-print-directory final LEVEL=camas_evs THREADS=$(TOP_THREADS) && \
-	  signoff run -j $(TOP_THREADS) $(SIGNOFF_FLAGS) signoff/camas_evs.toml; } || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-camas_evs signoff-eco || status=1; \
 	$(MAKE) --no-print-directory eco-top-signoff THREADS=$(TOP_THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	failed="$$(ls $(SIGNOFF_FAILED))"; \
+	if [ -n "$$failed" ]; then echo "== signoff run failed at:" $$failed; status=1; fi; \
 	exit $$status
 
 signoff-partitions: $(addprefix signoff-,$(PARTITIONS))
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%:
 	@echo "== $*: build and sign-off"
-	status=0; \
-	$(MAKE) --no-print-directory final views LEVEL=$* THREADS=$(THREADS_$*) || exit 1; \
-	signoff run -j $(THREADS_$*) $(SIGNOFF_FLAGS) signoff/$*.toml || status=1; \
-	if [ $* = camas_delivery ]; then \
-	    echo "== camas_delivery: ECO layouts and sign-off"; \
-	    $(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS_$*) || status=1; \
-	fi; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory final views LEVEL=$* THREADS=$(THREADS_$*)
+	signoff run -j $(THREADS_$*) $(SIGNOFF_FLAGS) signoff/$*.toml || touch $(SIGNOFF_FAILED)/$*
+
+signoff-eco: signoff-camas_delivery
+	@echo "== camas_delivery: ECO layouts and sign-off"
+	$(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS_camas_delivery) || touch $(SIGNOFF_FAILED)/eco
+
+signoff-camas_evs: signoff-partitions
+	@echo "== camas_evs: build and sign-off"
+	$(MAKE) --no-print-directory final LEVEL=camas_evs THREADS=$(TOP_THREADS)
+	signoff run -j $(TOP_THREADS) $(SIGNOFF_FLAGS) signoff/camas_evs.toml || touch $(SIGNOFF_FAILED)/camas_evs
 
 # Rumur models of the protocol and the slice pick pipeline
 .PHONY: model

@@ -138,9 +138,11 @@ GDS), `make views` writes a partition's LEF and timing views, and `make
 signoff` rebuilds everything from the RTL and judges it (hours, outside
 CI): the two partitions side by side (the slice at 10 threads, the delivery
 partition at 5), each to its GDS and views and a whole `signoff run`; the
-delivery partition's two ECO revisions on its routed base as soon as that is
-signed off (`make eco-signoff`); the top on the partitions' final views at
-12 threads with its whole `signoff run`; and last the own checks. `make
+delivery partition's two ECO revisions on its routed base as soon as that
+has been judged (`make eco-signoff`, 5 threads); the top on the partitions'
+final views at 10 threads with its whole `signoff run`, started as soon as
+both partitions have their views, beside the ECO revisions; the top on the
+changed revision (`make eco-top-signoff`); and last the own checks. `make
 signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
 own-checks` runs the project's checks
 of the targets that `signoff` does not measure (`scripts/checks.mk`): the
