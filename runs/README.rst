@@ -75,6 +75,8 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 51   camas_delivery  routed, GDS       -3.7      -6          +1.7       0         0    4,960       28,302  ``signoff_run``
 51   camas_slice     global route      -44.3     -842        +5.1       0         n/a  7,668       58,601  ``signoff_run``
 52   camas_delivery  routed, GDS       +2.3      0           +1.7       0         0    4,960       28,302  ``signoff_run``
+53   camas_delivery  routed, GDS       +2.3      0           +1.7       0         0    4,960       28,302  ``signoff_run``
+53   camas_slice     detailed route    -44.3     -842        +5.1       0         0    7,668       58,601  ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery
@@ -148,3 +150,11 @@ check of later runs compares with it.
 
 Run 49's slice WNS is its output setup (core setup met), and its hold is
 shift mode's at ``scan_in[2]``.
+
+Run 53 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``0f7c172``, with ``b74a2cb`` pulled in before the top started
+(``signoff_run``, section Run 53). Its delivery partition gave SIGNOFF PASS
+with the figures of run 52. Its slice routed to 0 markers and was in its
+final stage when this landed, so the slice's row gives the global route
+stage's figures and the router's markers; global routing needed 9 extra
+iterations, as in run 51.

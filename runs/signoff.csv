@@ -8,8 +8,8 @@ camas_delivery,exceptions,20
 camas_delivery,hold_slack_ns,0.001683
 camas_delivery,max_delays_ns,1.111
 camas_delivery,period_ns,1.111
-camas_delivery,power_mw,25.3166
-camas_delivery,setup_slack_ns,-0.003659
+camas_delivery,power_mw,25.3181
+camas_delivery,setup_slack_ns,0.002343
 camas_delivery,synth_cells,22334
 camas_delivery,timed_endpoints,30832
 camas_delivery,wire_length_um,211637

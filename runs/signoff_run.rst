@@ -702,3 +702,77 @@ Verdict                            FAIL                FAIL                PASS
 
 The lock item did not apply in that clone. ``make check-targets``, ``make check-ir``, the
 clock report and flat timing were not run on this database.
+
+Run 53
+------
+
+Run 53 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``0f7c172`` with an empty build folder, started at 00:36 with the slice at
+10 threads and the delivery partition at 5. ``0f7c172`` starts the top on
+the partitions' views beside the delivery partition's ECO revisions rather
+than after them. At 02:33, before the top had started, ``b74a2cb`` was
+pulled into the clone: it adds the top's own global route stage
+(``flow/camas_evs/global_route.tcl``) and changes no file that a partition
+stage reads, so the partitions' stages are those of ``b74a2cb`` too. A
+first attempt on ``bf17b3d`` was stopped after two minutes to make that
+change. A CI rehearsal (``0f7c172``) and a trial of the top on placed
+partition views shared the machine with it at a niceness of 19.
+
+The top's trial found that the shared global route stage stops at the top
+since ``3df445c``::
+
+    Error: global_route.tcl, 32 can't read "design_slew_margin": no such variable
+
+The steps that the shared stage took on after run 44 serve a partition's
+own clock tree and port budgets and read settings the top does not have.
+The top's stage is now that of run 44, which met setup and hold on its
+extracted layout, with the shift hold repair of its clock tree stage; the
+trial passed its repairs with it.
+
+Delivery partition
+~~~~~~~~~~~~~~~~~~
+
+The delivery partition repeated run 51's layout to the cell: detailed
+routing ended at 0 markers after seven passes (9,684, 1,247, 811, 32, 1, 1,
+0), and the final stage of ``3b7d1ee`` swapped 17 drivers for slew and 275
+cells for setup, as in run 52. Its sign-off is the first SIGNOFF PASS of a
+level from one ``make signoff`` on a clean checkout::
+
+    PASS  slack        36 of 36 items passed, 493 s
+    PASS  clocks       16 of 16 items passed, 1343 s
+    figures: ... power_mw=25.318 period_ns=1.111 setup_slack_ns=0.002343 hold_slack_ns=0.001683 ...
+    SIGNOFF PASS camas_delivery: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock item did not apply in the clone, which has no copy of the locked
+limits beside it; ``signoff lock`` was run on the landed tree.
+
+ECO revision 1 proved every endpoint after the rebuild of its cones::
+
+    ECO proof: 4 endpoints not proved after the patch, 0 after the rebuild, 42 cells added
+    ECO place: 42 cells placed, 169 fillers removed
+    ECO route: wires of 26971 signal nets destroyed, routed again from their global routes
+
+Its detailed route was in its second pass (10,524 violations after the
+first) when this was written.
+
+Stage times
+~~~~~~~~~~~
+
+=========================  ===================  ===================
+Stage                      Slice, 10 threads    Delivery, 5 threads
+=========================  ===================  ===================
+Synthesis                  11 min               1 min
+Floorplan to placement     15 min               7 min
+Clock tree                 57 min               15 min
+Global route               63 min               23 min
+Detailed route             137 min              100 min
+Final, GDS and views       SLICE_FINAL          10 min
+``signoff run``            SLICE_SIGNOFF        23 min
+=========================  ===================  ===================
+
+The slice's detailed route ended at 0 markers after 15 passes (18,967,
+3,395, 2,992, 210, 13, 3, 3, 1, 1, 1, 1, 1, 1, 1, 0). Its first three
+passes match run 51's to the marker, and the router repeats itself at a fixed thread count, so run 51's route, stopped after them,
+would have ended the same way. Its global routes also match run 51's
+(setup -44.3 ps, TNS -842 ps, hold +5.1 ps, 58,601 cells, 9 extra
+iterations of the global router).

@@ -30,26 +30,31 @@ change followed: the top RTL joins the partitions' ring scan chains as the
 layout does (`1307e6b`).
 
 Each level has a routed layout with no router marker that passed DRC and
-LVS: the delivery partition's run 51, the slice's run 49 and the top's run
-44. In run 51, `make signoff` on a clean clone of `52ec7bf`, the delivery
-partition passed every sign-off item but slack, where it missed setup by
-2.5 ps and output setup by 3.7 ps behind flops that the final stage's SLVT
-swap did not yet try. Run 52 is the final stage of `3b7d1ee`, which tries
-them, and `signoff run` on run 51's routed delivery database: SIGNOFF PASS, with
-setup +2.3 ps and hold +1.7 ps.
-The slice of run 49 misses output setup by 4.6 ps, shift hold by 21.6 ps
-at `scan_in[2]`, clock pin slew by 0.2 ps and the data slew limit at 36
-pins. The cause of the shift hold miss is found and fixed (`52ec7bf`), and
-the final stage now swaps slow clock leaves and slow data drivers to SLVT
-(`a563d21`), but run 51's slice was stopped in detailed routing after
-three passes, so these fixes are not yet judged on the slice. The top, built on the final views of runs 40 and 35
-(run 44), met setup by 29.4 ps and hold by 12.4 ps, and has not been judged
-on later partitions.
+LVS: the delivery partition's runs 51 and 53, the slice's run 49 and the
+top's run 44. Run 53 is `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of `0f7c172`, with `b74a2cb` (the top's own global route stage, read
+by no partition stage) pulled in before the top started. In it the delivery
+partition gave SIGNOFF PASS, with setup +2.3 ps and hold +1.7 ps: the first
+level signed off from one `make signoff` on a clean checkout (run 52 had
+given the same figures by hand on run 51's routed database). Run 53's slice
+routed to 0 markers in 15 passes, its first three the same as run 51's, and
+was in its final stage when this was written, so the slice's fixes since
+run 49 (the shift hold repair of `52ec7bf`, the final stage's SLVT swaps for
+slew and for setup with flops) are still not judged on the slice. Run 49's
+slice missed output setup by 4.6 ps, shift hold by 21.6 ps at
+`scan_in[2]`, clock pin slew by 0.2 ps and the data slew limit at 36 pins.
+The top, built on the final views of runs 40 and 35 (run 44), met setup by
+29.4 ps and hold by 12.4 ps, and has not been judged on later partitions:
+run 53 had not reached it. A trial of the top on placed partition views
+found the shared global route stage stopping at the top since `3df445c`,
+and the top now has its own (`runs/signoff_run.rst`, Run 53).
 
-Runs 45 to 47, 49 and 51 are `make signoff` from clean checkouts
-(`fa8ab71`, `3df445c`, `260ea03`, `8857826` and `52ec7bf`); none had its
-slice and its top signed off within one session. `runs/signoff_run.rst`
-gives their lines and causes.
+Runs 45 to 47, 49, 51 and 53 are `make signoff` from clean checkouts
+(`fa8ab71`, `3df445c`, `260ea03`, `8857826`, `52ec7bf` and `0f7c172`); none
+had its slice and its top signed off within one session. In run 53 the
+slice alone took about five hours to its final stage (clock tree 57 min,
+global route 63 min, detailed route 137 min at 10 threads).
+`runs/signoff_run.rst` gives their lines and causes.
 
 ## Targets and results
 
@@ -65,9 +70,9 @@ estimate.
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
 | Core clock, slice | 1.111 ns | core setup met routed at sign-off, after the final stage swapped 535 cells to SLVT; output setup -4.6 ps at 3 of 189 outputs (`out_data[151]`); run 45 had -65.2 ps | run 49, `make signoff-camas_slice` at `8857826` | missed by 4.6 ps at outputs |
-| Core clock, delivery partition | 1.111 ns | setup +2.3 ps routed at sign-off, output setup met, after 17 swaps for slew and 275 for setup, flops included; run 51 had -2.5 ps (`slice_data[21]`) and output setup -3.7 ps (`dlv_data[133]`) after 258 swaps, run 49 -1.4 ps | run 52, final stage of `3b7d1ee` and `signoff run` on run 51's routed database; run 51, `make signoff` at `52ec7bf` | met, signed off (run 52) |
+| Core clock, delivery partition | 1.111 ns | setup +2.3 ps routed at sign-off, output setup met, after 17 swaps for slew and 275 for setup, flops included; run 51 had -2.5 ps (`slice_data[21]`) and output setup -3.7 ps (`dlv_data[133]`) after 258 swaps, run 49 -1.4 ps | run 53, `make signoff` at `0f7c172` (`b74a2cb`); run 52 gave the same by hand | met, signed off (run 53) |
 | Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed every slack item in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
-| Hold, every corner and mode | >= 0 | slice -21.6 ps shift hold at `scan_in[2]`, function hold met (run 49), cause fixed in `52ec7bf` and not yet judged; delivery met (runs 51 and 52); top met (run 44) | runs 44, 49, 51, 52 | missed at the slice |
+| Hold, every corner and mode | >= 0 | slice -21.6 ps shift hold at `scan_in[2]`, function hold met (run 49), cause fixed in `52ec7bf` and not yet judged; delivery met (runs 51 to 53); top met (run 44) | runs 44, 49, 51, 52 | missed at the slice |
 | Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps; on the extracted layouts at sign-off clk 400.6 and 381.9 ps, ring_clk 181.8 and 197.2 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages and sign-off of run 45, run 44 | met on estimated wires; on the extracted layouts the delivery's clk (381.9 ps) and the slice's ring_clk (181.8 ps) lie outside the 10 ps tolerance |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed (run 33), 58,448 routed (run 40) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
 | Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed (run 35), 28,032 routed with scan and hold buffers (run 45) | `make check-targets`, `signoff` | within the plan |
@@ -76,21 +81,21 @@ estimate.
 | Utilization at the floorplan | slice 48%, delivery 46% | 47.99%, 45.98% | `make check-targets` | met |
 | Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
 | Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
-| SLVT cells | <= 25% | slice 535 cells swapped by the final stage (run 49), delivery 17 for slew and 275 for setup (run 52), about 1% of each level; the top not rebuilt since | final stage logs of runs 49 and 52; `make check-targets` counts them on `final.odb` and was not run on these runs | met at the partitions |
+| SLVT cells | <= 25% | slice 535 cells swapped by the final stage (run 49), delivery 17 for slew and 275 for setup (runs 52 and 53), about 1% of each level; the top not rebuilt since | final stage logs of runs 49 and 52; `make check-targets` counts them on `final.odb` and was not run on these runs | met at the partitions |
 | Signal layers | partitions M6, top M7 | slice and delivery M2 to M6 (runs 40 and 45), top M2 to M7 (run 44) | `make check-targets`, `signoff` | met |
-| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: delivery runs 51 and 52, slice run 49, top run 44 | `signoff` drc, lvs and routing | met |
+| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: delivery runs 51 to 53, slice run 49, top run 44 | `signoff` drc, lvs and routing | met |
 | Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery passes (run 51), slice 0.16% (run 49), top 1.17% (run 32, the last figure kept); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
 | Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,472.7 (run 45, two sites wider than frozen), 17,459.6 on the frozen outline in run 46's floorplan; delivery 13,226.7 (run 46); top 106,066 (run 44) | signoff goals, floorplan stage log | missed at the slice in run 45; run 46's slice not yet judged |
-| Slew, capacitance and fanout | within the limits at every corner | delivery none over (runs 51 and 52); slice 36 data pins up to 340.7 ps against 320 ps at the slow corner, the `row_size` registers (run 49); top none over (run 44) | signoff electrical | missed at the slice |
-| Clock pin slew | 60 ps at the typical corner | delivery passes after 17 SLVT swaps for slew (runs 51 and 52; run 49 had 61.0 ps); slice 60.2 ps at 3 flops (run 49), not yet judged with the swaps | signoff clocks | met at the delivery partition, missed at the slice by 0.2 ps |
+| Slew, capacitance and fanout | within the limits at every corner | delivery none over (runs 51 to 53); slice 36 data pins up to 340.7 ps against 320 ps at the slow corner, the `row_size` registers (run 49); top none over (run 44) | signoff electrical | missed at the slice |
+| Clock pin slew | 60 ps at the typical corner | delivery passes after 17 SLVT swaps for slew (runs 51 to 53; run 49 had 61.0 ps); slice 60.2 ps at 3 flops (run 49), not yet judged with the swaps | signoff clocks | met at the delivery partition, missed at the slice by 0.2 ps |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
 | Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
 | Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 47); slice 24 of 24 with its own bench (run 45); top passes (run 32) | signoff gatesim | met |
 | Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 47), slice bench 99.6% and 98.6% (run 45); the top's main bench alone 99.7% and 99.4% (CI rehearsal of `5c27e3f`) | `signoff run ... --only coverage` | met |
 | Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 45); delivery's own bench 100% and 100% (run 47); the main bench alone, which binds at a release, 27 of 30 (90.0%) and 20 of 20 over the whole design, as is the whole design with the sweep bench (CI rehearsal of `5c27e3f`) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
 | Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written, the bench patches made again on the main bench (`bf924cf`: the rev2 benches pass, and the frozen RTL fails the runs that the ECOs change); run 47's ECO 1 layout failed equivalence at sign-off on 173 registers; the stage now proves every endpoint and rebuilds each unproved cone exactly (`0759a73`), which proved rev1 (4 endpoints open, 17 cells) and rev2 (2 open, 15 cells) in trials stopped after the proof; run 51's ECO stage, on code before the rebuild, stopped at its proof; no ECO layout has been routed since run 47 | `runs/eco_layout.rst`, runs 47 and 51 | open |
-| Sign-off | SIGNOFF PASS at every level | delivery SIGNOFF PASS (run 52; run 51 FAIL on a stale pending row with slack open at -3.7 ps); slice FAIL on clock pin slew (0.2 ps over) and data slew, slack open (output setup -4.6 ps, shift hold -21.6 ps) (run 49); top not judged whole since run 44 | runs 44, 49, 51, 52 | open |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written, the bench patches made again on the main bench (`bf924cf`: the rev2 benches pass, and the frozen RTL fails the runs that the ECOs change); run 47's ECO 1 layout failed equivalence at sign-off on 173 registers; the stage now proves every endpoint and rebuilds each unproved cone exactly (`0759a73`), which proved rev1 (4 endpoints open, 17 cells) and rev2 (2 open, 15 cells) in trials stopped after the proof; run 51's ECO stage, on code before the rebuild, stopped at its proof; in run 53 rev1's stage proved every endpoint (4 open after the patch, 0 after the rebuild, 42 cells added) and was in its detailed route when this was written; no ECO layout has been routed since run 47 | `runs/eco_layout.rst`, runs 47, 51 and 53 | open |
+| Sign-off | SIGNOFF PASS at every level | delivery SIGNOFF PASS from `make signoff` (run 53; run 52 by hand; run 51 FAIL on a stale pending row with slack open at -3.7 ps); slice FAIL on clock pin slew (0.2 ps over) and data slew, slack open (output setup -4.6 ps, shift hold -21.6 ps) (run 49); top not judged whole since run 44 | runs 44, 49, 51, 52, 53 | open |
 
 ## What is where
 
@@ -156,8 +161,8 @@ changed revision's delivery partition, and `make handoff` collects the
 hand-off views of every level of both revisions (`doc/integration.rst`).
 `make model` runs the two Rumur models (about ten minutes, outside CI).
 
-`runs/signoff_run.rst` records runs 45 to 52. `runs/signoff.csv` holds the
-delivery partition's figures of run 51 and the slice's of run 49, written
+`runs/signoff_run.rst` records runs 45 to 53. `runs/signoff.csv` holds the
+delivery partition's figures of run 53 and the slice's of run 49, written
 by their `--record`, and the top's from run 32.
 
 ## Open items
@@ -165,12 +170,19 @@ by their `--record`, and the top's from run 32.
 Every miss is listed in `signoff/pending` with its figure and cause. The
 main ones are:
 
-- One `make signoff` within a session. Run 51's delivery partition took
-  2.5 hours to its sign-off and its slice was stopped in its detailed route
-  after 3 hours 40 minutes (18,967, 3,395 and 2,992 violations after its
-  first three passes, against run 49's 3,675, 3,068 and 120; trials of the
-  final stage and a CI rehearsal shared the machine with it), so the top and the own checks of one call did not
-  fit in this session.
+- One `make signoff` within a session. In run 53 the delivery partition
+  took 2 hours 35 minutes to its SIGNOFF PASS, and the slice about five
+  hours to its final stage: clock tree 57 minutes (mostly setup repair),
+  global route 63 minutes, and detailed route 137 minutes in 15 passes
+  (18,967 violations after the first, 3,395 and 2,992 after the next two,
+  then 210, 13 and a tail of single markers to the fifteenth), so the top,
+  which starts on the slice's views, did not fit in the session. The slice's
+  stage times are the first thing to bring down.
+- In a trial of the top on placed partition views at a niceness of 19,
+  its global route stage reached its last incremental route after the
+  shift hold repair and had not finished it three hours later (the last
+  line was GRT-0273, NDR disabled on `clknet_0_clk`); the trial was stopped
+  there, and the cause was not read.
 - The slice on the final stage of `3b7d1ee` and the shift repair of
   `52ec7bf`: run 49's misses were output setup (-4.6 ps at 3 outputs),
   shift hold at `scan_in[2]` (-21.6 ps, gated flops that the flow did not
