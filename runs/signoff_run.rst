@@ -752,8 +752,11 @@ ECO revision 1 proved every endpoint after the rebuild of its cones::
     ECO place: 42 cells placed, 169 fillers removed
     ECO route: wires of 26971 signal nets destroyed, routed again from their global routes
 
-Its detailed route was in its second pass (10,524 violations after the
-first) when this was written.
+Its detailed route, which routes every signal net again, ended at 0
+markers after seven passes (10,524, 1,411, 1,072, 22, 2, 2, 0) in 8,437 s
+at 5 threads. The stage counted 42 cells added, 16 removed and 0 moved, one
+flop added (``u_reorder.crowded``) and 113 nets touched. Its final stage was
+running when this was written; it has no sign-off yet.
 
 Stage times
 ~~~~~~~~~~~
@@ -766,8 +769,8 @@ Floorplan to placement     15 min               7 min
 Clock tree                 57 min               15 min
 Global route               63 min               23 min
 Detailed route             137 min              100 min
-Final, GDS and views       SLICE_FINAL          10 min
-``signoff run``            SLICE_SIGNOFF        23 min
+Final, GDS and views       over 50 min          10 min
+``signoff run``            not reached          23 min
 =========================  ===================  ===================
 
 The slice's detailed route ended at 0 markers after 15 passes (18,967,
@@ -776,3 +779,18 @@ passes match run 51's to the marker, and the router repeats itself at a fixed th
 would have ended the same way. Its global routes also match run 51's
 (setup -44.3 ps, TNS -842 ps, hold +5.1 ps, 58,601 cells, 9 extra
 iterations of the global router).
+
+The slice's final stage swapped 14 drivers for slew and 545 cells for
+setup in five rounds (503, 20, 20, 2, 0), and took no swap back for shift
+hold. Its own timing of the extracted layout, not the sign-off's::
+
+    setup_wns_ps -0.6
+    setup_tns_ps -0.6
+    hold_wns_ps 2.6
+
+It still reports 12 pins over the 320 ps data slew limit at the slow corner,
+up to 365.6 ps (``_062868_/A2``, and placement buffers ``place16362`` to
+``place16380``), where run 49's sign-off found 36 pins up to 340.7 ps; the
+nets were not read in this run. The slice's views were being written and
+its ``signoff run`` had not started when this landed, so the slice has no
+sign-off verdict from run 53, and the top did not start.

@@ -37,8 +37,11 @@ by no partition stage) pulled in before the top started. In it the delivery
 partition gave SIGNOFF PASS, with setup +2.3 ps and hold +1.7 ps: the first
 level signed off from one `make signoff` on a clean checkout (run 52 had
 given the same figures by hand on run 51's routed database). Run 53's slice
-routed to 0 markers in 15 passes, its first three the same as run 51's, and
-was in its final stage when this was written, so the slice's fixes since
+routed to 0 markers in 15 passes, its first three the same as run 51's.
+Its final stage swapped 545 cells to SLVT and read setup -0.6 ps and hold
++2.6 ps on the extracted layout, with 12 pins still over the data slew
+limit (up to 365.6 ps); its `signoff run` had not started when this was
+written, so the slice's fixes since
 run 49 (the shift hold repair of `52ec7bf`, the final stage's SLVT swaps for
 slew and for setup with flops) are still not judged on the slice. Run 49's
 slice missed output setup by 4.6 ps, shift hold by 21.6 ps at
@@ -94,7 +97,7 @@ estimate.
 | Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 47), slice bench 99.6% and 98.6% (run 45); the top's main bench alone 99.7% and 99.4% (CI rehearsal of `5c27e3f`) | `signoff run ... --only coverage` | met |
 | Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 45); delivery's own bench 100% and 100% (run 47); the main bench alone, which binds at a release, 27 of 30 (90.0%) and 20 of 20 over the whole design, as is the whole design with the sweep bench (CI rehearsal of `5c27e3f`) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
 | Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written, the bench patches made again on the main bench (`bf924cf`: the rev2 benches pass, and the frozen RTL fails the runs that the ECOs change); run 47's ECO 1 layout failed equivalence at sign-off on 173 registers; the stage now proves every endpoint and rebuilds each unproved cone exactly (`0759a73`), which proved rev1 (4 endpoints open, 17 cells) and rev2 (2 open, 15 cells) in trials stopped after the proof; run 51's ECO stage, on code before the rebuild, stopped at its proof; in run 53 rev1's stage proved every endpoint (4 open after the patch, 0 after the rebuild, 42 cells added) and was in its detailed route when this was written; no ECO layout has been routed since run 47 | `runs/eco_layout.rst`, runs 47, 51 and 53 | open |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written, the bench patches made again on the main bench (`bf924cf`: the rev2 benches pass, and the frozen RTL fails the runs that the ECOs change); run 47's ECO 1 layout failed equivalence at sign-off on 173 registers; the stage now proves every endpoint and rebuilds each unproved cone exactly (`0759a73`), which proved rev1 (4 endpoints open, 17 cells) and rev2 (2 open, 15 cells) in trials stopped after the proof; run 51's ECO stage, on code before the rebuild, stopped at its proof; in run 53 rev1's stage proved every endpoint (4 open after the patch, 0 after the rebuild, 42 cells added, 16 removed, 0 moved) and routed to 0 markers in 141 minutes at 5 threads; its final stage and sign-off had not run when this was written; no ECO layout has been routed since run 47 | `runs/eco_layout.rst`, runs 47, 51 and 53 | open |
 | Sign-off | SIGNOFF PASS at every level | delivery SIGNOFF PASS from `make signoff` (run 53; run 52 by hand; run 51 FAIL on a stale pending row with slack open at -3.7 ps); slice FAIL on clock pin slew (0.2 ps over) and data slew, slack open (output setup -4.6 ps, shift hold -21.6 ps) (run 49); top not judged whole since run 44 | runs 44, 49, 51, 52, 53 | open |
 
 ## What is where
@@ -183,6 +186,9 @@ main ones are:
   shift hold repair and had not finished it three hours later (the last
   line was GRT-0273, NDR disabled on `clknet_0_clk`); the trial was stopped
   there, and the cause was not read.
+- The slice's data slew: run 53's final stage still reported 12 pins up to
+  365.6 ps against 320 ps at the slow corner after its slew swaps, mostly
+  placement buffers (`place16362` to `place16380`); the nets were not read.
 - The slice on the final stage of `3b7d1ee` and the shift repair of
   `52ec7bf`: run 49's misses were output setup (-4.6 ps at 3 outputs),
   shift hold at `scan_in[2]` (-21.6 ps, gated flops that the flow did not
