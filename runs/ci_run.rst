@@ -148,3 +148,13 @@ hold buffer shrinking of the global route stage, which CI does not run.
 The later commit ``e2bf978`` changes the global route stage and the
 slice's routing adjustments only, which CI does not reach either, and was
 not rehearsed.
+
+Rehearsal of commit 0f7c172
+---------------------------
+
+``.ci/run`` on a clean clone of ``0f7c172`` with an empty home and a
+niceness of 19 passed after 2,007 s, about 33 minutes, beside run 53
+(the slice's detailed route at 10 threads and the delivery partition's ECO
+layout at 5). The commit changes the ``make signoff`` target only, which CI
+does not call. The later commit ``b74a2cb`` adds the top's own global route
+stage, which CI does not reach either, and was not rehearsed.

@@ -140,6 +140,25 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_shrink.rpt
 read_sdc $::env(SDC)
 
+# Repair slew once more where the timing repairs above left nets over the
+# limit. The repair at the start of the stage cleared 10 nets of run 53's
+# slice, and the stage still ended with 12 pins on two nets up to 360.9 ps
+# at the slow corner (a NAND2x1 with six loads over 38 um and an INVx4 with
+# eight buffers over 80 by 60 um), which stayed over the 320 ps limit on
+# the extracted layout after the final stage's SLVT swaps. The repair runs
+# only where there are violators, so a level that ends the stage clean
+# keeps its database as it was.
+estimate_parasitics -global_routing
+set slew_violators [sta::max_slew_violation_count]
+set cap_violators [sta::max_capacitance_violation_count]
+puts "Slew and capacitance violators after the timing repairs: $slew_violators and $cap_violators"
+if {$slew_violators > 0 || $cap_violators > 0} {
+    repair_design -slew_margin $design_slew_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_last_design.rpt
+}
+
 check_placement -verbose
 global_connect
 
