@@ -90,23 +90,27 @@ puts "Clock buffers upsized: $upsized"
 estimate_parasitics -placement
 read_extracted $spef
 
-# Repair setup with the scan enable at 0, by sizing, pin swaps and buffer
-# removal alone, because a buffer tree on a routed net stops repair
-# (RSZ-0074: it reads the net's global route, which the detailed route has
-# replaced). A few moves still build one, so repair stops there with the
-# moves made until then. The limit of 400 moves is the stage's own, since
-# the slice skips setup repair at global route. Then repair hold in both modes with the scan enable free, with
-# the delay cells freed for hold as in the earlier stages.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -max_iterations 400 \
-         -skip_buffering -skip_gate_cloning -skip_size_down -verbose} message]} {
-    if {![string match "*RSZ-0074*" $message]} {
-        error $message
-    }
-    puts "Timing ECO: setup repair stopped on a routed net (RSZ-0074), its moves so far kept"
-}
+# Repair data slew and capacitance on the extracted wires. Timing repair
+# after the global route stage's own slew repair can leave a few nets over
+# the limit: run 53's slice kept 12 pins on two nets up to 365.6 ps at the
+# slow corner (a NAND2x1 with six loads over 38 um, an INVx4 with eight
+# buffers over 80 by 60 um), which the final stage's SLVT swaps could not
+# bring under 320 ps. The margin is that of the global route stage.
+repair_design -slew_margin $design_slew_margin
+
+# Setup is left to the final stage, whose flavour swaps keep the routed
+# wires: a setup repair here, against the margin of the earlier stages, met
+# run 53's slice at some hundreds of endpoints before those swaps, and each
+# move is a cell to place and route again. Hold is repaired where it
+# misses, in both modes, with the scan enable free and the delay cells freed
+# as in the earlier stages, so that the changes above break none; the
+# margin is 0 here, because the earlier stages kept theirs and a buffer
+# more is a net more to route.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose
+estimate_parasitics -placement
+read_extracted $spef
+repair_timing -hold -hold_margin 0 -max_iterations $hold_iterations -verbose
 read_sdc [string map {_func.sdc _shift.sdc} $::env(SDC)]
 read_extracted $spef
 
@@ -115,8 +119,9 @@ read_extracted $spef
 # repair never saw the scan input and output paths for this reason.
 unset_path_exceptions -from [get_ports -quiet {scan_in[*]}]
 unset_path_exceptions -to [get_ports -quiet {scan_out[*]}]
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose
+repair_timing -hold -hold_margin 0 -max_iterations $hold_iterations -verbose
 read_sdc $::env(SDC)
 read_extracted $spef
 
