@@ -147,7 +147,12 @@ read_sdc $::env(SDC)
 # eight buffers over 80 by 60 um), which stayed over the 320 ps limit on
 # the extracted layout after the final stage's SLVT swaps. The repair runs
 # only where there are violators, so a level that ends the stage clean
-# keeps its database as it was.
+# keeps its database as it was. Repair refuses to start while an earlier
+# edit has left nets with stale parasitics (EST-0104, run 56's slice, after
+# the hold buffer shrinking above), and an estimate on the global routes
+# keeps that list, so the estimate on placement comes first: it clears the
+# list, and the global routes then serve as the parasitics again.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 set slew_violators [sta::max_slew_violation_count]
 set cap_violators [sta::max_capacitance_violation_count]
