@@ -130,13 +130,17 @@ final: $(BUILD)/final.gds
 CORNERS := slow typical fast
 FINAL_FILES := $(addprefix $(BUILD)/final,.odb .def .v $(foreach corner,$(CORNERS),_$(corner).spef))
 
+# An ECO layout sets FREEZE_CLOCK_TREE=1: its sign-off holds the base's
+# clock tree, so the final stage changes no clock cell.
+FREEZE_CLOCK_TREE ?= 0
+
 $(FINAL_FILES) &: $(BUILD)/stamps/final
 	@echo "== $(LEVEL): final"
-	CORNERS="$(CORNERS)" STAGE_IN=$(BUILD)/5_4_fill.odb $(OPENROAD) flow/scripts/final.tcl \
+	CORNERS="$(CORNERS)" FREEZE_CLOCK_TREE=$(FREEZE_CLOCK_TREE) STAGE_IN=$(BUILD)/5_4_fill.odb $(OPENROAD) flow/scripts/final.tcl \
 	    > $(BUILD)/logs/6_1_final.log 2>&1 || { tail -40 $(BUILD)/logs/6_1_final.log; exit 1; }
 
 $(BUILD)/stamps/final: $(BUILD)/5_4_fill.odb $(SDC) FORCE
-	@$(STAMP) $@ $(BUILD)/5_4_fill.odb $(SDC) flow/scripts/final.tcl flow/scripts/extract.tcl $(COMMON_TCL)
+	@$(STAMP) $@ --text "freeze $(FREEZE_CLOCK_TREE)" $(BUILD)/5_4_fill.odb $(SDC) flow/scripts/final.tcl flow/scripts/extract.tcl $(COMMON_TCL)
 
 # GDS streamed by KLayout from the final DEF with the platform's layer map.
 # The technology file names its LEFs relative to the DEF's folder, or the

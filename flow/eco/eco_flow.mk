@@ -35,7 +35,7 @@ eco-layout-rev1 eco-layout-rev2: eco-layout-%:
 	$(ECO_MAKE) synth LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$*) \
 	    RTL_FILES="$$(ls $(ECO_RTL_$*)/delivery/*.v $(ECO_RTL_$*)/common/*.v | sort | tr '\n' ' ')"
 	$(ECO_MAKE) $(call eco_layout,$*)/5_2_detail_route.odb
-	$(ECO_MAKE) final views LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$*) TIMING_ECO=0 \
+	$(ECO_MAKE) final views LEVEL=$(ECO_LEVEL) BUILD=$(call eco_layout,$*) TIMING_ECO=0 FREEZE_CLOCK_TREE=1 \
 	    -o $(call eco_layout,$*)/5_2_detail_route.odb
 	@echo "== $(ECO_LEVEL) $*: scan shift"
 	python3 scripts/scan_shift.py --netlist $(call eco_layout,$*)/final.v \

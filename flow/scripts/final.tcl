@@ -128,6 +128,27 @@ proc restore_capture_clocks {hold_margin} {
     return $restored
 }
 
+# Take back the flavour swaps of cells that drive a clock net. Returns the
+# number taken back.
+proc restore_clock_cells {} {
+    set restored 0
+    dict for {name master} $::vt_swapped {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} {
+            replace_cell [get_cells $name] $master
+            dict unset ::vt_swapped $name
+            incr restored
+        }
+    }
+    return $restored
+}
+
 # Extract in a session of its own, because extraction drops the router's
 # patches from the database that it reads. The kit has one set of RC rules,
 # so each corner gets a copy of the one SPEF.
@@ -162,8 +183,21 @@ set ::vt_swapped {}
 # partition 61.0 ps at a FIFO leaf.
 set clock_slew_target 56.0
 set data_slew_target 300.0
+
+# An ECO layout keeps its base's clock tree, which its sign-off freezes
+# (FREEZE_CLOCK_TREE=1 from the ECO flow): revision 1 of run 53 failed its
+# frozen clock tree on one clock leaf that this stage had swapped to SLVT
+# for slew. Such a layout swaps no clock driver for slew, takes back any
+# clock cell that the setup swaps reached, and delays no capture clock.
+set freeze_clock_tree [expr {[info exists ::env(FREEZE_CLOCK_TREE)] && $::env(FREEZE_CLOCK_TREE) eq "1"}]
+if {$freeze_clock_tree} {
+    set clock_slew_target 1e9
+}
 puts "Drivers swapped to SLVT for slew: [swap_slew_vt $clock_slew_target $data_slew_target $hold_margin]"
 puts "Cells swapped to SLVT: [swap_setup_vt $setup_margin $hold_margin]"
+if {$freeze_clock_tree} {
+    puts "Clock cell swaps taken back for the frozen clock tree: [restore_clock_cells]"
+}
 
 # Delay the capture clock of what still misses setup (delay_capture_clocks
 # above). Tried on run 53's slice final database, the one endpoint left,
@@ -171,7 +205,9 @@ puts "Cells swapped to SLVT: [swap_setup_vt $setup_margin $hold_margin]"
 # went to +8.7 ps with its BUFx4 split leaf from LVT to RVT, with 6.6 ps of
 # hold at the flop and 427.7 ps of setup on the paths that it launches.
 set ::capture_delayed {}
-puts "Capture clocks delayed: [delay_capture_clocks $hold_margin]"
+if {!$freeze_clock_tree} {
+    puts "Capture clocks delayed: [delay_capture_clocks $hold_margin]"
+}
 
 # Take back swaps that break hold in shift mode, which the functional SDC
 # hides. The functional false paths at the scan ports stay after read_sdc,
