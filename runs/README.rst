@@ -76,7 +76,10 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 51   camas_slice     global route      -44.3     -842        +5.1       0         n/a  7,668       58,601  ``signoff_run``
 52   camas_delivery  routed, GDS       +2.3      0           +1.7       0         0    4,960       28,302  ``signoff_run``
 53   camas_delivery  routed, GDS       +2.3      0           +1.7       0         0    4,960       28,302  ``signoff_run``
-53   camas_slice     detailed route    -44.3     -842        +5.1       0         0    7,668       58,601  ``signoff_run``
+53   camas_slice     routed, GDS       -0.4      -0.4        +2.6       0         0    7,668       58,601  ``signoff_run``
+53   camas_evs       routed, GDS       +10.6     0           +3.5       0         0    919         5,532   ``signoff_run``
+56   camas_slice     global route      stopped                                    n/a                      ``signoff_run``
+57   camas_slice     timing ECO route  stopped                                    955                      ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
 
 Run 17 comes from the first run of ``make ci``, in which the delivery
@@ -154,7 +157,10 @@ shift mode's at ``scan_in[2]``.
 Run 53 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 ``0f7c172``, with ``b74a2cb`` pulled in before the top started
 (``signoff_run``, section Run 53). Its delivery partition gave SIGNOFF PASS
-with the figures of run 52. Its slice routed to 0 markers and was in its
-final stage when this landed, so the slice's row gives the global route
-stage's figures and the router's markers; global routing needed 9 extra
-iterations, as in run 51.
+with the figures of run 52. The call was made again in the same clone in
+the next session, which kept every finished stage: the slice's sign-off
+then stayed open on setup (-0.39 ps at one endpoint), one clock pin's slew
+and 12 data slew pins, and the top, on the final views of both partitions,
+passed every item of its own and stayed open through the slice's verdict
+alone (section Run 53, continued). The top's overflow column is its global
+router's after one extra iteration.

@@ -176,3 +176,40 @@ Weaknesses that remain: at most three database nets are tried for each
 signature, so an equal net beyond the third is copied instead; the copy
 follows the synthesized netlist, with no search for a smaller cut; and the
 cells moved are counted only after routing.
+
+Revision 1 in run 53
+--------------------
+
+In run 53 (``make signoff`` at ``0f7c172``, ``runs/signoff_run.rst``) the
+stage proved every endpoint of revision 1 after the rebuild (4 open after
+the patch, 0 after it), placed 42 cells on fillers, removed 16 and moved
+none, joined the one new flop (``u_reorder.crowded``) to a clock leaf and a
+chain, and routed every signal net again from its global route: 0 markers
+after seven passes (10,524, 1,411, 1,072, 22, 2, 2, 0), 8,437 s at 5
+threads. The scan shift of its final netlist passed on all four chains.
+
+Its final stage read setup -118.8 ps (TNS -48.8 ns) on the extracted
+layout before its swaps, and swapped 3,832 cells to SLVT in 20 rounds
+(the base layout needed 275), with 859 paths still under the margin. Its
+``signoff run`` was started by hand in the run's clone, beside the
+revision 2 route, and stopped after 18 items to spare memory for the
+slice's timing ECO (DRC, clocks, mutants, gate-level simulation and the
+rest did not run). Equivalence with the changed RTL, the patched bench,
+LVS, routing, IR, grid, placement and electrical passed; two failed::
+
+    FAIL  frozen       5 of 6 items passed, 149 s
+        fail clock_tree: 1 changes: clkbuf_leaf_11_clk_regs_port_raise_split9005 (was BUFx4_ASAP7_75t_L ..., is BUFx4_ASAP7_75t_SL ...)
+    FAIL  slack        35 of 36 items passed, 270 s
+        fail setup/func/SS: -0.11882 ns (at least 0), u_reorder.release_cq[1]$_SDFF_PP0_/QN to u_output.dlv_data[16]$_SDFF_PP0_/D; 814 of 15200 endpoints miss, by 48.83 ns in all
+
+The setup miss is the ECO's own logic: the worst path runs from the
+release queue's head through the merge select, where four of the ECO's
+cells (``eco_rev1_cell2``, ``26``, ``28`` and ``22``) and two rewired base
+gates now stand, to the buffer tree that fans the select out to every
+``dlv_data`` register. The base layout left that path no room (+2.3 ps),
+so ECO 1 needs a form that puts less logic into the select path within
+its specified rule; it was not changed in this run. The frozen
+miss comes from the final stage: its slew swap took the capture leaf of a
+completion token register (62.1 ps on ``net9005``) from LVT to SLVT, and a
+layout that keeps the base's clock tree must not change a clock cell. Both
+are open.

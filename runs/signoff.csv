@@ -13,39 +13,39 @@ camas_delivery,setup_slack_ns,0.002343
 camas_delivery,synth_cells,22334
 camas_delivery,timed_endpoints,30832
 camas_delivery,wire_length_um,211637
-camas_evs,bench_cycles,11966
+camas_evs,bench_cycles,10070
 camas_evs,bench_delivery_mevents_per_s,900.1
 camas_evs,bench_enqueue_mevents_per_s,900.1
 camas_evs,bench_window_end_ns,11006.7
 camas_evs,bench_window_start_ns,9895.7
-camas_evs,cell_area_um2,1158.64
+camas_evs,cell_area_um2,919.284
 camas_evs,core_area_um2,104161
 camas_evs,die_area_um2,106066
 camas_evs,excepted_endpoints,235
 camas_evs,exceptions,24
-camas_evs,hold_slack_ns,-0.239398
+camas_evs,hold_slack_ns,0.003459
 camas_evs,max_delays_ns,1.111
 camas_evs,period_ns,1.111
-camas_evs,power_mw,19.2582
-camas_evs,setup_slack_ns,-0.282487
-camas_evs,synth_cells,2760
+camas_evs,power_mw,74.6417
+camas_evs,setup_slack_ns,0.01056
+camas_evs,synth_cells,2759
 camas_evs,timed_endpoints,5405
-camas_evs,wire_length_um,263273
+camas_evs,wire_length_um,263426
 camas_slice,bench_cycles,11007
 camas_slice,bench_delivery_mevents_per_s,897.4
 camas_slice,bench_enqueue_mevents_per_s,900.1
 camas_slice,bench_window_end_ns,10877.2
 camas_slice,bench_window_start_ns,9766.25
-camas_slice,cell_area_um2,7662.45
+camas_slice,cell_area_um2,7667.83
 camas_slice,core_area_um2,16891.2
 camas_slice,die_area_um2,17459.6
 camas_slice,excepted_endpoints,8198
 camas_slice,exceptions,20
-camas_slice,hold_slack_ns,-0.02163
+camas_slice,hold_slack_ns,0.002587
 camas_slice,max_delays_ns,1.111
 camas_slice,period_ns,1.111
-camas_slice,power_mw,11.9286
-camas_slice,setup_slack_ns,-0.004642
+camas_slice,power_mw,11.9231
+camas_slice,setup_slack_ns,-0.000391
 camas_slice,synth_cells,55083
 camas_slice,timed_endpoints,24586
-camas_slice,wire_length_um,470746
+camas_slice,wire_length_um,470622

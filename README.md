@@ -12,8 +12,8 @@ macros.
 ![Top level, placed](runs/camas_evs_place.png)
 
 The picture, drawn by `scripts/layout_picture.py` (`make picture`), shows
-the top level placed on its 741 by 143 um outline in run 44, on the final
-views of the slice's run 40 and the delivery partition's run 35 (see
+the top level placed on its 741 by 143 um outline in run 53, on the final
+views of run 53's slice and delivery partition (see
 [runs](runs/README.rst)): slices 0 and 1 on the west, the delivery
 partition in the centre reaching the north edge, the mirrored slices 2 and 3
 on the east, each partition's register-file macros in blue from its own
@@ -30,33 +30,47 @@ change followed: the top RTL joins the partitions' ring scan chains as the
 layout does (`1307e6b`).
 
 Each level has a routed layout with no router marker that passed DRC and
-LVS: the delivery partition's runs 51 and 53, the slice's run 49 and the
-top's run 44. Run 53 is `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of `0f7c172`, with `b74a2cb` (the top's own global route stage, read
-by no partition stage) pulled in before the top started. In it the delivery
-partition gave SIGNOFF PASS, with setup +2.3 ps and hold +1.7 ps: the first
-level signed off from one `make signoff` on a clean checkout (run 52 had
-given the same figures by hand on run 51's routed database). Run 53's slice
-routed to 0 markers in 15 passes, its first three the same as run 51's.
-Its final stage swapped 545 cells to SLVT and read setup -0.6 ps and hold
-+2.6 ps on the extracted layout, with 12 pins still over the data slew
-limit (up to 365.6 ps); its `signoff run` had not started when this was
-written, so the slice's fixes since
-run 49 (the shift hold repair of `52ec7bf`, the final stage's SLVT swaps for
-slew and for setup with flops) are still not judged on the slice. Run 49's
-slice missed output setup by 4.6 ps, shift hold by 21.6 ps at
-`scan_in[2]`, clock pin slew by 0.2 ps and the data slew limit at 36 pins.
-The top, built on the final views of runs 40 and 35 (run 44), met setup by
-29.4 ps and hold by 12.4 ps, and has not been judged on later partitions:
-run 53 had not reached it. A trial of the top on placed partition views
-found the shared global route stage stopping at the top since `3df445c`,
-and the top now has its own (`runs/signoff_run.rst`, Run 53).
+LVS: the delivery partition's runs 51 to 53, the slice's runs 49 and 53 and
+the top's runs 44 and 53. Run 53 is `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of `0f7c172`, with `b74a2cb` (the top's own global route
+stage, read by no partition stage) pulled in before the top started; the
+call was made again in the same clone in the next session, which kept every
+finished stage, and so reached the top. In it:
+
+- the delivery partition gave SIGNOFF PASS (setup +2.3 ps, hold +1.7 ps),
+  the first level signed off from one `make signoff` on a clean checkout;
+- the slice stayed open on three small misses, each read to its cause:
+  setup -0.39 ps at one input path (`rob_credit`), clock pin slew 72.4 ps
+  at one flop behind a detoured leaf branch, and 12 pins on two nets up to
+  365.6 ps against the 320 ps data slew limit; every other item passed, run
+  49's output setup and shift hold misses included;
+- the top, built on the final views of both partitions, passed every item
+  of its own in both modes (setup +10.6 ps, hold +3.5 ps, 0 router markers,
+  DRC, LVS, IR, mutants) and is open only because the slice is;
+- flat timing of the whole hierarchy met setup at both corners but missed
+  hold by 56.8 ps (slow) and 33.8 ps (fast) from the top's input
+  `cmp_valid` into the delivery partition's completion token registers,
+  which the partition's views pass at the top;
+- ECO revision 1's layout failed its sign-off on setup (-118.8 ps at 814
+  endpoints, the ECO's gates in the merge select ahead of every `dlv_data`
+  register) and on its frozen clock tree (the final stage swapped one
+  clock buffer to SLVT for slew).
+
+Fixes for the slice's three misses followed (`runs/signoff_run.rst`, Run
+53 and Run 57): the final stage delays a capture clock that still misses
+setup by the flavour of its own buffer (`24972b6`), and the timing ECO stage
+on the routed layout repairs data slew and slow clock leaves (`450d821`).
+Run 57 took run 53's routed slice through the timing ECO stage: its route
+ended with 955 violations after 64 iterations, so the stage failed and the
+slice's fixes are not judged; a last slew repair in the global route stage
+(`831e80e`) is the fix at the cause, tried only in a trial session.
 
 Runs 45 to 47, 49, 51 and 53 are `make signoff` from clean checkouts
 (`fa8ab71`, `3df445c`, `260ea03`, `8857826`, `52ec7bf` and `0f7c172`); none
 had its slice and its top signed off within one session. In run 53 the
 slice alone took about five hours to its final stage (clock tree 57 min,
-global route 63 min, detailed route 137 min at 10 threads).
+global route 63 min, detailed route 137 min at 10 threads), and the top
+then took about 40 minutes to its final stage and 45 to its sign-off.
 `runs/signoff_run.rst` gives their lines and causes.
 
 ## Targets and results
@@ -72,33 +86,33 @@ estimate.
 | Enqueue rate, sustained workload | 900 M/s | 900.1 M/s | `signoff run` bench, run `test=workload`, commit `e4dda78` | met |
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
-| Core clock, slice | 1.111 ns | core setup met routed at sign-off, after the final stage swapped 535 cells to SLVT; output setup -4.6 ps at 3 of 189 outputs (`out_data[151]`); run 45 had -65.2 ps | run 49, `make signoff-camas_slice` at `8857826` | missed by 4.6 ps at outputs |
+| Core clock, slice | 1.111 ns | setup -0.39 ps at one of 12,101 endpoints at sign-off (the input `rob_credit` into `reorder_return`, about 90 um of wire from its last buffer), after the final stage swapped 545 cells to SLVT; output setup met (run 49: -4.6 ps) | run 53, `make signoff` at `0f7c172` (`b74a2cb`) | missed by 0.39 ps at one input path |
 | Core clock, delivery partition | 1.111 ns | setup +2.3 ps routed at sign-off, output setup met, after 17 swaps for slew and 275 for setup, flops included; run 51 had -2.5 ps (`slice_data[21]`) and output setup -3.7 ps (`dlv_data[133]`) after 258 swaps, run 49 -1.4 ps | run 53, `make signoff` at `0f7c172` (`b74a2cb`); run 52 gave the same by hand | met, signed off (run 53) |
-| Core clock, top | 1.111 ns | setup +29.4 ps and hold +12.4 ps on the extracted layout; its first whole sign-off passed every slack item in both modes | run 44, scripts of `eed1426`, on the views of runs 35 and 40 | met, not signed off |
-| Hold, every corner and mode | >= 0 | slice -21.6 ps shift hold at `scan_in[2]`, function hold met (run 49), cause fixed in `52ec7bf` and not yet judged; delivery met (runs 51 to 53); top met (run 44) | runs 44, 49, 51, 52 | missed at the slice |
-| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps; on the extracted layouts at sign-off clk 400.6 and 381.9 ps, ring_clk 181.8 and 197.2 ps; the top balanced the five partitions' pins at 890.1 ps (clk) and 952.8 ps (ring_clk) | clock tree stages and sign-off of run 45, run 44 | met on estimated wires; on the extracted layouts the delivery's clk (381.9 ps) and the slice's ring_clk (181.8 ps) lie outside the 10 ps tolerance |
-| Cells per slice | estimate about 21,000, plan 56,000 | 55,996 placed (run 33), 58,448 routed (run 40) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
-| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed (run 35), 28,032 routed with scan and hold buffers (run 45) | `make check-targets`, `signoff` | within the plan |
-| Top's own cells | estimate about 10,000, plan 5,000 | 4,619 placed (run 38), 5,627 routed (run 44) | `make check-targets`, run 44 final stage | within the plan |
-| Placed cells in all | estimate about 113,000, plan 252,000 | 251,425 | `make check-targets`, runs 33, 35, 38 | within the plan |
+| Core clock, top | 1.111 ns | setup +10.6 ps at sign-off on the final views of run 53's partitions, every slack item passed in both modes; run 44 had +29.4 ps on the views of runs 35 and 40 | run 53 | met, open only through the slice |
+| Hold, every corner and mode | >= 0 | slice +2.6 ps, delivery +1.7 ps, top +3.5 ps at sign-off, both modes (run 53; run 49's slice shift hold miss of -21.6 ps is gone); flat timing of the hierarchy -56.8 ps slow and -33.8 ps fast (see its row) | run 53 | met at each level, missed flat |
+| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps (run 45's clock tree stages); on run 53's extracted layouts the mean at the registers is clk 446.4 ps (slice) and 422.2 ps (delivery), ring_clk 223.6 and 209.9 ps, with skew 91.1 and 104.1 ps on clk at the slow corner | clock tree stages of run 45, `make clock-report` on run 53 | met on estimated wires; outside the tolerance on the extracted layouts |
+| Cells per slice | estimate about 21,000, plan 56,000 | 55,811 placed, 58,601 routed (run 53) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
+| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed, 28,302 routed with scan and hold buffers (run 53) | `make check-targets`, `signoff` | within the plan |
+| Top's own cells | estimate about 10,000, plan 5,000 | 4,558 placed, 5,532 routed (run 53) | `make check-targets`, run 53 final stage | within the plan |
+| Placed cells in all | estimate about 113,000, plan 252,000 | 250,624 (run 53) | `make check-targets` on run 53 | within the plan |
 | Utilization at the floorplan | slice 48%, delivery 46% | 47.99%, 45.98% | `make check-targets` | met |
 | Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
 | Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
-| SLVT cells | <= 25% | slice 535 cells swapped by the final stage (run 49), delivery 17 for slew and 275 for setup (runs 52 and 53), about 1% of each level; the top not rebuilt since | final stage logs of runs 49 and 52; `make check-targets` counts them on `final.odb` and was not run on these runs | met at the partitions |
+| SLVT cells | <= 25% | slice 559 of 58,601 cells (1.0%), delivery 292 of 28,302 (1.0%), top 0, all levels 2,528 of 250,624 (1.0%); ECO revision 1's final stage swapped 3,832 cells (13.5% of its 28,328) | `make check-targets` on run 53; rev1 final stage log | met |
 | Signal layers | partitions M6, top M7 | slice and delivery M2 to M6 (runs 40 and 45), top M2 to M7 (run 44) | `make check-targets`, `signoff` | met |
-| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: delivery runs 51 to 53, slice run 49, top run 44 | `signoff` drc, lvs and routing | met |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | delivery passes (run 51), slice 0.16% (run 49), top 1.17% (run 32, the last figure kept); `make check-ir` on runs 30 to 32 gave 1.48% | signoff ir, `make check-ir` | met |
+| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: delivery runs 51 to 53, slice runs 49 and 53, top runs 44 and 53 | `signoff` drc, lvs and routing | met |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | every level passes signoff ir (run 53); top and worst partition together 1.443% on VDD and 1.423% on VSS | signoff ir, `make check-ir` on run 53 | met |
 | Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,472.7 (run 45, two sites wider than frozen), 17,459.6 on the frozen outline in run 46's floorplan; delivery 13,226.7 (run 46); top 106,066 (run 44) | signoff goals, floorplan stage log | missed at the slice in run 45; run 46's slice not yet judged |
-| Slew, capacitance and fanout | within the limits at every corner | delivery none over (runs 51 to 53); slice 36 data pins up to 340.7 ps against 320 ps at the slow corner, the `row_size` registers (run 49); top none over (run 44) | signoff electrical | missed at the slice |
-| Clock pin slew | 60 ps at the typical corner | delivery passes after 17 SLVT swaps for slew (runs 51 to 53; run 49 had 61.0 ps); slice 60.2 ps at 3 flops (run 49), not yet judged with the swaps | signoff clocks | met at the delivery partition, missed at the slice by 0.2 ps |
+| Slew, capacitance and fanout | within the limits at every corner | delivery and top none over (run 53); slice 12 pins on two nets up to 365.6 ps against 320 ps at the slow corner, 5 at the typical and 1 at the fast corner (run 53; run 49 had 36 pins up to 340.7 ps) | signoff electrical | missed at the slice |
+| Clock pin slew | 60 ps at the typical corner | delivery and top pass (run 53); slice 72.4 ps at one flop behind a detoured leaf branch, every other pin within 60 ps (run 53; run 49 had 60.2 ps at 3 flops) | signoff clocks | missed at the slice |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
 | Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
 | Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 47); slice 24 of 24 with its own bench (run 45); top passes (run 32) | signoff gatesim | met |
 | Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 47), slice bench 99.6% and 98.6% (run 45); the top's main bench alone 99.7% and 99.4% (CI rehearsal of `5c27e3f`) | `signoff run ... --only coverage` | met |
 | Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 45); delivery's own bench 100% and 100% (run 47); the main bench alone, which binds at a release, 27 of 30 (90.0%) and 20 of 20 over the whole design, as is the whole design with the sweep bench (CI rehearsal of `5c27e3f`) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
-| Flat timing of the hierarchy | met at slow and fast | setup -420.1 ps slow, hold -208.6 ps slow and -110.4 ps fast on runs 30 to 32, not run on later layouts; every driver that reaches a load is annotated | `make flat-timing` | missed |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written, the bench patches made again on the main bench (`bf924cf`: the rev2 benches pass, and the frozen RTL fails the runs that the ECOs change); run 47's ECO 1 layout failed equivalence at sign-off on 173 registers; the stage now proves every endpoint and rebuilds each unproved cone exactly (`0759a73`), which proved rev1 (4 endpoints open, 17 cells) and rev2 (2 open, 15 cells) in trials stopped after the proof; run 51's ECO stage, on code before the rebuild, stopped at its proof; in run 53 rev1's stage proved every endpoint (4 open after the patch, 0 after the rebuild, 42 cells added, 16 removed, 0 moved) and routed to 0 markers in 141 minutes at 5 threads; its final stage and sign-off had not run when this was written; no ECO layout has been routed since run 47 | `runs/eco_layout.rst`, runs 47, 51 and 53 | open |
-| Sign-off | SIGNOFF PASS at every level | delivery SIGNOFF PASS from `make signoff` (run 53; run 52 by hand; run 51 FAIL on a stale pending row with slack open at -3.7 ps); slice FAIL on clock pin slew (0.2 ps over) and data slew, slack open (output setup -4.6 ps, shift hold -21.6 ps) (run 49); top not judged whole since run 44 | runs 44, 49, 51, 52, 53 | open |
+| Flat timing of the hierarchy | met at slow and fast | run 53's layouts: setup +10.2 ps slow and +281.7 ps fast, hold -56.8 ps slow and -33.8 ps fast from the top's input `cmp_valid` into the delivery partition's completion token registers (raised leaf); every driver annotated | `make flat-timing` by hand on run 53 | missed on hold |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written; in run 53 revision 1's stage proved every endpoint (4 open after the patch, 0 after the rebuild), added 42 cells and moved none, and routed to 0 markers; its sign-off (by hand, stopped after 18 items, before DRC, clocks and mutants) failed setup by 118.8 ps at 814 endpoints, the ECO's four gates in the merge select ahead of the `dlv_data` registers, and the frozen clock tree, where the final stage swapped one clock buffer to SLVT for slew; equivalence, the patched bench, LVS, routing and IR passed; revision 2 routed to 0 markers and then stopped in its fill stage (DPL-0050, no fillers found for SLVTN), so the top on revision 2 was not built; `8a315c3` keeps the clock tree in an ECO layout's final stage, not yet judged | `runs/eco_layout.rst`, run 53 | open |
+| Sign-off | SIGNOFF PASS at every level | delivery SIGNOFF PASS (run 53, from `make signoff`); slice SIGNOFF OPEN on slack (-0.39 ps), clocks (72.4 ps at one pin) and electrical (12 pins) (run 53); top SIGNOFF OPEN on levels alone, every own item passed (run 53); ECO revision 1 FAIL on frozen and slack (by hand on run 53's layout, stopped before its last items) | run 53 | open |
 
 ## What is where
 
@@ -164,9 +178,8 @@ changed revision's delivery partition, and `make handoff` collects the
 hand-off views of every level of both revisions (`doc/integration.rst`).
 `make model` runs the two Rumur models (about ten minutes, outside CI).
 
-`runs/signoff_run.rst` records runs 45 to 53. `runs/signoff.csv` holds the
-delivery partition's figures of run 53 and the slice's of run 49, written
-by their `--record`, and the top's from run 32.
+`runs/signoff_run.rst` records runs 45 to 58. `runs/signoff.csv` holds the
+figures of all three levels from run 53, written by their `--record`.
 
 ## Open items
 
