@@ -37,7 +37,9 @@ module camas_delivery_merge (
     assign candidate[4] = source_valid[4] & ~full_list[4] & release_allowed;
 
     assign release_candidate = candidate[4];
-    assign held_by_list = |(source_valid & full_list);
+    // A release that waits at its release share is not held by the list,
+    // so its source counts only while the share allows it
+    assign held_by_list = |(source_valid & full_list & {release_allowed, 4'b1111});
     assign held_by_reorder = |(source_valid[3:0] & full_reorder);
 
     // Round-robin from the source after the last winner
