@@ -135,14 +135,21 @@ Reset
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low.
 Each passes a two-stage synchronizer in the top and one register stage at
 every partition, so that all logic of a domain leaves reset on the same
-edge. Hold each reset low for at least two cycles of its own clock. Apply
-both resets after power-up and after every scan shift, because the
-flip-flops and register files then hold arbitrary values.
+edge. Hold each reset low for at least two cycles of its own clock.
 
 For each domain, A0 is the first rising edge of its clock at which its reset
 pin is sampled low and E0 the first at which it is sampled high again. From
 A3 on every register of the domain holds its reset value, and from E3 on it
 loads normally.
+
+Apply both resets after power-up and after every scan shift, because the
+flip-flops and register files then hold arbitrary values, and release
+``rst_n`` only after edge A3 of the ring reset. Only the ring reset clears a
+ring node's request registers and ring-side state, and the core side
+performs any request level that rises after its own reset. If ``rst_n`` is
+released first, a node that still holds power-up or scan values can
+therefore cause a write of an arbitrary value to an arbitrary register. A
+later reset of one domain alone needs no such order.
 
 =====================================  ===================================================================
 Ports                                  After a reset of their own domain

@@ -164,8 +164,9 @@ outstanding at one consumer, so a consumer buffer of 32 entries never
 overflows. Within that, the first deliveries from slice s that are
 outstanding at consumer c never exceed the slice's SHARE of c, and the
 outstanding releases at c never exceed RELSHR of c. After a share is
-lowered, check against the old value until the count has fallen to the new
-one.
+lowered, check against the old value until the count that the share limits
+has fallen to the new one. For SHARE this is the slice's INFLT of the
+consumer, and for RELSHR the consumer's releases in flight.
 
 A first delivery goes only to a consumer whose ELIG bit is set for the
 entry's queue. A release goes to the successor consumer of its queue, with no
@@ -183,9 +184,10 @@ counts against the shares, and an atomic flow that it carries stays on that
 consumer.
 
 The block takes each token as the completion of the oldest outstanding
-delivery of the token's consumer. If the other token fields differ from that
-delivery, bit 1 of the delivery partition's ERROR register is set. The
-completion acts on the oldest delivery either way.
+delivery of the token's consumer. It compares the token's queue and flow
+fields and the fold of its type and user fields with those of that delivery,
+and sets bit 1 of the delivery partition's ERROR register if they differ.
+The completion acts on the oldest delivery either way.
 
 Orphan tokens
 ~~~~~~~~~~~~~
@@ -211,7 +213,9 @@ that use the same flow number share one flow, and the same number in two
 slices names two flows. When an atomic entry is delivered to consumer c,
 every outstanding atomic delivery of the same flow is at c. The flow is free
 to go to another consumer once every entry of it that the slice has picked
-has been delivered and its token is in.
+has been delivered and its token is in. If the slice has picked 1024 or more
+entries for that consumer since the flow's last pick, the flow can also wait
+until the consumer's entries in flight from the slice have completed.
 
 An ordered entry is delivered twice. Its first delivery goes to any eligible
 consumer, like a parallel entry, and carries its sequence number. When its
@@ -278,8 +282,9 @@ response holds the read data, or 0 after a write or an error.
 A node takes a request whose hop count is 0 off the ring whole, so neither
 flit reaches ``ring_out_*``. Any other request passes with its hop count
 less one. A request with hop count 6 or 7 is taken by no node and comes back
-with its kind, address and data unchanged and its hop count six lower.
-Responses pass every node unchanged.
+with its kind, address and data unchanged and its hop count six lower. It
+gets no response, and it counts as the one outstanding request until it is
+back on ``ring_out_*``. Responses pass every node unchanged.
 
 Send one request at a time and wait for its response. The node hands the
 request to the core domain, which performs it in one cycle, and puts the
@@ -344,8 +349,10 @@ ROBSHR apply to picks from the cycle after the write. Entries already picked
 are delivered as picked.
 
 QCOUNT counts an entry from four cycles after it was on ``enq_valid`` until
-its pick. Any write to DROPS clears it, and a drop in the same cycle is
-counted, so DROPS then reads 1.
+its pick. A drop is counted in DROPS, and sets its ERROR bit, on the edge on
+which QCOUNT would count the entry, so a read sees it from the fourth cycle
+after the entry was on ``enq_valid``. Any write to DROPS clears it, and a
+drop in the same cycle is counted, so DROPS then reads 1.
 
 Delivery partition (node 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +372,9 @@ Address         Name     Access  Reset  Fields
 A release to consumer c needs fewer than RELSHR of c releases in flight. A
 release is in flight from its delivery until its token is in. A RELSHR
 write applies from the cycle after the write.
+
+A token mismatch sets ERROR bit 1, which reads 1 from the third cycle after
+the token's cycle on ``cmp_valid``.
 
 Top (node 0)
 ~~~~~~~~~~~~
@@ -392,7 +402,10 @@ block up over the ring before the producers start, and keep to these rules:
 4. The ROBSHR values of the four slices add up to no more than 128.
 5. Every consumer that is the successor of an ordered queue has a RELSHR of
    at least 1. Otherwise its releases never leave, and every later release
-   waits behind them.
+   waits behind them. A consumer that a QCFG write replaces as successor
+   keeps a RELSHR of at least 1 until the releases of the entries picked
+   before the write have been delivered, because those entries keep the
+   successor that they took.
 6. Write QRING only to an empty queue whose producers have stopped.
    Before you disable a queue or move its ring, stop its producers and wait
    until every credit of the queue has come back on ``crd_*``. After the
@@ -462,7 +475,10 @@ also gets exactly one response. It is an error response unless the core side
 had already answered before the reset, and you treat the read data of that
 one response as unreliable. No effect of a write outlasts the reset, because
 the reset clears every register. A request whose header enters ``ring_in_*``
-after E3 is performed and answered normally.
+after E3 is performed and answered normally. For node n, one whose header
+enters fewer than n + 3 ring cycles before E3 gets either the error response
+or a normal one, and one that enters earlier in the reset gets the error
+response.
 
 Ring accesses across a ring reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,18 +486,25 @@ Ring accesses across a ring reset
 A request that a node had taken before the reset is never answered. It was
 performed whole or not at all, because its address and data are held through
 the reset. After a ring reset, repeat every access whose response you had
-not received. Every write is idempotent, so a repeated write is harmless. A
-request sent at E3 is performed and answered normally. Its node can first
-wait for the core side to finish the interrupted handshake, which delays the
-response within the 16 ring cycles but never loses it.
+not received. Every write except one to DROPS, ERROR or STATUS is
+idempotent, so repeating it is harmless. Repeating a write to one of these
+three can also clear events that came after the first write. A request sent
+at E3 is performed and answered normally. Its node can first wait for the
+core side to finish the interrupted handshake, which delays the response
+within the 16 ring cycles but never loses it.
 
 Power-up and scan
 ~~~~~~~~~~~~~~~~~
 
 Apply both resets after power-up and after every scan shift, because the
-flip-flops and macros then hold arbitrary values. The block uses no macro data
-that it has not written since the reset, so the macros need no
-initialization.
+flip-flops and macros then hold arbitrary values, and release ``rst_n`` only
+after edge A3 of the ring reset. Only the ring reset clears a ring node's
+request registers and ring-side state, and the core side performs any
+request level that rises after its own reset. If ``rst_n`` is released
+first, a node that still holds power-up or scan values can therefore cause a
+write of an arbitrary value to an arbitrary register. A later reset of one
+domain alone needs no such order. The block uses no macro data that it has
+not written since the reset, so the macros need no initialization.
 
 Requests that meet
 ------------------
@@ -559,7 +582,8 @@ Requests that meet
    * - Release share of a consumer reached
      - The release waits, and every later release waits behind it. No error
        bit is set.
-   * - Token that differs from the delivery it completes
+   * - Token whose queue field, flow field or fold of type and user differs
+       from the delivery it completes
      - Delivery ERROR bit 1 is set, and the completion acts on the delivery.
    * - Token for a consumer with no outstanding delivery
      - Handled as an orphan (see Orphan tokens).

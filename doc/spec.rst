@@ -599,7 +599,8 @@ Register map
 
 Registers are 16 bits wide. Unused bits read as 0. An access to an address
 without a register gets an error response, and so does a write to a read-only
-register (PARAM, INFLT, QCOUNT), which changes nothing.
+register (PARAM, INFLT, QCOUNT, ROBCNT, HISTCNT or ID), which changes
+nothing.
 
 Slice (nodes 1, 2, 4 and 5):
 
@@ -713,7 +714,10 @@ producer loses credits where the last one is broken.
   to at most 32, the length of its history list.
 * The four slices' reorder credits add up to at most 128.
 * Every consumer that is the successor of an ordered queue has a release
-  share of at least 1, or its releases wait for ever.
+  share of at least 1, or its releases wait for ever. A consumer that a
+  QCFG write replaces as successor keeps a release share of at least 1 until
+  the releases of the entries picked before the write have been delivered,
+  because those entries keep the successor that they took.
 * A queue's QRING register is written only while the queue is empty and no
   producer sends to it.
 * Producer credits for a queue are granted only after the queue is enabled.

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -222,6 +222,15 @@
+@@ -226,6 +226,15 @@
  once. A release is not ordered again, and its token only frees a place in
  the consumer's release share.
  
@@ -16,7 +16,7 @@
  Latency and throughput
  ~~~~~~~~~~~~~~~~~~~~~~
  
-@@ -539,7 +548,18 @@
+@@ -562,7 +571,18 @@
         link
       - The merge takes them round-robin, so the order between slices and
         between releases and first deliveries is free. The order of each
@@ -68,7 +68,7 @@
  Completion
  ~~~~~~~~~~
  
-@@ -700,6 +714,13 @@
+@@ -701,6 +715,13 @@
  two completions of one flow          Completions never touch the flow map. The completion
                                       number alone unpins.
  history push and pop on one row      different halves of the row, by the write mask

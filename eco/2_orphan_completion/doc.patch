@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -190,16 +190,23 @@
+@@ -192,16 +192,23 @@
  Orphan tokens
  ~~~~~~~~~~~~~
  
@@ -20,10 +20,10 @@
 -to it.
 +reset.
 +
-+The changed revision (ECO 2) drops an orphan token. HISTCNT stays at 0, no
-+source is held, and no mismatch, credit or release follows. The token sets
-+bit 0 of the delivery partition's STATUS register, which reads 1 from the
-+third cycle after the token's cycle on ``cmp_valid``. The bit stays set
++The changed revision (ECO 2) drops an orphan token. The token leaves HISTCNT
++unchanged, no source is held, and no mismatch, credit or release follows. It
++sets bit 0 of the delivery partition's STATUS register, which reads 1 from
++the third cycle after the token's cycle on ``cmp_valid``. The bit stays set
 +through later orphan tokens until you write a 1 to it, and a write of 0
 +leaves it. A core reset clears it and a ring reset keeps it, as for every
 +register. After a core reset every list is empty, so a token at E3 is an
@@ -31,7 +31,7 @@
  
  Scheduling rules
  ~~~~~~~~~~~~~~~~
-@@ -363,7 +370,8 @@
+@@ -370,7 +377,8 @@
  Address         Name     Access  Reset  Fields
  ==============  =======  ======  =====  =========================================================
  0x000 + c       RELSHR   R/W     0      5:0 limit of releases in flight to consumer c
@@ -41,15 +41,14 @@
  0x021           ERROR    R/W1C   0      bit 0 source held by a full history list, bit 1 token
                                          mismatch, bit 2 ordered entry held by a full reorder
                                          buffer
-@@ -583,6 +591,16 @@
+@@ -607,6 +615,15 @@
       - Delivery ERROR bit 1 is set, and the completion acts on the delivery.
     * - Token for a consumer with no outstanding delivery
       - Handled as an orphan (see Orphan tokens).
-+   * - Orphan token two cycles before a delivery to the same consumer is
-+       on ``dlv_valid`` (changed revision)
-+     - The token is registered in the cycle in which the delivery is pushed
-+       onto the history list, and it sees the list before the push. It is
-+       dropped as an orphan, and the delivery is outstanding until its own
++   * - Orphan token one or two cycles before a delivery to the same consumer
++       is on ``dlv_valid`` (changed revision)
++     - The token is dropped as an orphan and sets STATUS bit 0. HISTCNT reads
++       1 after the delivery, and the delivery is outstanding until its own
 +       token.
 +   * - STATUS read, or a write of 1 to STATUS bit 0, in the cycle in which an
 +       orphan token sets the bit (changed revision)
@@ -60,14 +59,16 @@
         passing flit, so the outcome is undefined.
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -540,6 +540,15 @@
+@@ -540,6 +540,17 @@
  reads as full and holds back every source for that consumer until a core
  reset. The popped data is not used, so nothing else happens.
  
-+The changed revision (ECO 2) drops such a token. The completion stage
-+already selects the occupancy of the token's consumer for the check, and
-+when it is 0 the token neither decrements it nor advances the read pointer,
-+so every occupancy stays within 0 to 32. The register ``orphan`` marks the
++The changed revision (ECO 2) drops such a token, and also a token whose list
++holds only the entry that is written in the cycle of its history read,
++because that read returns unknown bits. The completion stage already
++selects the occupancy of the token's consumer for the check, and a dropped
++token neither decrements it nor advances the read pointer, so every
++occupancy stays within 0 to 32. The register ``orphan`` marks the
 +token in the check cycle, alongside the check register, and on the next edge
 +it sets the sticky flag ``status``, which is STATUS bit 0. The history macro
 +is still read for every token, which keeps the occupancy selector away from
@@ -76,7 +77,7 @@
  Reorder buffer
  ~~~~~~~~~~~~~~
  
-@@ -639,7 +648,7 @@
+@@ -640,7 +651,7 @@
  Address    Name     R/W    Fields
  =========  =======  =====  ===============================================================
  0x000 + c  RELSHR   R/W    5:0 release share of consumer c (0 to 32)
@@ -85,13 +86,15 @@
  0x021      ERROR    R/W1C  0 source held by a full history list, 1 token mismatch,
                             2 ordered entry held by a full reorder buffer
  0x022      ROBCNT   R      7:0 reorder slots held
-@@ -721,6 +730,12 @@
+@@ -722,6 +733,14 @@
  reorder slots held                   slice entry that wins takes the 97th slot, unless a
                                       slot retires on the same edge, and a release that waits
                                       in the next cycle then goes first.
-+orphan token and a push to its list  Changed revision: the token sees the occupancy from
-+                                     before the push, so it is dropped as an orphan, and
-+                                     the push is counted.
++orphan token and a push to its list  Changed revision: a token read in the push cycle
++                                     sees the occupancy from before the push, and one read
++                                     in the next cycle finds only the entry being written.
++                                     Either is dropped as an orphan, and the push is
++                                     counted.
 +orphan flag and a STATUS access      Changed revision: a read in the cycle that sets the
 +                                     flag returns the old value, and a clearing write in
 +                                     that cycle leaves it set.
