@@ -47,6 +47,17 @@ which keeps the selector off the macro's clock-gate enable, and the data of
 an orphan's read is not used. Because no list wraps any more, every
 occupancy stays within 0 to 32.
 
+A token one cycle before a delivery to its consumer is on ``dlv_valid`` is
+dropped as well when the list holds that delivery alone. The occupancy
+counts the delivery from its grant, but the history macro writes its entry
+on the edge of the token's history read, and the read would return unknown
+bits. The history lists therefore flag a read of the place that the same
+cycle writes (same consumer, row and half), which happens exactly when the
+written entry is the only one of the list, and the completion stage then
+takes the list as empty. The flag compares nets that the routed base
+already has: the read and write addresses, the written half and the next
+state of the ``read_half`` register.
+
 STATUS bit 0 reads 1 from the third cycle after the token's cycle on
 ``cmp_valid``. A read in the cycle whose edge sets it returns the old value,
 and a clearing write in that cycle leaves it set. A core reset clears it and
@@ -117,11 +128,12 @@ Patch                                       Changes
                                             ``orphan`` reads HISTCNT 0 and STATUS 1 after an orphan token,
                                             sends traffic to its consumer and a second orphan token to
                                             another one, and writes 0xFFFE (bit kept) and 0x1 (cleared).
-                                            Then an orphan token is registered in the grant cycle of a
-                                            delivery to its consumer (HISTCNT 1), STATUS is read at E3 of
-                                            a ring reset (set) and right after a core reset with tokens
-                                            driven in it (clear), and an orphan token at E3 of a core
-                                            reset must set it.
+                                            Then orphan tokens with the fields of the next delivery to
+                                            their consumer come two cycles and one cycle before it
+                                            (HISTCNT 1 after each delivery), STATUS is read at E3 of a ring
+                                            reset (set) and right after a core reset with tokens driven in
+                                            it (clear), and an orphan token at E3 of a core reset must set
+                                            it.
 ==========================================  ==============================================================
 
 The merge check takes the count of the merge cycle from the slots allocated
@@ -194,8 +206,12 @@ Register                   ECO  Next state                            Fan-in reg
                                                                       ``release_valid``, ``release_cq``
 ``u_completion.orphan``    2    ``token_valid & ~holds_entry``        ``u_completion.token_valid``,               ``u_completion.check_valid``,
                                                                       ``u_completion.token[4:0]``, every          ``u_completion.token_valid``
-                                                                      ``u_history.g_list[c].count[5:0]``, as
-                                                                      for ``check_valid``
+                                                                      ``u_history.g_list[c].count[5:0]``,
+                                                                      ``head[4:0]`` and ``tail[4:0]``,
+                                                                      ``u_history.write_half``,
+                                                                      ``u_output.dlv_valid``,
+                                                                      ``u_output.dlv_cq[4:0]``, as for
+                                                                      ``check_valid``
 ``u_registers.status``     2    ``status & ~(access_valid &           ``u_registers.status``,                     ``u_registers.error[2:0]``
                                 access_write & access_addr == 0x020   ``u_completion.orphan``,
                                 & access_wdata[0]) | orphan``         ``u_ring_node.access_active``,
@@ -221,7 +237,9 @@ Logic of existing registers also changes:
 * ECO 2: the decrement of every ``u_history.g_list[c].count`` and
   ``head`` takes ``pop_taken = token_valid & holds_entry`` from the
   completion stage, which puts the 32-to-1 occupancy selector ahead of their
-  enables. ``u_registers.access_rdata[0]`` gains the STATUS read.
+  enables. ``holds_entry``, and with it ``u_completion.check_valid``, also
+  takes the flag of a read of the place being written from the history
+  lists. ``u_registers.access_rdata[0]`` gains the STATUS read.
 
 Results
 -------
@@ -243,10 +261,11 @@ full_lists    release with 111 reorder slots held came 3 cycles after the one be
 
 The further faults that the new checks catch are listed in the ``rev2`` copy
 of ``tb/README.rst``. Against the base bench on the base RTL, the ``rev2``
-runs are 4,248 core cycles longer in ``full_lists``, 1,820 in ``orphan`` and
-144 in ``core_reset``, and 92,825 cycles in all against 86,860. The twelve
-``rev2`` runs took 27 s of CPU time together, three at a time at a load
-average of about 8 on 15 cores, where the base bench took 28 s.
+runs are 4,244 core cycles longer in ``full_lists``, 3,008 in ``orphan`` and
+144 in ``core_reset``, and 94,701 cycles in all against 87,552. The twelve
+``rev2`` runs took 22 s of CPU time together, one at a time beside layout
+runs at a load average of 13 to 15 on 15 cores, where the base bench took
+21 s.
 
 ``make eco-partition-bench`` passes all twelve runs on ``rev2``, and with
 ``ECO_PARTITION_REV=rev1`` the ``rev1`` partition bench passes all twelve
@@ -265,9 +284,9 @@ orphan            HISTCNT after an orphan token (0x052) reads 0x003f, expected 0
 
 The faults that the partition bench's new checks catch are listed in the
 copies of ``tb/README.rst``. The new phases add 1,475 cycles to
-``reorder_full`` and 1,448 to ``orphan``, and with the STATUS read at the end
-of every run the twelve runs grow from 147,914 to 151,862 cycles. They took
-1.2 s of CPU time together, none more than 0.2 s.
+``reorder_full`` and 2,177 to ``orphan``, and with the STATUS read at the end
+of every run the twelve runs grow from 149,739 to 154,416 cycles. They took
+1.0 s of CPU time together, none more than 0.2 s.
 
 Each ECO stays well below 300 cells. The project's synthesis
 (``make synth LEVEL=camas_delivery`` on each copy) gives the flip-flops
@@ -280,33 +299,29 @@ libraries, where unchanged modules give the same count every time.
 Cells                          base    rev1    rev2
 =============================  ======  ======  ======
 partition, flip-flops          7,122   7,123   7,125
-partition, all (flat)          22,342  22,010  22,122
-``camas_delivery_merge``       430     420     420
+partition, all (flat)          22,246  22,190  22,175
+``camas_delivery_merge``       436     407     407
 ``camas_delivery_reorder``     1,405   1,451   1,451
-``camas_delivery_completion``  424     424     434
-``camas_delivery_history``     3,545   3,545   3,548
+``camas_delivery_completion``  424     424     432
+``camas_delivery_history``     3,545   3,545   3,575
 ``camas_delivery_registers``   1,339   1,339   1,345
 =============================  ======  ======  ======
 
-ECO 1 thus adds about 36 cells with its flip-flop (46 in the reorder buffer,
-with the merge 10 smaller after ABC's restructuring), and ECO 2 about 19 with
-its two flip-flops.
+ECO 1 thus adds about 17 cells with its flip-flop (46 in the reorder buffer,
+with the merge 29 smaller after ABC's restructuring), and ECO 2 about 44 with
+its two flip-flops, 27 of them in the history lists' flag of a read of the
+place being written.
 
 Not covered
 -----------
 
 * Timing of the changed revision has not been analyzed. The paths to watch
   are the extra select level of the grant, the flag's next state behind
-  ``allocate`` and ``retire``, and the occupancy selector ahead of the 32
-  list counters' enables.
+  ``allocate`` and ``retire``, and the occupancy selector and the history
+  read flag ahead of the 32 list counters' enables.
 * A STATUS read or clearing write in the cycle in which an orphan token sets
   the bit is specified but not exercised, because neither bench can put a
   ring access on a chosen core cycle.
-* The partition bench decides whether a token is an orphan from the
-  deliveries that it has seen, so it sends an orphan token only where no
-  delivery to its consumer is granted in the token's ``cmp_valid`` cycle.
-  A token in that cycle, which the changed revision takes as the completion
-  of that delivery, is not exercised.
 * The patched partition bench has been run with ``eco-partition-bench``
   only, not under ``signoff``.
 * The sweep bench in ``tests/`` is not patched. It sends no orphan token, so

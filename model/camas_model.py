@@ -911,6 +911,18 @@ def window(bench, cycles, choices=None, rate=1.0):
     return sent, len(window_deliveries), ordered, parallel
 
 
+def send_entries(bench, item, count, limit=1000):
+    """Sends count entries of one stream, a step each, as its credits allow."""
+    for _ in range(limit):
+        if not count:
+            return
+        data = bench.next_entry([item])
+        count -= data is not None
+        bench.step(data)
+    if count:
+        bench.board.fail(f"{count} entries of queue 0x{item['queue']:02x} not sent in {limit} steps")
+
+
 def scenario_workload(bench):
     for number in range(SLICES):
         consumers = range(8 * number, 8 * number + 8)
@@ -1324,6 +1336,32 @@ def scenario_full_lists(bench):
     bench.held[10] = False
     bench.drain()
     bench.block.write(DELIVERY_NODE, 0x021, 1)
+    say("full_lists: SHARE 28 and RELSHR 4 of consumer 14 fill its history list")
+    bench.traffic.clear()
+    bench.configure_queue(2, 21, ORDERED, 40, 16, (13,), successor=14, ports=(7,))
+    bench.configure_queue(3, 21, PARALLEL, 40, 16, (14,), ports=(8,))
+    ordered, parallel = bench.traffic
+    bench.set_share(2, 13, 16)
+    bench.set_reorder_share(2, 32)
+    bench.set_share(3, 14, 28)
+    bench.set_release_share(14, 4)
+    bench.delay[13] = 3
+    bench.held[14] = True
+    send_entries(bench, ordered, 4)
+    send_entries(bench, parallel, 28)
+    bench.run(200, rate=0)
+    if bench.board.releases_out[14] != 4:
+        bench.board.fail(f"{bench.board.releases_out[14]} releases at consumer 14 with RELSHR 4")
+    bench.expect(DELIVERY_NODE, 0x04E, 32, "HISTCNT of a list full at SHARE and RELSHR")
+    bench.expect(DELIVERY_NODE, 0x021, 0, "delivery ERROR with a list full at SHARE and RELSHR")
+    say("full_lists: the next release for consumer 14 waits at its release share")
+    send_entries(bench, ordered, 1)
+    bench.run(60, rate=0)
+    if bench.block.delivery.release_register is None or bench.board.releases_out[14] != 4:
+        bench.board.fail("no release waits at the release share of consumer 14")
+    bench.expect(DELIVERY_NODE, 0x021, 0, "delivery ERROR with a release waiting at its release share")
+    bench.held[14] = False
+    bench.drain()
     bench.traffic.clear()
     bench.configure_queue(0, 18, ORDERED, 0, 32, (11,), successor=12, ports=(4,))
     bench.set_share(0, 11, 16)

@@ -492,19 +492,24 @@ module camas_delivery_tb;
             end
         end
 
+        // A release that waits at its release share is not held by its list
         status[RELEASE_SOURCE] = NO;
         if (retired.size() > 0) begin
             waiting = retired[0];
-            if (occupancy[waiting.successor] >= HISTORY_DEPTH) begin
-                error_event(0, waiting.credit_cycle < u);
-            end else if (release_out[waiting.successor] < release_share_low[waiting.successor]
-                         && waiting.credit_cycle < u) begin
-                status[RELEASE_SOURCE] = YES;
-            end else if (release_out[waiting.successor] < release_share_high[waiting.successor]) begin
-                status[RELEASE_SOURCE] = MAYBE;
+            if (release_out[waiting.successor] < release_share_high[waiting.successor]) begin
+                if (occupancy[waiting.successor] >= HISTORY_DEPTH) begin
+                    error_event(0, waiting.credit_cycle < u
+                                   && release_out[waiting.successor] < release_share_low[waiting.successor]);
+                end else if (release_out[waiting.successor] < release_share_low[waiting.successor]
+                             && waiting.credit_cycle < u) begin
+                    status[RELEASE_SOURCE] = YES;
+                end else begin
+                    status[RELEASE_SOURCE] = MAYBE;
+                end
             end
         end else if (reorder.size() > 0 && reorder[0].token_cycle >= 0
-                     && occupancy[reorder[0].successor] >= HISTORY_DEPTH) begin
+                     && occupancy[reorder[0].successor] >= HISTORY_DEPTH
+                     && release_out[reorder[0].successor] < release_share_high[reorder[0].successor]) begin
             error_event(0, 1'b0);
         end
         if (reorder.size() > 0 && reorder[0].token_cycle < 0) begin
@@ -1491,6 +1496,47 @@ module camas_delivery_tb;
                 drain(6000, "full lists");
                 clear_error(1);
                 expect_error("ERROR after clearing");
+            end
+
+            // Keep to configuration rule 3: first deliveries up to 32 less RELSHR
+            for (int share = 1; share <= 4; share++) begin
+                low = 8 * share - 3;
+                say($sformatf("consumer %0d fills its list with %0d first deliveries and its RELSHR of %0d releases", low,
+                              HISTORY_DEPTH - share, share));
+                set_release_share(low, share);
+                hold[low] = 1'b1;
+                for (int i = 0; i < HISTORY_DEPTH - share; i++) begin
+                    offer(3, PARALLEL, low, 0);
+                end
+                for (int i = 0; i < share; i++) begin
+                    offer(2, ORDERED, low + 1, low);
+                end
+                for (waited = 0; history[low].size() < HISTORY_DEPTH || release_out[low] < share; waited++) begin
+                    if (waited > 3000) begin
+                        fail($sformatf("consumer %0d holds %0d deliveries and %0d releases", low, history[low].size(),
+                                       release_out[low]));
+                    end
+                    @(posedge clk);
+                end
+                expect_histcnt(low);
+                expect_error("ERROR with a list full at SHARE and RELSHR");
+
+                say("the next release waits at its release share");
+                offer(2, ORDERED, low + 1, low);
+                for (waited = 0; retired.size() == 0; waited++) begin
+                    if (waited > 1000) begin
+                        fail($sformatf("no release for consumer %0d is waiting", low));
+                    end
+                    @(posedge clk);
+                end
+                cycles(20);
+                if (retired.size() != 1 || release_out[low] != share) begin
+                    fail($sformatf("%0d releases waiting for consumer %0d with %0d in flight", retired.size(), low,
+                                   release_out[low]));
+                end
+                expect_error("ERROR with a release waiting at its release share");
+                hold[low] = 1'b0;
+                drain(3000, "release share");
             end
         endtask
 

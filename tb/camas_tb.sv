@@ -2625,6 +2625,7 @@ module camas_tb;
             int start_count;
             int inflight;
             int picked;
+            int waited;
             $display("cycle %0d: reorder credits of slice 1 run out", cycle);
             core_slow();
             configure_queue(1, 14, ORDERED, 0, 32, 32'h0000_0003, 8, 32'h0000_0001, 0, 511, 1);
@@ -2738,6 +2739,55 @@ module camas_tb;
             drain(2000);
             producer_budget = -1;
             reg_write(DELIVERY_NODE, 'h021, 1);
+
+            // SHARE 28 of consumer 14 in slice 3 and its RELSHR of 4 add up to 32, as configuration rule 3
+            // allows, so its list fills with first deliveries and releases alone
+            $display("cycle %0d: SHARE 28 and RELSHR 4 of consumer 14 fill its history list", cycle);
+            streams.delete();
+            core_slow();
+            configure_queue(2, 21, ORDERED, 40, 16, 32'h0000_2000, 14, 32'h0000_0080, 0, 511, 1);
+            configure_queue(3, 21, PARALLEL, 40, 16, 32'h0000_4000, 0, 32'h0000_0100, 0, 511, 1);
+            streams[0].budget = 4;
+            streams[1].budget = 28;
+            set_share(2, 13, 16);
+            set_reorder_share(2, 32);
+            set_share(3, 14, 28);
+            set_release_share(14, 4);
+            core_functional();
+            delay[13] = 3;
+            hold[14] = 1'b1;
+            producer_on = 1'b1;
+            waited = 0;
+            while ((history_out[14] < HISTORY_DEPTH || release_out[14] < 4) && waited < 1000) begin
+                @(negedge clk);
+                waited++;
+            end
+            $display("full_lists: consumer 14 holds %0d deliveries, %0d of them releases", history_out[14], release_out[14]);
+            if (history_out[14] != HISTORY_DEPTH || release_out[14] != 4) begin
+                error($sformatf("consumer 14 holds %0d deliveries and %0d releases, expected 32 and 4", history_out[14],
+                                release_out[14]));
+            end
+            reg_expect(DELIVERY_NODE, 'h04E, 32, "HISTCNT of a list full at SHARE and RELSHR");
+            reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR with a list full at SHARE and RELSHR");
+
+            $display("cycle %0d: the next release for consumer 14 waits at its release share", cycle);
+            start_count = ordered_firsts[2];
+            streams[0].budget = 1;
+            waited = 0;
+            while (ordered_firsts[2] == start_count && waited < 200) begin
+                @(negedge clk);
+                waited++;
+            end
+            wait_cycles(40);
+            if (release_order.size() != 1 || release_out[14] != 4) begin
+                error($sformatf("%0d ordered entries waiting for release with %0d releases at consumer 14",
+                                release_order.size(), release_out[14]));
+            end else if (release_order[0].token_cycle < 0) begin
+                error("consumer 13 holds the token of the entry whose release should wait");
+            end
+            reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR with a release waiting at its release share");
+            hold[14] = 1'b0;
+            drain(2000);
 
             $display("cycle %0d: RELSHR of consumer 12 is 2 and consumer 12 stalls", cycle);
             streams.delete();

@@ -38,7 +38,7 @@
          if winner == SLICES:
              consumer, data = self.release_register
              self.release_register = None
-@@ -1340,9 +1346,52 @@
+@@ -1378,9 +1384,52 @@
      bench.expect(DELIVERY_NODE, 0x021, 0, "delivery ERROR while releases wait for their share")
      bench.held[12] = False
      bench.drain()

@@ -34,7 +34,7 @@
      input  wire        release_allowed,
      output wire        release_candidate,
      output wire [4:0]  grant,
-@@ -45,17 +46,23 @@
+@@ -47,17 +48,23 @@
      wire [4:0] masked;
      wire [4:0] first_masked;
      wire [4:0] first_any;

@@ -1,20 +1,24 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -121,9 +121,10 @@
+@@ -121,12 +121,13 @@
                     63, the consumer's slice stops while other slices carry on, and a
                     core reset clears the list.
  full_lists         Reorder credits run out, the reorder buffer fills from four slices    R5, R9, reorder credits
 -                   with a ROBSHR of 32 each, reorder credits move between slices while   moved under traffic
 -                   every slot is held (below), a history list fills from SHAREs that
--                   add up to 48, and a RELSHR of 2 holds releases back.
+-                   add up to 48, and a RELSHR of 2 holds releases back. Another list
 +                   with a ROBSHR of 32 each, reorder credits move between slices while   moved under traffic,
 +                   every slot is held (below), a history list fills from SHAREs that     releases ahead of slice
-+                   add up to 48, and a RELSHR of 2 holds releases back. Last, releases   output
-+                   against traffic from every slice with 113 slots held (below).
++                   add up to 48, and a RELSHR of 2 holds releases back. Another list     output
+                    fills from a SHARE of 28 and a RELSHR of 4, as configuration rule 3
+                    allows, and the next release must wait at its share with delivery
+-                   ERROR at 0.
++                   ERROR at 0. Last, releases against traffic from every slice with 113
++                   slots held (below).
  =================  ====================================================================  ==========================
  
  The runs mostly use queue indices and consumers of their own, all below
-@@ -253,6 +254,19 @@
+@@ -256,6 +257,19 @@
      must stay at 128 with delivery ERROR bit 2 set, and once the tokens
      return every ordered entry must be released once and in order.
  
@@ -34,7 +38,7 @@
  Release type (every run)
      The scoreboard checks the type field of every delivery, below.
  
-@@ -362,9 +376,12 @@
+@@ -365,9 +379,12 @@
  Each check added for the directed cases and the sweep was run once against a
  copy of the RTL or of the bench with a fault put in, and failed as shown,
  while the same copies without the fault passed. The faults live only in
@@ -50,7 +54,7 @@
  
  =============================  ======================================  ============  ==================================================
  Check                          Fault                                   Run           First error
-@@ -420,6 +437,14 @@
+@@ -426,6 +443,14 @@
                                 writes queue 23                                       8000 cycles (its drops lost their credits)
  Every ELIG row written         ELIG low row of queue 0 of slice 3      config        write node 5 0x080: response 0xc080 0x0000
                                 refuses writes
@@ -83,7 +87,7 @@
          end
          queue = data[135:128];
          entry_type = data[137:136];
-@@ -2621,10 +2623,79 @@
+@@ -2621,6 +2623,74 @@
              check_idle(4'b1000, 32'h4000_0000, 32'hC000_0000, 0);
          endtask
  
@@ -158,12 +162,7 @@
          task automatic run_full_lists();
              int start_count;
              int inflight;
-             int picked;
-+            int waited;
-             $display("cycle %0d: reorder credits of slice 1 run out", cycle);
-             core_slow();
-             configure_queue(1, 14, ORDERED, 0, 32, 32'h0000_0003, 8, 32'h0000_0001, 0, 511, 1);
-@@ -2762,7 +2833,60 @@
+@@ -2812,7 +2882,60 @@
              hold[12] = 1'b0;
              drain(2000);
              producer_budget = -1;

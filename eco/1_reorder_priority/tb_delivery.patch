@@ -39,7 +39,7 @@
          int   position;
          Entry head;
          Slot  waiting;
-@@ -510,6 +519,26 @@
+@@ -515,6 +524,26 @@
          if (reorder.size() > 0 && reorder[0].token_cycle < 0) begin
              waiting_slot_cycles++;
          end
@@ -66,7 +66,7 @@
  
          for (int step = 1; step <= SOURCES; step++) begin
              position = (last_winner + step) % SOURCES;
-@@ -1434,6 +1463,130 @@
+@@ -1439,6 +1468,130 @@
              expect_error("ERROR after the buffer drained");
              clear_error(7);
              expect_error("ERROR after clearing");
@@ -197,7 +197,7 @@
          endtask
  
          task automatic run_full_lists();
-@@ -1785,6 +1938,7 @@
+@@ -1831,6 +1984,7 @@
              say($sformatf("cycles with a source held by a full list %0d, by a full reorder buffer %0d",
                            held_list_cycles, held_reorder_cycles));
              say($sformatf("cycles with the oldest reorder slot waiting for its token %0d", waiting_slot_cycles));
@@ -207,7 +207,7 @@
              $finish;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -716,7 +716,11 @@
+@@ -722,7 +722,11 @@
  reorder_full  Slices 0 and 1 send 180 ordered entries to consumers 0 to 15, which hold their
                tokens, and slices 2 and 3 send 300 parallel and atomic entries to consumers
                16 to 31. The buffer must fill (ROBCNT 128, ERROR bit 2) while slices 2 and 3
@@ -220,7 +220,7 @@
  full_lists    For each group of eight consumers, 32 deliveries each with the tokens held,
                then a head for a full list in every slice and a release whose successor's list
                is full. ERROR bit 0 and HISTCNT 32 are read while the other consumers carry
-@@ -746,9 +750,10 @@
+@@ -753,9 +757,10 @@
  =================  ===========================================================================
  Merge              A slice's FIFO head is a candidate from the cycle after its push unless its
                     consumer's history list holds 32 entries or, if it is ordered, the reorder
@@ -234,7 +234,7 @@
  First delivery     The head of its slice's FIFO, whole, to its ``slice_cq``, with ``crd_*``
                     and ``fifo_credit`` in the same cycle
  Release            The oldest retired slot's entry with type 3, to its successor, with fewer
-@@ -791,6 +796,24 @@
+@@ -801,6 +806,24 @@
  ring reset           fall                                                          reset 3 ring cycles into a write
  ===================  ================================================  ==========  ==================================================
  

@@ -22,7 +22,7 @@
          if not history_matches(word, token):
              self.error |= 2
          source = word & 7
-@@ -1060,7 +1062,8 @@
+@@ -1072,7 +1074,8 @@
      bench.block.step(None, token_of(9, make_entry(0x40, 0, 77, 0, 0x5C, 0)))
      bench.expect(NODE_OF_SLICE[1], 0x122, 1, "DROPS after the enqueue at E3")
      bench.expect(NODE_OF_SLICE[1], 0x121, 1, "slice ERROR after the enqueue at E3")
@@ -32,7 +32,7 @@
      for node, address in ((DELIVERY_NODE, 0x048), (DELIVERY_NODE, 0x021), (DELIVERY_NODE, 0x00C), (NODE_OF_SLICE[0], 0x017),
                            (NODE_OF_SLICE[0], 0x0AE), (NODE_OF_SLICE[0], 0x108), (NODE_OF_SLICE[2], 0x057)):
          bench.expect(node, address, 0, "a register after a core reset")
-@@ -1098,8 +1101,7 @@
+@@ -1110,8 +1113,7 @@
      bench.expect(NODE_OF_SLICE[0], 0x122, 1, "DROPS after an enqueue to a disabled queue")
      bench.block.write(NODE_OF_SLICE[0], 0x121, 1)
      bench.block.write(NODE_OF_SLICE[0], 0x122, 0)
@@ -42,7 +42,28 @@
      bench.check_idle()
  
  
-@@ -1245,23 +1247,51 @@
+@@ -1249,6 +1251,20 @@
+     block.write(node, 0x122, 0)
+ 
+ 
++def push_with_token(bench, entry, token):
++    """Sends an entry for consumer 30 outside the producers' credits and a token in one step, so
++    that the token comes before the entry's delivery."""
++    events = bench.block.step(entry, token)
++    bench.board.enqueued(entry, events[0][2])
++    bench.raw_queues.add(queue_of(entry))
++    bench.cycle += 1
++    for event in events[1:]:
++        if event[0] != "tok":
++            bench._account(event)
++    if not any(event[0] == "dlv" and event[1] == 30 for event in events):
++        bench.board.fail("the entry did not reach consumer 30 in the step of the orphan token")
++
++
+ def scenario_orphan(bench):
+     bench.configure_queue(3, 13, PARALLEL, 0, 32, (30, 31), ports=(0,))
+     bench.set_share(3, 30, 8)
+@@ -1257,23 +1273,56 @@
      bench.drain()
      say("orphan: token for consumer 30 with nothing outstanding")
      bench.block.step(None, token_of(30, make_entry(0xCD, ATOMIC, 300, 0, 0xA7, 0)))
@@ -82,21 +103,26 @@
 +    bench.traffic.clear()
 +    bench.held[30] = True
 +    entry = make_entry(3 << 6 | 14, PARALLEL, 0, 2, 0, 1)
-+    events = bench.block.step(entry, token_of(30, make_entry(0x8E, PARALLEL, 5, 0, 0xC3, 0)))
-+    bench.board.enqueued(entry, events[0][2])
-+    bench.raw_queues.add(queue_of(entry))
-+    bench.cycle += 1
-+    for event in events[1:]:
-+        if event[0] != "tok":
-+            bench._account(event)
-+    if not any(event[0] == "dlv" and event[1] == 30 for event in events):
-+        bench.board.fail("the entry did not reach consumer 30 in the step of the orphan token")
++    push_with_token(bench, entry, token_of(30, make_entry(0x8E, PARALLEL, 5, 0, 0xC3, 0)))
 +    bench.expect(DELIVERY_NODE, 0x05E, 1, "HISTCNT after an orphan token met the push of its list")
 +    bench.expect(DELIVERY_NODE, 0x020, 1, "STATUS after an orphan token met the push of its list")
 +    bench.held[30] = False
 +    bench.drain()
 +    bench.expect(DELIVERY_NODE, 0x05E, 0, "HISTCNT after the token of the pushed delivery")
 +    bench.expect(DELIVERY_NODE, 0x021, 0, "delivery ERROR after the token of the pushed delivery")
++    say("orphan: orphan token with the fields of the delivery that follows it")
++    bench.block.write(DELIVERY_NODE, 0x020, 1)
++    bench.held[30] = True
++    entry = make_entry(3 << 6 | 14, PARALLEL, 0, 2, 0x5B, 2)
++    push_with_token(bench, entry, token_of(30, entry))
++    bench.expect(DELIVERY_NODE, 0x05E, 1, "HISTCNT after an orphan token one cycle before its delivery")
++    bench.expect(DELIVERY_NODE, 0x020, 1, "STATUS after an orphan token one cycle before its delivery")
++    bench.expect(DELIVERY_NODE, 0x021, 0, "delivery ERROR after an orphan token with the delivery's fields")
++    bench.held[30] = False
++    bench.drain()
++    bench.expect(DELIVERY_NODE, 0x05E, 0, "HISTCNT after the delivery's own token")
++    bench.expect(NODE_OF_SLICE[3], 0x15E, 0, "INFLT of consumer 30 in slice 3 after the delivery's own token")
++    bench.expect(DELIVERY_NODE, 0x021, 0, "delivery ERROR after the delivery's own token")
 +    say("orphan: a core reset clears STATUS")
      bench.core_reset()
 -    bench.expect(DELIVERY_NODE, 0x05E, 0, "HISTCNT after a core reset")

@@ -21,17 +21,17 @@
 -                   core reset clears the list.
 +orphan             Two orphan tokens, dropped with HISTCNT at 0 and STATUS bit 0 set,    R13, orphan completion
 +                   read and cleared over the ring, and traffic to both consumers
-+                   afterwards. Then an orphan token that meets the push of a delivery
-+                   to its consumer (below), STATUS at E3 of a ring reset, and STATUS
-+                   right after a core reset with tokens driven in it.
++                   afterwards. Then orphan tokens two cycles and one cycle before a
++                   delivery to their consumer (below), STATUS at E3 of a ring reset,
++                   and STATUS right after a core reset with tokens driven in it.
  full_lists         Reorder credits run out, the reorder buffer fills from four slices    R5, R9, reorder credits
                     with a ROBSHR of 32 each, reorder credits move between slices while   moved under traffic,
                     every slot is held (below), a history list fills from SHAREs that     releases ahead of slice
-@@ -267,6 +270,16 @@
+@@ -270,6 +273,21 @@
      four releases with 95 to 92 held must leave at least nine first
      deliveries between them.
  
-+Orphan token that meets a push (``orphan``)
++Orphan tokens just before a delivery (``orphan``)
 +    A lone entry of queue 14 of slice 3 is delivered to consumer 30, and
 +    its latency from the enqueue is measured. A second lone entry is sent
 +    with consumer 30 holding its tokens, and an orphan token for consumer
@@ -39,12 +39,17 @@
 +    is registered in the cycle in which the merge pushes the list. The
 +    delivery must come at the measured latency, HISTCNT must then read 1
 +    and STATUS bit 0 must be set, and once the token of the delivery is
-+    back HISTCNT must read 0 with delivery ERROR at 0.
++    back HISTCNT must read 0 with delivery ERROR at 0. With STATUS cleared,
++    a third lone entry follows with an orphan token one cycle before its
++    delivery, which carries that entry's queue, type, flow and user and is
++    registered in the cycle in which the history entry is written. The
++    same reads must follow, and the slice's INFLT of consumer 30 must read
++    0 once the delivery's own token is back.
 +
  Release type (every run)
      The scoreboard checks the type field of every delivery, below.
  
-@@ -445,13 +458,23 @@
+@@ -451,13 +469,26 @@
  held                                                                                 after the one before, not 2
  Slices take turns between      a release that wins by priority moves   full_lists    slices 0111 (3 down to 0) took the cycles between
  releases                       the round-robin pointer                               releases with more than 96 slots held, not all four
@@ -52,6 +57,9 @@
 +                               frozen RTL)                                           reads 0x003f, expected 0x0000
 +Orphan token against a push    a list pops on a token that meets a     orphan        HISTCNT after an orphan token met the push of its
 +                               push to it                                            list (node 3 0x05e) reads 0x0000, expected 0x0001
++Orphan token one cycle before  a token counts an entry that is not     orphan        HISTCNT after an orphan token one cycle before its
++a delivery                     yet written                                           delivery (node 3 0x05e) reads 0x0000, expected
++                                                                                     0x0001
 +STATUS cleared by a core       STATUS has no reset                     orphan        STATUS read right after E3 of a core reset (node
 +reset                                                                                3 0x020) reads 0x0001, expected 0x0000
 +STATUS bit 0 cleared by a 1    any write to STATUS clears the bit      orphan        STATUS after a write of 0 to bit 0 (node 3 0x020)
@@ -130,16 +138,19 @@
          endtask
  
          task automatic run_ring_reset();
-@@ -2566,6 +2571,8 @@
+@@ -2565,7 +2570,10 @@
+         endtask
  
          task automatic run_orphan();
-             int start_count;
-+            int sent;
-+            int latency;
+-            int start_count;
++            int           start_count;
++            int           sent;
++            int           latency;
++            logic [159:0] data;
              core_slow();
              configure_queue(3, 13, PARALLEL, 0, 32, 32'hC000_0000, 0, 32'h0000_0001, 0, 511, 1);
              set_share(3, 30, 8);
-@@ -2580,37 +2587,88 @@
+@@ -2580,37 +2588,116 @@
              $display("cycle %0d: token for consumer 30 with nothing outstanding", cycle);
              raw_tokens.push_back({8'hA7, 9'd300, 2'd1, 8'hCD, 5'd30});
              wait_cycles(20);
@@ -221,17 +232,45 @@
 +            reg_expect(DELIVERY_NODE, 'h05E, 0, "HISTCNT after the token of the pushed delivery");
 +            reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after the token of the pushed delivery");
 +
++            // A token one cycle before the delivery is registered in the cycle in which the history entry
++            // is written, after the list has counted it. It carries the fields of that delivery and must
++            // still be dropped.
++            $display("cycle %0d: orphan token with the fields of a delivery, one cycle before it", cycle);
++            reg_write(DELIVERY_NODE, 'h020, 1);
++            reg_expect(DELIVERY_NODE, 'h020, 0, "STATUS after its clear");
++            hold[30] = 1'b1;
++            start_count = delivered_to[30];
++            data = make_entry(3 * 64 + 14, PARALLEL, 0, 2);
++            send_raw(data, 1'b1);
++            wait_sent();
++            sent = raw_sent_cycle;
++            timed_token = {data[159:152], data[146:138], data[137:136], data[135:128], 5'd30};
++            timed_token_cycle = sent + latency - 1;
++            wait_delivered(30, start_count, 1, 100);
++            if (owed[30].size() != 1 || owed[30][0].cycle != sent + latency) begin
++                error("the third lone entry was not delivered at the latency of the first, so the token missed its cycle");
+             end
+-            reg_expect(DELIVERY_NODE, 'h021, 1, "delivery ERROR with a consumer held by an orphan token");
+-            reg_expect(DELIVERY_NODE, 'h05E, 63, "HISTCNT of the held consumer");
++            wait_cycles(10);
++            reg_expect(DELIVERY_NODE, 'h05E, 1, "HISTCNT after an orphan token one cycle before its delivery");
++            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS after an orphan token one cycle before its delivery");
++            reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after an orphan token with the delivery's fields");
++            hold[30] = 1'b0;
++            drain(100);
++            reg_expect(DELIVERY_NODE, 'h05E, 0, "HISTCNT after the delivery's own token");
++            reg_expect(node_of(3), 'h15E, 0, "INFLT of consumer 30 in slice 3 after the delivery's own token");
++            reg_expect(DELIVERY_NODE, 'h021, 0, "delivery ERROR after the delivery's own token");
+ 
+-            $display("cycle %0d: core reset clears the held list", cycle);
 +            // STATUS is a core register, so a ring reset keeps it
 +            $display("cycle %0d: ring reset with STATUS bit 0 set", cycle);
 +            ring_reset_request = 6;
 +            while (!ring_reset_acted) begin
 +                @(negedge ring_clk);
-             end
--            reg_expect(DELIVERY_NODE, 'h021, 1, "delivery ERROR with a consumer held by an orphan token");
--            reg_expect(DELIVERY_NODE, 'h05E, 63, "HISTCNT of the held consumer");
++            end
 +            reg_expect(DELIVERY_NODE, 'h020, 1, "STATUS read at E3 of a ring reset");
- 
--            $display("cycle %0d: core reset clears the held list", cycle);
++
 +            // Tokens driven through a core reset are ignored, so STATUS reads 0 after it
 +            $display("cycle %0d: core reset with STATUS bit 0 set and tokens driven in reset", cycle);
 +            reset_noise = 1'b1;
@@ -245,7 +284,7 @@
              configure_queue(3, 14, PARALLEL, 32, 16, 32'h4000_0000, 0, 32'h0000_0002, 0, 511, 1);
              set_share(3, 30, 8);
              start_count = delivered_to[30];
-@@ -2621,6 +2679,7 @@
+@@ -2621,6 +2708,7 @@
                  error("consumer 30 took no delivery after the core reset");
              end
              check_idle(4'b1000, 32'h4000_0000, 32'hC000_0000, 0);
@@ -253,7 +292,7 @@
          endtask
  
          // Checks the merge order of the logged deliveries once the held ordered entries' tokens are
-@@ -2906,7 +2965,6 @@
+@@ -2955,7 +3043,6 @@
          for (int c = 0; c < consumer_count; c++) begin
              delay[c] = 4;
              hold[c] = 1'b0;

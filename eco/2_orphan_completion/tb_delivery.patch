@@ -1,18 +1,21 @@
 --- a/tb/camas_delivery_tb.sv
 +++ b/tb/camas_delivery_tb.sv
-@@ -162,6 +162,11 @@
+@@ -162,6 +162,14 @@
      int          release_delay_max = 20;
      logic [31:0] injected [$];
  
 +    // Orphan tokens timed to the next push for a consumer or to E3 of the next core reset
 +    int          orphan_at_push = -1;
++    int          orphan_push_delay = 0;
 +    int          orphan_push_cycle = -1;
++    logic [31:0] orphan_due = 32'd0;
++    int          orphan_due_cycle = -1;
 +    int          orphan_at_reset = -1;
 +
      // Expected state of the partition
      Entry  history [CONSUMERS][$];
      int    occupancy [CONSUMERS];
-@@ -196,6 +201,11 @@
+@@ -196,6 +204,11 @@
      bit [2:0] error_may = 3'd0;
      bit [2:0] error_clearing = 3'd0;
  
@@ -24,7 +27,7 @@
      // Run figures
      int    deliveries = 0;
      int    releases = 0;
-@@ -284,6 +294,13 @@
+@@ -284,6 +297,13 @@
              && fold(token[14:13], token[31:24]) == fold(entry.data[137:136], entry.data[159:152]);
      endfunction
  
@@ -38,10 +41,14 @@
      function automatic Entry make_offer(input int slice_number, input int entry_type, input int consumer,
                                          input int successor);
          Entry        entry;
-@@ -358,6 +375,10 @@
+@@ -358,6 +378,14 @@
          // Drive the slices and consumers, with noise during the reset
          if (now > core_reset_last + 1) begin
              drive_slices(now);
++            if (now == orphan_due_cycle) begin
++                injected.push_front(orphan_due);
++                orphan_due_cycle = -1;
++            end
 +            if (now == core_reset_last + 2 && orphan_at_reset >= 0) begin
 +                injected.push_front(orphan_token(orphan_at_reset));
 +                orphan_at_reset = -1;
@@ -49,7 +56,7 @@
              drive_tokens(now);
          end else if (now > core_reset_first) begin
              slice_valid = 4'($urandom);
-@@ -421,6 +442,8 @@
+@@ -421,6 +449,8 @@
          last_crd_queue = 8'd0;
          error_must = 3'd0;
          error_may = 3'd0;
@@ -58,22 +65,23 @@
      endtask
  
      task automatic observe(input int now);
-@@ -715,6 +738,14 @@
+@@ -720,6 +750,15 @@
                  slice_cq[5*s +: 5] = entry.consumer[4:0];
                  slice_successor[5*s +: 5] = entry.successor[4:0];
                  slice_data[160*s +: 160] = entry.data;
 +
-+                // Send the timed orphan token with the push. It is registered in the
-+                // entry's first merge cycle, before the list counts the entry.
++                // Time the orphan token from the push, with the entry's own fields. The
++                // entry is granted in the next cycle and delivered in the one after.
 +                if (entry.consumer == orphan_at_push) begin
-+                    injected.push_front(orphan_token(orphan_at_push));
++                    orphan_due = token_of(entry);
++                    orphan_due_cycle = now + orphan_push_delay;
 +                    orphan_at_push = -1;
 +                    orphan_push_cycle = now;
 +                end
              end else begin
                  slice_cq[5*s +: 5] = 5'($urandom);
                  slice_successor[5*s +: 5] = 5'($urandom);
-@@ -766,7 +797,7 @@
+@@ -771,7 +810,7 @@
          consumer = int'(token[4:0]);
          tokens++;
          if (history[consumer].size() == 0) begin
@@ -82,7 +90,7 @@
              return;
          end
          pop_cycle.push_back(now);
-@@ -790,10 +821,13 @@
+@@ -795,10 +834,13 @@
          end
      endtask
  
@@ -100,7 +108,7 @@
          orphans++;
      endtask
  
-@@ -1163,17 +1197,36 @@
+@@ -1168,17 +1210,36 @@
              end
          endtask
  
@@ -144,9 +152,35 @@
              cycles(8);
          endtask
  
-@@ -1696,8 +1749,12 @@
+@@ -1741,9 +1802,38 @@
+             reg_expect(ADDR_ERROR, 0, "ERROR after writing 0x2");
          endtask
  
++        // An orphan token with the fields of the next entry for its consumer, sent
++        // the given number of cycles before that entry is on dlv_valid
++        task automatic orphan_before_delivery(input int consumer, input int lead);
++            string ahead;
++            ahead = lead == 1 ? "one cycle before" : "two cycles before";
++            say($sformatf("orphan token %s a delivery to its consumer", ahead));
++            clear_status();
++            hold[consumer] = 1'b1;
++            orphan_at_push = consumer;
++            orphan_push_delay = 2 - lead;
++            offer(3, PARALLEL, consumer, 0);
++            wait_offered(100, "the entry for the orphan token");
++            cycles(10);
++            if (history[consumer].size() != 1 || history[consumer][0].cycle != orphan_push_cycle + 2) begin
++                fail($sformatf("the entry pushed in cycle %0d was not delivered 2 cycles later", orphan_push_cycle));
++            end
++            expect_histcnt(consumer);
++            expect_status($sformatf("STATUS after an orphan token %s a delivery", ahead));
++            expect_error($sformatf("ERROR after an orphan token %s a delivery", ahead));
++            hold[consumer] = 1'b0;
++            drain(1000, "the delivery after the orphan token");
++            reg_expect(ADDR_HISTCNT + consumer, 0, "HISTCNT after the token of the delivery");
++            expect_error("ERROR after the token of the delivery");
++        endtask
++
          task automatic run_orphan();
 -            int consumer;
 -            int other;
@@ -159,7 +193,7 @@
  
              share_all(4);
              delays(1, 10, 1, 10);
-@@ -1715,7 +1772,7 @@
+@@ -1761,7 +1851,7 @@
              check_orphan_state(consumer);
              expect_error("ERROR after an orphan token");
  
@@ -168,7 +202,7 @@
              offer(0, PARALLEL, consumer, 0);
              for (int i = 0; i < 3; i++) begin
                  offer(0, PARALLEL, other, 0);
-@@ -1723,22 +1780,69 @@
+@@ -1769,22 +1859,56 @@
              for (int i = 0; i < 60; i++) begin
                  offer(1 + i % 3, i % 4 == 3 ? ORDERED : PARALLEL, (other + i % 8) % CONSUMERS, other);
              end
@@ -176,6 +210,12 @@
 -            cycles(100);
 -            if (!error_must[0]) begin
 -                fail($sformatf("no source was seen held for consumer %0d", consumer));
+-            end
+-            expect_error("ERROR with an orphaned consumer");
+-
+-            say("second orphan token");
+-            send_orphan(consumer);
+-            check_orphan_state(consumer);
 +            drain(3000, "traffic after an orphan token");
 +            expect_error("ERROR after traffic to the consumer of an orphan token");
 +            expect_status("STATUS after traffic");
@@ -183,35 +223,18 @@
 +            say("second orphan token while STATUS bit 0 is set");
 +            send_orphan(other);
 +            check_orphan_state(other);
-+            expect_error("ERROR after a second orphan token");
-+
+             expect_error("ERROR after a second orphan token");
+ 
+-            say("a core reset clears the orphaned list");
 +            say("STATUS bit 0 clears only where a 1 is written");
 +            reg_write(ADDR_STATUS, 16'hFFFE);
 +            expect_status("STATUS after writing 0xFFFE");
 +            clear_status();
 +            expect_status("STATUS after writing 0x1");
 +
-+            say("orphan token registered in the grant cycle of a delivery to its consumer");
-+            hold[consumer] = 1'b1;
-+            orphan_at_push = consumer;
-+            offer(3, PARALLEL, consumer, 0);
-+            wait_offered(100, "the entry for the orphan token");
-+            cycles(10);
-+            if (history[consumer].size() != 1 || history[consumer][0].cycle != orphan_push_cycle + 2) begin
-+                fail($sformatf("the entry pushed in cycle %0d was not delivered 2 cycles later", orphan_push_cycle));
-             end
--            expect_error("ERROR with an orphaned consumer");
-+            expect_histcnt(consumer);
-+            expect_status("STATUS after an orphan token that met a push");
-+            hold[consumer] = 1'b0;
-+            drain(1000, "the delivery behind the orphan token");
-+            reg_expect(ADDR_HISTCNT + consumer, 0, "HISTCNT after the token of the pushed delivery");
-+            expect_error("ERROR after the token of the pushed delivery");
- 
--            say("second orphan token");
--            send_orphan(consumer);
--            check_orphan_state(consumer);
--            expect_error("ERROR after a second orphan token");
++            orphan_before_delivery(consumer, 2);
++            orphan_before_delivery(consumer, 1);
++
 +            // The read at E3 is the first flit that the node takes
 +            say("STATUS, still set, read in the first ring cycle after a ring reset");
 +            ring_reset_request = 2;
@@ -226,8 +249,7 @@
 +                               ring_sent, ring_reset_last + 2, answered, header, value));
 +            end
 +            ring_cycles(4);
- 
--            say("a core reset clears the orphaned list");
++
 +            say("STATUS read right after a core reset with tokens driven in it");
              reset_core(6);
 +            reg_expect(ADDR_STATUS, 0, "STATUS right after a core reset");
@@ -248,7 +270,7 @@
              share_all(4);
              traffic(120, 20, 0, CONSUMERS - 1, 4'hF);
              for (int i = 0; i < 8; i++) begin
-@@ -1930,6 +2034,7 @@
+@@ -1976,6 +2100,7 @@
              end
              drain(20000, "the run");
              expect_error("ERROR at the end of the run");
@@ -258,7 +280,7 @@
              $display("FIGURE cycles %0d", cycle);
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -752,9 +752,13 @@
+@@ -767,9 +767,14 @@
                deliveries, ordered first deliveries and releases. Each sets ERROR bit 1 and
                still completes its delivery. A write of 0x5 to ERROR must leave bit 1 set.
  orphan        A consumer uses all 32 places of its list and then gets an orphan token, which
@@ -267,25 +289,27 @@
 -              mismatch, and a core reset clears the list.
 +              leaves HISTCNT at 0 and sets STATUS bit 0. The consumer then takes traffic with
 +              ERROR at 0, another consumer gets a second orphan token while the bit is set,
-+              and a write of 0xFFFE leaves the bit set where a write of 0x1 clears it. Then an
-+              orphan token is registered in the grant cycle of a delivery to its consumer,
-+              whose HISTCNT must then read 1. STATUS is read at E3 of a ring reset (set) and
-+              right after a core reset with tokens driven in it (clear), and an orphan token
-+              at E3 of a core reset must set it.
++              and a write of 0xFFFE leaves the bit set where a write of 0x1 clears it. Then
++              orphan tokens with the fields of the next delivery to their consumer come two
++              cycles and one cycle before it, and HISTCNT must read 1 after each delivery.
++              STATUS is read at E3 of a ring reset (set) and right after a core reset with
++              tokens driven in it (clear), and an orphan token at E3 of a core reset must
++              set it.
  core_reset    Three core resets of 2 to 20 cycles, each while every slice FIFO holds a head
                and a release waits, with noise on every core input, then the registers read
                at their reset values. A write during a 2,000-cycle core reset gets an error
-@@ -783,7 +787,8 @@
+@@ -798,14 +803,17 @@
                     than RELSHR releases in flight, where a release token counts from 3 cycles
                     after it
  History lists      HISTCNT counts each delivery from the cycle after its grant and each token
 -                   from 2 cycles after it, modulo 64. No consumer has more than 32 deliveries
-+                   from 2 cycles after it. A token whose list holds no entry in the cycle after
-+                   its ``cmp_valid`` is dropped. No consumer has more than 32 deliveries
-                    outstanding
+-                   outstanding
++                   from 2 cycles after it. A token is dropped if no delivery to its consumer is
++                   outstanding, that is none was on ``dlv_valid`` up to the token's cycle on
++                   ``cmp_valid``. No consumer has more than 32 deliveries outstanding
  Completion         ``rel_valid`` of the source slice and ``rel_cq`` 3 cycles after each token
                     that completes a slice's entry, and at no other time
-@@ -791,6 +796,8 @@
+ Reorder buffer     One ``rob_credit`` of the owner for the oldest slot, at least 4 cycles after
                     its token and only once the release before it has left
  ERROR              Every bit whose event surely happened since the last clearing write is set,
                     and no bit whose event cannot have happened
@@ -294,7 +318,7 @@
  Idle outputs       ``dlv_*`` and ``crd_*`` data keep their value while their valid is 0, and
                     every output reads 0 from the second cycle of a core reset
  Ring               One response per request within 11 ring cycles at the functional core
-@@ -810,8 +817,6 @@
+@@ -825,8 +833,6 @@
  Reorder done bits    slot 77 always done                               ordered     slot 77 of slice 1 retired before its token
  Release count        a release and a release completion of consumer    ordered     merge passed over source 4 (winner -1, last
                       17 in one cycle count up                                      winner 4)
@@ -303,7 +327,7 @@
  RELSHR reset         RELSHR of consumer 9 resets to 4                  registers   RELSHR after reset (0x009) reads 0x0004
  Credit port          ``crd_port`` taken one bit low                    merge       credit 1 port 9 queue 0x14, expected port 20
  History fold         fold leaves out user bits 3:0                     tokens      ERROR after correct tokens reads 0x0002
-@@ -835,6 +840,14 @@
+@@ -853,6 +859,16 @@
                                                                                    reorder slots held
  Last winner kept   a release that wins by priority moves the        reorder_full  merge passed over source 1 (winner 0, last
                     round-robin pointer                                            winner 0)
@@ -311,6 +335,8 @@
 +                                                                                  0x003f, expected 0x0000
 +Orphan meets push  a token registered in the grant cycle of a       orphan        HISTCNT of consumer 18 reads 0, expected 1
 +                   delivery to its empty list pops it
++Orphan one cycle   a token counts an entry that is not yet written  orphan        HISTCNT of consumer 18 reads 0, expected 1
++before delivery
 +STATUS reset       STATUS has no reset                              orphan        STATUS right after a core reset (0x020) reads
 +                                                                                  0x0001, expected 0x0000
 +STATUS clear       any write to STATUS clears bit 0                 orphan        STATUS after writing 0xFFFE: STATUS reads
@@ -318,7 +344,7 @@
  =================  ===============================================  ============  =================================================
  
  With this bench alone, ``--only mutants`` catches 30 of 30 and 20 of 20 of
-@@ -845,11 +858,14 @@
+@@ -863,11 +879,12 @@
  of consumer 21 on the falling edge, which moves a write by half a cycle.
  
  The delivery bench leaves out shift mode and ``scan_out``, the cycle in
@@ -333,10 +359,8 @@
 +which a register write takes effect, an error event or orphan token in the
 +cycle of its clearing write, a STATUS read in the cycle in which an orphan
 +token sets bit 0, and a flit that reaches the node behind its own response,
-+which needs a second request before the first one's response. The bench
-+tells an orphan token from the deliveries that it has seen, so it sends one
-+only where no delivery to its consumer is granted in the token's
-+``cmp_valid`` cycle. ``rel_cq`` is checked only while ``rel_valid`` is 1.
++which needs a second request before the first one's response. ``rel_cq``
++is checked only while ``rel_valid`` is 1.
 +With the core clock at 10 ns the interface leaves the first response after a
 +ring reset open, so the run checks only that it comes and then reads the
 +register again. A ring reset two ring cycles into a write of RELSHR gives
