@@ -10,7 +10,7 @@ IR_PARTITIONS ?= build/signoff/camas_slice/report.json build/signoff/camas_deliv
 CASES_PLACED ?= $(BUILD_ROOT)/camas_delivery/3_3_detail_place.odb
 CASES_FLOORPLAN ?= $(BUILD_ROOT)/camas_delivery/2_1_floorplan.odb
 
-.PHONY: check-targets check-ir four-state flat-timing clock-report check-cases own-checks
+.PHONY: check-targets check-ir four-state flat-timing clock-report scan-shift check-cases own-checks
 
 # Cells, SLVT share, utilization, supply pins, channels, top pins and signal layers
 check-targets:
@@ -43,6 +43,29 @@ clock-report:
 	done; \
 	exit $$status
 
+# Scan shift through every chain of each level's final netlist. The top is
+# shifted linked with the partitions' final netlists, so its chains are
+# checked through theirs.
+SHIFT_NETLISTS_camas_slice := $(BUILD_ROOT)/camas_slice/final.v
+SHIFT_NETLISTS_camas_delivery := $(BUILD_ROOT)/camas_delivery/final.v
+SHIFT_NETLISTS_camas_evs := $(BUILD_ROOT)/camas_evs/final.v \
+    $(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/final.v)
+SHIFT_BLOCKS_camas_evs := $(foreach partition,$(PARTITIONS),$(BUILD_ROOT)/$(partition)/scan_chains.txt)
+SHIFT_JOBS ?= 2
+SHIFT_TIMEOUT ?= 3600
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS))
+scan-shift:
+	$(MAKE) --no-print-directory --output-sync=target -k -j $(SHIFT_JOBS) $(addprefix scan-shift-,$(LEVELS))
+
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	@echo "== $*: scan shift"
+	@mkdir -p $(CHECKS)/scan_shift
+	python3 scripts/scan_shift.py $(addprefix --netlist ,$(SHIFT_NETLISTS_$*)) --chains $(BUILD_ROOT)/$*/scan_chains.txt \
+	    $(addprefix --block ,$(SHIFT_BLOCKS_$*)) --timeout $(SHIFT_TIMEOUT) --work $(CHECKS)/scan_shift/$* \
+	    > $(CHECKS)/scan_shift/$*.log 2>&1 || { tail -20 $(CHECKS)/scan_shift/$*.log; exit 1; }
+	@grep -E "^(Chain |Scan flops|SCAN SHIFT)" $(CHECKS)/scan_shift/$*.log
+
 # Every own check on its good and bad inputs
 check-cases:
 	scripts/check_cases.sh $(CHECKS)/cases $(CASES_PLACED) $(CASES_FLOORPLAN)
@@ -50,7 +73,7 @@ check-cases:
 # Each part runs to its end, and the target fails if any did
 own-checks:
 	status=0; \
-	for target in check-targets check-ir four-state flat-timing clock-report; do \
+	for target in check-targets check-ir four-state flat-timing clock-report scan-shift; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

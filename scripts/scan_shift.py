@@ -110,19 +110,73 @@ def module_ports(netlists, module):
 def netlist_cells(netlists):
     defined = set()
     used = {}
+    scan_flops = {}
+    module = None
     instance = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)")
     for path in netlists:
         with open(path) as handle:
             for line in handle:
                 match = re.match(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_]*)", line)
                 if match:
-                    defined.add(match.group(1))
+                    module = match.group(1)
+                    defined.add(module)
+                    scan_flops.setdefault(module, 0)
                     continue
                 match = instance.match(line)
                 if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
                     connected = "(" in match.group(3) or match.group(3).strip() != ");"
                     used[match.group(1)] = used.get(match.group(1), False) or connected
-    return defined, used
+                    if match.group(1).startswith("SDFH") and module is not None:
+                        scan_flops[module] += 1
+    return defined, used, scan_flops
+
+
+def rename_clashes(netlists, work):
+    # Rename every instance that shares its name with a net of its module.
+    # The clock tree stage names a pad buffer and its output net alike, and
+    # Verilog keeps both in one name space, so Icarus refuses the netlist.
+    declaration = re.compile(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*;")
+    instance = re.compile(r"^(\s*[A-Za-z_][A-Za-z0-9_]*\s+)(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(\s*\(.*)$")
+    copies = []
+    renamed = 0
+    for number, path in enumerate(netlists):
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+
+        # Collect each module's nets
+        nets = {}
+        module = None
+        for line in lines:
+            match = re.match(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_]*)", line)
+            if match:
+                module = match.group(1)
+                nets[module] = set()
+                continue
+            match = declaration.match(line)
+            if match and module is not None:
+                nets[module].add(match.group(1))
+
+        # Rewrite the clashing instance names
+        module = None
+        for position, line in enumerate(lines):
+            match = re.match(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_]*)", line)
+            if match:
+                module = match.group(1)
+                continue
+            match = instance.match(line)
+            if (match and module is not None and match.group(2) in nets[module]
+                    and not declaration.match(line) and not line.lstrip().startswith("assign")):
+                replacement = match.group(2) + "_cell"
+                while replacement in nets[module]:
+                    replacement += "_"
+                lines[position] = match.group(1) + replacement + match.group(3)
+                renamed += 1
+
+        copy = os.path.join(work, f"netlist_{number}.v")
+        with open(copy, "w") as handle:
+            handle.write("\n".join(lines))
+        copies.append(copy)
+    return copies, renamed
 
 
 def liberty_files(flow_home, flavors):
@@ -272,6 +326,46 @@ endmodule
 """)
 
 
+def draw_pattern(width, cycles, head, seed):
+    # Draw random bits for the first cycles of each chain and zeros after
+    # them. The longest chain shows only the random head at its output, and
+    # the quiet tail keeps the logic behind the flops still, which halves the
+    # simulation time of a partition.
+    generator = random.Random(seed)
+    columns = []
+    for _ in range(width):
+        bits = [0]
+        while len(set(bits)) < 2:
+            bits = [generator.getrandbits(1) for _ in range(head)]
+        columns.append(bits + [0] * (cycles - head))
+    return [[columns[width - 1 - position][cycle] for position in range(width)] for cycle in range(cycles)]
+
+
+def check_pattern(chains, stimulus, width):
+    # Make sure each chain's expected stream differs from that of a stuck
+    # chain and of a chain up to its whole head shorter or longer
+    cycles = len(stimulus)
+    weakest = cycles
+    for index, chain in sorted(chains.items()):
+        column = [row[width - 1 - index] for row in stimulus]
+        length = chain["length"]
+        seen = cycles - length
+        if seen < 2 or len(set(column[:seen])) < 2:
+            raise ShiftError(f"the pattern cannot tell chain {index} from a stuck one")
+        for shift in range(1, seen):
+            longer = any(column[position] != column[position - shift] for position in range(shift, seen))
+            shorter = any(column[position] != column[position + shift]
+                          for position in range(min(seen, cycles - shift)))
+            if not (longer and shorter):
+                weakest = min(weakest, shift)
+                break
+        else:
+            weakest = min(weakest, seen)
+    if weakest < 2:
+        raise ShiftError("the pattern cannot tell a chain from one that is a flop shorter or longer")
+    return weakest
+
+
 def check_response(work, chains, stimulus, width):
     path = os.path.join(work, "response.txt")
     if not os.path.isfile(path):
@@ -311,11 +405,14 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="chain list of a partition, for the top")
     parser.add_argument("--work", required=True, help="folder for the bench, models and results")
     parser.add_argument("--enable", default="scan_en")
-    parser.add_argument("--extra", type=int, default=200, help="cycles shifted beyond the longest chain")
+    parser.add_argument("--extra", type=int, default=200,
+                        help="cycles shifted beyond the longest chain, and random bits at the head of each chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=7200, help="seconds allowed for the simulation")
     args = parser.parse_args()
 
+    started = time.time()
+    level = args.chains
     try:
         flow_home = os.environ.get("FLOW_HOME")
         if not flow_home:
@@ -323,18 +420,21 @@ def main():
         for tool in ("yosys", "iverilog", "vvp"):
             if shutil.which(tool) is None:
                 raise ShiftError(f"{tool} is not installed")
-        for path in args.netlist + list(MACRO_MODELS):
-            if not os.path.isfile(path):
-                raise ShiftError(f"no file {path}")
+        missing = [path for path in args.netlist + [args.chains] + args.block + list(MACRO_MODELS)
+                   if not os.path.isfile(path)]
+        if missing:
+            raise ShiftError(f"no file {', '.join(missing)}")
+        if args.extra < 2:
+            raise ShiftError("--extra must be at least 2")
         os.makedirs(args.work, exist_ok=True)
 
         # Read the chain lists, the partitions' first
         blocks = {}
         for path in args.block:
-            level, block_chains = parse_chain_list(path)
+            block_level, block_chains = parse_chain_list(path)
             resolve_lengths(block_chains, {})
-            blocks[level] = block_chains
-            say(f"Chain list of {level}: {len(block_chains)} chains from {path}")
+            blocks[block_level] = block_chains
+            say(f"Chain list of {block_level}: {len(block_chains)} chains from {path}")
         level, chains = parse_chain_list(args.chains)
         resolve_lengths(chains, blocks)
         say(f"Chain list of {level}: {len(chains)} chains from {args.chains}")
@@ -356,24 +456,42 @@ def main():
             say(f"  chain {index:2d} on {chain['clock']}: {chain['length']} flops, "
                 f"{chain['flops']} of them {level}'s own, inversion {chain['inversion_total']}")
 
+        # Hold every module's scan flops to its chain list, since a flop off
+        # every chain would shift nothing wrong
+        defined, used, scan_flops = netlist_cells(args.netlist)
+        listed = {level: sum(chain["flops"] for chain in chains.values())}
+        for master, block_chains in blocks.items():
+            listed[master] = sum(chain["flops"] for chain in block_chains.values())
+        for module, count in listed.items():
+            if module not in defined:
+                raise ShiftError(f"no netlist defines {module}")
+            if scan_flops[module] != count:
+                raise ShiftError(f"{module} has {scan_flops[module]} scan flops in its netlist, "
+                                 f"{count} in its chain list")
+            say(f"Scan flops of {module}: {count} in the netlist and on the chains")
+
         # Build a model for every cell of the netlists
-        defined, used = netlist_cells(args.netlist)
         models = build_models(args.work, flow_home, used, defined)
 
-        # Draw the pattern, one random bit a chain and cycle
+        # Draw the pattern and prove it can tell a wrong chain
         cycles = max(chain["length"] for chain in chains.values()) + args.extra
-        generator = random.Random(args.seed)
-        stimulus = ["".join(str(generator.getrandbits(1)) for _ in range(width)) for _ in range(cycles)]
+        stimulus = draw_pattern(width, cycles, args.extra, args.seed)
+        weakest = check_pattern(chains, stimulus, width)
+        say(f"Pattern: {cycles} cycles, random for the first {args.extra} of each chain, then zeros, "
+            f"which tells every chain from a stuck or inverted one and from one 1 to {weakest - 1} "
+            f"flops shorter or longer")
         with open(os.path.join(args.work, "stimulus.txt"), "w") as handle:
-            handle.write("\n".join(stimulus) + "\n")
-        stimulus = [[int(bit) for bit in line] for line in stimulus]
+            handle.write("\n".join("".join(str(bit) for bit in row) for row in stimulus) + "\n")
         bench = os.path.join(args.work, "scan_shift_tb.v")
         write_bench(bench, level, ports, chains, args.enable, width, cycles)
 
         # Compile and shift with scan_en held at 1
+        # Compile copies of the netlists with legal names
+        netlists, renamed = rename_clashes(args.netlist, args.work)
+        say(f"Instances renamed apart from a net of the same name: {renamed}")
         say(f"Compiling {len(args.netlist)} netlists with Icarus Verilog")
         program = os.path.join(args.work, "scan_shift.vvp")
-        sources = [bench] + models + list(MACRO_MODELS) + args.netlist
+        sources = [bench] + models + list(MACRO_MODELS) + netlists
         run(["iverilog", "-g2012", "-o", program, "-s", "scan_shift_tb"] + sources, "iverilog")
         say(f"Shifting {cycles} cycles")
         start = time.time()
@@ -389,9 +507,11 @@ def main():
         if failures:
             raise ShiftError(f"chains {failures} did not shift the pattern")
     except (ShiftError, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
-        say(f"SCAN SHIFT FAIL: {error}")
+        say(f"SCAN SHIFT FAIL: {level}: {error}")
         return 1
-    say(f"SCAN SHIFT PASS: {len(chains)} chains of {level}")
+    lengths = ", ".join(str(chains[index]["length"]) for index in sorted(chains))
+    say(f"SCAN SHIFT PASS: {len(chains)} chains of {level} (lengths {lengths}), "
+        f"{cycles} cycles, {time.time() - started:.0f} s")
     return 0
 
 
