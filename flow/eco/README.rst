@@ -82,19 +82,37 @@ by its name. Registers keep their names across the netlists, so the leaves
 agree.
 
 An endpoint is a register's data pin, a clock gate or macro input, or an
-output port. An endpoint whose database signature differs from the changed
-netlist's is changed, and the cones of the other endpoints are protected.
+output port. The stage first proves every endpoint of the start database
+against the revision's synthesized netlist (``synth.v``, listed as
+``synth.txt``). Only the endpoints that the proof holds equal keep their
+function, and only their cones are protected from the patch. Signatures
+can't decide this, because a change that shows only at the upper values of
+a counter is seen in none of the patterns: on the new base, 942 of rev1's
+endpoints differ from the start database, and 375 of them differ in their
+signatures. Those 375 are the changed endpoints that the patch works on.
 
 The patch is made in two parts:
 
 * Key points. Each revision has a file of key points
   (``flow/eco/rev1.points``, ``flow/eco/rev2.points``), one line each, that
-  names a signal of the netlists and a signal of the changed netlist that
-  gates it. Every database net that carries the key point's function, or
-  its inverse, gets one AND or OR cell with the gate signal, and its logic
-  loads move to that cell. An endpoint that agreed before and differs now
-  gets its loads of the gate cells back, and the endpoints are compared
-  again.
+  names a signal of the netlists, an operation (``and``, ``and_not``,
+  ``or``, ``or_not``) and a signal of the changed netlist that gates it. A
+  gate can also be named as a register pin (``REGISTER/D``). While the gate
+  is active, the key signal takes a forced value, 0 for ``and`` and
+  ``and_not``. The stage simulates the database twice more: once with the
+  signal's leaves set so that the signal takes that value, and once with the
+  leaves drawn anew wherever the signal keeps its value. A net that the new
+  draw leaves unchanged reads the leaves only through the signal, so while
+  the gate is active it must take its value from the forced simulation.
+  Where that value is a constant, or the value of a net that does not read
+  the leaves, the net gets one AND, OR or AO22 cell with the gate, and its
+  unprotected loads move to that cell. A buffer whose loads all move goes
+  with them, so that a hold buffer stays on its path. Nets are taken from
+  the leaves onwards, and a net that the cells behind it already give its
+  new value gets none. A load in the cone of the gate signal itself never
+  moves, because that would close a loop. An endpoint that agreed before
+  and differs after the gates gets its loads of the gate cells back, and
+  the endpoints are compared again.
 * Rounds of rectification. For each endpoint that still differs, a cell of
   the old cone is rewired at the inputs that give it the new function, or
   a cell of the structural netlist is copied where no database net carries
@@ -102,30 +120,56 @@ The patch is made in two parts:
   a later round mends what it upset. The stage stops if any endpoint still
   differs after four rounds.
 
+Gating only the database nets that carry the key signal, as the stage did
+up to the new base, is exact only where synthesis reads the signal through
+those nets alone. On the new base ABC reads slice 2's FIFO count beside
+``head_valid`` in the logic that makes ``candidate[2]`` (an AO32 whose
+second term is ``~head_valid & ~count[3]``), so the gated ``head_valid``
+left that candidate, the grant and 160 ``dlv_data`` registers wrong.
+
+A signal of the changed netlist that no database net carries is built from
+copies of the structural netlist's cells. Where that would take more than
+three cells, the stage first looks for a part of the signal's AND tree
+that a database net carries, with the reset of a register's next state
+taken as one more input of the tree, and adds the rest. Failing that, it
+tries the AND of the inputs that the database carries with one more signal
+at hand, and then every gate of two signals at hand. A signal at hand is one
+that the database carries or that the patch realized before.
+
 A key point lies where the change enters a narrow part of the logic, ahead
 of the wide data paths that it steers.
 
-========  ======================================  ======================================
+========  ======================================  ==============================================
 Revision  Key point                               Gate
-========  ======================================  ======================================
+========  ======================================  ==============================================
 rev1      ``g_slice[0..3].u_fifo.head_valid``     and with ``~u_merge.release_first``
-rev2      ``u_completion.token_valid``            and with ``u_completion.holds_entry``
-========  ======================================  ======================================
+rev2      ``u_completion.token_valid``            and with the next state of
+                                                  ``u_completion.check_valid``
+========  ======================================  ==============================================
 
 In ``rev1`` a slice head is hidden from the merge while a release goes
 first, so the grant, the pops, the credit and the history pushes follow
-without a change to the data multiplexers. The round-robin register
-``u_merge.after_last`` and the new flop ``u_reorder.crowded`` are left to
-the rounds. In ``rev2`` the history lists see a token only when its list
-holds an entry, and the rounds build ``u_completion.orphan`` and
-``u_registers.status``.
+without a change to the data multiplexers. On the new base this takes 17
+gates. The round-robin register ``u_merge.after_last`` and the new flop
+``u_reorder.crowded`` are left to the rounds.
 
-Signatures only sample a function, so the stage then proves every
-endpoint of the patched database equal to the revision's synthesized
-netlist (``synth.v``, listed as ``synth.txt``). Both sides are cut at the
-same leaves, ABC sweeps the miter of each endpoint pair, and Yosys proves
-by SAT what the sweep leaves open. The work of each proof is kept in the
-revision's ``proof`` folder.
+In ``rev2`` the history lists see a token only when its list holds an
+entry. The base database carries ``holds_entry`` only inside the next state
+of ``u_completion.check_valid`` (``token_valid & holds_entry`` with the
+reset), so the gate is that next state in ``rev2``, built from the base's
+net and the 23 cells of the flag ``read_written``. The reset in the gate
+changes none of the gated loads, which all load 0 in reset. The structural
+netlist's own ``holds_entry`` would have taken 867 copied cells, because
+Yosys maps the 32-to-1 count select as a shifter. The rounds build
+``u_completion.orphan`` from the gate in 3 cells and ``u_registers.status``.
+The STATUS read in ``u_registers.access_rdata[0]`` differs only while STATUS
+is addressed, which no pattern hits, so the rebuild makes it.
+
+Signatures only sample a function, so the stage then proves every endpoint
+of the patched database equal to the synthesized netlist. Both sides are
+cut at the same leaves, ABC sweeps the miter of each endpoint pair, and
+Yosys proves by SAT what the sweep leaves open. The work of each proof is
+kept in the revision's ``proof`` folder.
 
 Each endpoint that is not proved gets its cone rebuilt from the
 synthesized netlist. Every net of the cone whose signature matches a
@@ -135,9 +179,62 @@ the database, through an inverter where the pair is inverted. Any other
 net is copied cell by cell with the synthesized netlist's masters, down to
 the leaves, which the database holds by name. The endpoint pin is then
 rewired to the new cone, the cells that no longer drive anything are
-removed, and every endpoint is proved again. The stage stops and writes
-``5_2_unproved.odb`` if an endpoint is still not proved or if more than
-300 cells are added.
+removed, and every endpoint is proved again.
+
+Before each proof the stage looks for a combinational loop among the
+logic cells and stops on the first one, naming its cells, because the
+proof would read a loop as a cut. It also stops on a loop that it meets
+while it signs the database. The stage writes ``5_2_unproved.odb`` and
+stops if a loop is found, if an endpoint is still not proved, or if more
+than 300 cells are added.
+
+Trials on the new base
+----------------------
+
+The new base differs from the one before it in one line of the merge
+(``held_by_list`` qualifies the release source with ``release_allowed``),
+and ABC restructured the merge and the completion stage around it. The
+stage was run to its proof on copies of the new base's clock tree database
+and of its routed ``final.odb``, with ``rev2`` on ``rev1``'s proved
+database.
+
+The stage as it stood failed on both. In ``rev1`` the gated ``head_valid``
+nets left 255 endpoints to the rounds, 160 of them ``dlv_data``. The rounds
+matched every signature with 1,222 cells, but 902 endpoints still differed
+where no pattern looks, most of them history counts and tails whose change
+the signatures had never shown and whose shared push logic was therefore
+protected. The rebuild then added 3,855 cells and still left
+``g_slice[2].u_fifo.count[0]`` open. In ``rev2`` the structural
+``holds_entry`` took 867 copied cells and reused, by its signature, a
+history count net that reads ``token_valid``. Once the gate took the loads
+of ``token_valid``, that net closed a loop, and the signature code recursed
+on it until Tcl stopped it.
+
+==========  ==========  ==========  ==========  ==========  =================  =================  =======
+Revision    Start       Endpoints   Left after  Not proved  Cells added,       Result             Seconds
+            database    changed     key points  after the   removed, moved
+                                                patch
+==========  ==========  ==========  ==========  ==========  =================  =================  =======
+rev1, old   clock tree  375         255         902         4,067, 3,360, 0    1 endpoint open    523
+rev2, old   clock tree  171         --          --          --                 loop at key point  35
+rev1, old   routed      375         255         902         4,066, 3,359, 0    1 endpoint open    491
+rev2, old   routed      171         --          --          --                 loop at key point  40
+rev1        clock tree  375 (942)   5           1           35, 0, 0           proved             176
+rev2        clock tree  171 (356)   2           2           52, 9, 0           proved             161
+rev1        routed      375 (942)   5           1           35, 0, 0           proved             194
+rev2        routed      171 (356)   2           2           52, 9, 0           proved             184
+==========  ==========  ==========  ==========  ==========  =================  =================  =======
+
+The figure in parentheses is the number of endpoints that the first proof
+found unequal, and the seconds are those of the whole run. In ``rev1`` the
+key points take 21 cells with the gate, the rounds mend
+``u_merge.after_last``, and the rebuild makes the next state of
+``u_reorder.crowded`` in 5 cells after the rounds' copy failed its proof. In
+``rev2`` the gate and the flag take 28 cells and the 5 gates behind them 5
+more, and the rebuild makes ``u_registers.status`` and
+``u_registers.access_rdata[0]`` in 16 cells, removing 9 cells of the base.
+The stage was not run beyond its proof, so placement, routing and sign-off
+of the patched revisions on the new base are still to be done.
 
 Placement, clock and scan
 -------------------------
@@ -182,9 +279,11 @@ File in the revision folder   Content
 ``structure.txt``
 ``5_2_detail_route.odb``      patched and routed database
 ``scan_chains.txt``           chains with the new flops
-``eco_figures.txt``           changed endpoints, endpoints not proved before the
-                              rebuild, cells rebuilt, cells added, removed and
-                              moved, pins rewired, flops and fillers, seconds a step
+``eco_figures.txt``           endpoints unequal at the start, changed endpoints,
+                              endpoints left after the key points, endpoints not
+                              proved before the rebuild, cells rebuilt, cells
+                              added, removed and moved, pins rewired, flops and
+                              fillers, seconds a step
 ``proof``                     miters, logs and results of each proof
 ``5_2_unproved.odb``          the database where the stage stopped on its proof or
                               cell bound

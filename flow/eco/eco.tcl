@@ -16,6 +16,16 @@ proc lap {name} {
     set clock_start $now
 }
 
+# Stop on a combinational loop, which the proof would read as a cut
+proc eco_check_loops {build} {
+    set loop [eco_find_loop]
+    if {$loop ne {}} {
+        write_db $build/5_2_unproved.odb
+        error "eco: combinational loop through [llength $loop] cells: [join $loop { }]"
+    }
+    puts "ECO loops: none"
+}
+
 proc write_figures {path figures} {
     global times
     dict for {name seconds} $times {
@@ -32,6 +42,19 @@ proc write_figures {path figures} {
     close $file
 }
 
+# Start cells that moved
+proc eco_moved {places} {
+    set block [ord::get_db_block]
+    set moved {}
+    dict for {name place} $places {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+            lappend moved $name
+        }
+    }
+    return $moved
+}
+
 # Note where every start cell stands
 set places {}
 foreach inst [$block getInsts] {
@@ -45,10 +68,17 @@ foreach inst [$block getInsts] {
 # the project's synthesized netlist names the new flops.
 eco_read_netlist $::env(ECO_NETLIST)
 eco_read_netlist $::env(ECO_REFERENCE) old
+eco_read_netlist $::env(ECO_SYNTH_LISTING) synth
 eco_read_flop_names $::env(ECO_SYNTH)
 eco_index
+
+# Prove the start database against the synthesized netlist first, so that
+# only the endpoints that keep their function protect their cones
+foreach label [eco_prove_endpoints synth start] {
+    dict set ::eco::unequal $label 1
+}
 set changed [eco_changed_endpoints]
-if {$changed eq {}} {
+if {$changed eq {} && [dict size $::eco::unequal] == 0} {
     error "eco: no endpoint of $::env(ECO_NETLIST) differs from the database"
 }
 lap compare
@@ -68,12 +98,12 @@ if {$stop_after eq ""} {
 # Gate the key points, patch what still differs and remove what no longer
 # drives anything
 eco_run $changed [eco_read_points $::env(ECO_POINTS)]
+eco_check_loops $build
 lap patch
 
 # Prove every endpoint against the synthesized netlist. The compare above
 # samples 2,048 patterns, and in run 47 it passed a patch that left 173
 # registers wrong.
-eco_read_netlist $::env(ECO_SYNTH_LISTING) synth
 set unproved [eco_prove_endpoints synth endpoints]
 set unproved_first [llength $unproved]
 lap proof
@@ -82,6 +112,7 @@ lap proof
 # and prove again. The stage stops on any endpoint still not proved.
 if {$unproved ne {}} {
     eco_rebuild synth $unproved
+    eco_check_loops $build
     set unproved [eco_prove_endpoints synth rebuilt]
     lap rebuild
 }
@@ -106,11 +137,14 @@ set new_insts [lmap name $::eco::added {$block findInst $name}]
 # Write the figures so far and stop, for a trial of the patch alone
 if {$stop_after eq "proof"} {
     write_figures $build/eco_figures.txt [dict create \
+        endpoints_unequal [dict size $::eco::unequal] \
         endpoints_changed [llength $changed] \
+        endpoints_after_key_points $::eco::left_after_points \
         endpoints_unproved $unproved_first \
         cells_rebuilt $::eco::rebuilt_cells \
         cells_added [llength $::eco::added] \
         cells_removed [llength $::eco::removed] \
+        cells_moved [llength [eco_moved $places]] \
         pins_rewired $::eco::rewired \
         flops_added [llength $::eco::new_flops]]
     write_db $build/5_2_proved.odb
@@ -172,21 +206,17 @@ if {$markers > 0 || ![design_is_routed -verbose]} {
 }
 lap detailed_route
 
-# Count the start cells that moved
-set moved {}
-dict for {name place} $places {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getLocation] ne $place} {
-        lappend moved $name
-    }
-}
+# List the start cells that moved
+set moved [eco_moved $places]
 foreach name $moved {
     puts "  moved $name"
 }
 
 # Write the figures
 set figures [dict create \
+    endpoints_unequal [dict size $::eco::unequal] \
     endpoints_changed [llength $changed] \
+    endpoints_after_key_points $::eco::left_after_points \
     endpoints_unproved $unproved_first \
     cells_rebuilt $::eco::rebuilt_cells \
     cells_added [llength $::eco::added] \
