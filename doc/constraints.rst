@@ -147,6 +147,82 @@ both modes, because at the top it runs from one partition to the next. The parti
 budgets stand in ``[[timing.port]]`` entries of
 ``signoff/camas_slice.toml`` and ``signoff/camas_delivery.toml``.
 
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top sees each partition through one Liberty view a corner, written by
+``write_timing_model`` in ``flow/scripts/abstract.tcl``. Sign-off reads the
+same view in both modes, because a ``[[macro]]`` entry takes one file a
+corner. The view is therefore written from the functional SDC with three
+changes:
+
+* the port drivers are left out, because ``write_timing_model`` would count
+  the driving cell into every arc,
+* the false paths at the core chains' scan ports are removed, so that
+  ``scan_in[0]`` to ``scan_in[2]`` get their setup and hold checks to
+  ``clk``,
+* ``scan_en`` is taken out of case analysis and cut by a false path.
+
+Without the second change the view has no check at the core scan inputs,
+and nothing at the top times the 15 paths from the die's ``scan_in[0]`` to
+``scan_in[14]`` to the first flip-flop of each chain, although each
+partition's shift SDC counts on the top to hold them. With ``scan_en`` free,
+a scan input is checked with the scan flip-flop's arcs for both of its
+values, and the clock gates still pass the clock. With ``scan_en`` held at
+0, a placed view had up to 2.3 ps less hold at a scan input than the shift
+SDC gives. A view written from the shift SDC itself is no substitute,
+because in OpenSTA a clock gate whose test enable is held at 1 passes no
+edge, so on a placed partition such a view has no arc at a chain whose
+first or last flip-flop is gated. The views of both kinds were compared at
+the 12 arcs of each partition's scan ports (setup and hold at each of four
+inputs, clock-to-output at each of four outputs), at the slow and the fast
+corner:
+
+=========================  ==============  ==================  ==========
+Database                   Partition       Equal arcs          Missing
+=========================  ==============  ==================  ==========
+``3_4_scan_chains``        slice           12                  0
+``3_4_scan_chains``        delivery        5                   7
+``4_1_clock_tree``         slice           12                  0
+``4_1_clock_tree``         delivery        12                  0
+=========================  ==============  ==================  ==========
+
+"Missing" counts the arcs that the shift SDC's view lacks: the checks of
+``scan_in[1]`` and ``scan_in[2]`` and the clock-to-output arcs of
+``scan_out[0]``, ``scan_out[1]`` and ``scan_out[3]`` of the delivery
+partition, whose chains start or end at gated flip-flops. Every arc that
+both views have agrees within 0.01 ps. Against a view written without the
+last two changes, the view gains the checks of the core scan inputs, the
+ring chain's ``scan_in[3]`` gains up to 2.3 ps of hold on a placed view,
+and every other arc is the same.
+
+The new checks add no functional path at the top. Each core chain runs from
+a die pin straight to a partition pin, and from the partition straight back
+to a die pin, and the top's functional SDC cuts the die's scan ports. In an
+early sign-off run of the top on placed views, the 15 partition scan inputs
+were the only new endpoints. They were timed in ``shift`` (5,420 timed
+endpoints against 5,405) and cut in ``func`` (250 excepted endpoints against
+235). The ``crossings`` check takes the die's scan inputs as asynchronous in
+``func``, where they are false paths, so each core chain has a ``static``
+entry in ``signoff/camas_evs.toml`` like the ring chain's.
+
+At the top, the die's scan inputs count from the mean clock arrival at the
+top's own registers, which the top's clock tree stage delays to the arrival
+at the partitions' registers. A core chain's input therefore leaves its die
+pin at about the time when the partition's first flip-flop is clocked, and
+the top's wire and buffers to the partition pin give the hold margin. The
+top's clock tree and global route stages repair shift hold on these paths
+together with the other scan inputs, 60 ps beyond the budget, and print
+the shift hold of every chain from its die pin.
+
+The script checks the view that it writes. Every scan input that a chain
+reaches must have both checks, and every scan output that a chain drives
+must have a clock-to-output arc, or the script stops with an error that
+names the missing arcs. A port that no chain reaches yet is passed by, so a
+view of the database before the scan chain stage (``VIEWS_FROM=3_3_detail_place``)
+has no scan checks. Write the views from ``3_4_scan_chains`` or a later
+stage when you time the top in ``shift``.
+
 Exceptions
 ----------
 
@@ -216,7 +292,8 @@ reason. There is no clock group and no false path between the clocks.
        input. The ``rtl`` and ``equiv`` checks compare the layout with the
        RTL, which never reads ``scan_in``, with ``scan_en`` held at 0
        (``[[inserted]]``). The ``shift`` mode times the same paths with 4 ns
-       budgets.
+       budgets, at the top through the partitions' views, which keep the
+       checks of these ports (see Partition timing views).
 
 The handshake itself is exercised by the bench runs ``config``,
 ``core_reset`` and ``ring_reset``. The bench starts ``ring_clk`` 3.7 ns after
@@ -298,3 +375,22 @@ and qualified entries of the top matched their crossings in both modes.
 Slack, clock latency, the reference pins of the port budgets and the
 crossings on the routed layout are judged only by the whole run of each
 level, which has not been made yet.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` links the routed netlists of all three levels into one
+design, reads each level's extracted parasitics from its sign-off run and
+times the whole at the slow and fast corners, in ``func`` and in ``shift``.
+Each mode is timed in a session of its own, which the first session starts
+after it has checked the inputs, because OpenSTA cannot replace one mode's
+SDC by another's within a session. A session reads the top's SDC of its
+mode and applies each partition's ring node exceptions, from the
+partition's SDC of the same mode, inside the partition's instances. In
+``shift`` it then holds ``scan_en`` at 1 on the scan flip-flops alone and
+leaves the test enables of the clock gates free, so that the registers
+behind a clock gate keep their clock, as in sign-off.
+
+The check fails when a netlist, a parasitics file or an SDC is missing,
+when a parasitics file names another design, and on any miss in either
+mode. To time one mode, set ``FLAT_MODE`` to ``func`` or ``shift``.

@@ -4,8 +4,17 @@ set runs [expr {[info exists ::env(FLAT_RUNS)] ? $::env(FLAT_RUNS) : "build/sign
 set kit $::env(FLOW_HOME)/platforms/asap7
 set partitions {u_slice0 camas_slice u_slice1 camas_slice u_delivery camas_delivery u_slice2 camas_slice u_slice3 camas_slice}
 set corners {slow SS fast FF}
+set modes {func shift}
 set failures 0
 set start [clock seconds]
+
+# A session times the one mode that FLAT_MODE names. Without it the session
+# checks the inputs and then starts a session of its own for each mode,
+# because one mode's SDC cannot replace another's within a session: a
+# second read_sdc keeps the first one's exceptions, and OpenSTA cannot
+# safely replace an input delay that counts from a reference pin.
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : ""}]
+set title [expr {$mode eq "" ? "flat timing" : "flat timing, $mode mode"}]
 
 # Print one check and count a miss
 proc report {ok name detail} {
@@ -20,12 +29,12 @@ proc report {ok name detail} {
 
 # Print the verdict and exit with it
 proc finish {} {
-    global failures start
+    global failures start title
     set seconds [expr {[clock seconds] - $start}]
     if {$failures} {
-        puts "flat timing: $failures check(s) failed ($seconds s)"
+        puts "$title: $failures check(s) failed ($seconds s)"
     } else {
-        puts "flat timing: every check passed ($seconds s)"
+        puts "$title: every check passed ($seconds s)"
     }
     exit [expr {$failures ? 1 : 0}]
 }
@@ -37,6 +46,15 @@ proc progress {step} {
     set now [clock seconds]
     puts "$step in [expr {$now - $lap}] s"
     set lap $now
+}
+
+# Check the mode
+if {$mode ni [concat {""} $modes]} {
+    report 0 mode "FLAT_MODE is $mode, not one of $modes"
+    finish
+}
+if {$mode ne ""} {
+    set modes [list $mode]
 }
 
 # Find each level's netlist and parasitics, from signoff's run folder of the level
@@ -52,9 +70,11 @@ foreach level {camas_slice camas_delivery camas_evs} {
         }
     }
 }
-foreach sdc {flow/sdc/camas_evs_func.sdc flow/sdc/camas_slice_func.sdc flow/sdc/camas_delivery_func.sdc} {
-    if {![file exists $sdc]} {
-        lappend missing $sdc
+foreach each $modes {
+    foreach level {camas_evs camas_slice camas_delivery} {
+        if {![file exists flow/sdc/${level}_$each.sdc]} {
+            lappend missing flow/sdc/${level}_$each.sdc
+        }
     }
 }
 report [expr {$missing eq {}}] inputs "[llength $missing] missing [join $missing {, }]"
@@ -78,6 +98,22 @@ foreach level {camas_slice camas_delivery camas_evs} {
 report [expr {$foreign eq {}}] "parasitics headers" \
     "[llength $foreign] files that do not name their level [join $foreign {, }]"
 if {$foreign ne {}} {
+    finish
+}
+
+# Time each mode in a session of its own, which prints its own lines
+if {$mode eq ""} {
+    foreach each $modes {
+        puts "== $each mode"
+        flush stdout
+        set ::env(FLAT_MODE) $each
+        set session [list [info nameofexecutable] -no_splash -exit -threads [sta::thread_count] [info script]]
+        if {[catch {exec {*}$session >@ stdout 2>@ stderr} message]} {
+            report 0 "$each mode" "the session failed ([lindex [split $message "\n"] end])"
+        } else {
+            report 1 "$each mode" "every check passed"
+        }
+    }
     finish
 }
 
@@ -242,14 +278,26 @@ foreach {corner tag} $corners {
 
 # Read the top's constraints with the clock trees built
 set ::clock_tree_built 1
-read_sdc flow/sdc/camas_evs_func.sdc
+read_sdc flow/sdc/camas_evs_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Hold scan_en at 1 on the scan flip-flops alone in shift, and leave the
+# clock gates' test enables free. OpenSTA passes no rising edge through a
+# clock gate whose test enable is held at 1, which would leave every
+# register behind a clock gate untimed, while sign-off times them.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $enables
+    report [expr {[llength $enables] > 0}] "scan enable" \
+        "held at 1 on [llength $enables] scan flip-flops, free at the clock gates"
+}
 
 # Apply each partition's ring node exceptions inside its instances. The top's
 # SDC names only its own node, and the partitions' crossings would otherwise
 # be timed edge to edge between asynchronous clocks.
 foreach {instance level} $partitions {
-    set stream [open flow/sdc/${level}_func.sdc]
+    set stream [open flow/sdc/${level}_$mode.sdc]
     set applied 0
     set unmatched 0
     foreach line [split [read $stream] "\n"] {
@@ -271,7 +319,7 @@ foreach {instance level} $partitions {
     }
     close $stream
     report [expr {$applied > 0 && $unmatched == 0}] "exceptions $instance" \
-        "$applied ring node exceptions from ${level}_func.sdc, $unmatched pin lists that match nothing"
+        "$applied ring node exceptions from ${level}_$mode.sdc, $unmatched pin lists that match nothing"
 }
 progress "Read the constraints"
 
@@ -324,7 +372,7 @@ proc ps {slack} {
 # Worst paths and slack of each corner
 set columns "  %-15s %-11s %8s %-11s %8s %8s %-11s %8s %8s"
 foreach {corner tag} $corners {
-    puts "== $corner corner"
+    puts "== $mode mode, $corner corner"
     foreach {check side} {setup max hold min} {
         sta::redirect_string_begin
         report_checks -path_delay $side -scenes $corner -group_path_count 1 -format full_clock_expanded -digits 1
@@ -333,10 +381,10 @@ foreach {corner tag} $corners {
         set wns [sta::worst_slack -$side -scene $corner]
         set tns [sta::total_negative_slack -$side -scene $corner]
         if {![regexp {slack \((MET|VIOLATED)\)} $paths] || abs($wns) > 1e9} {
-            report 0 "$check $corner" "no timed path was reported"
+            report 0 "$check $mode $corner" "no timed path was reported"
             continue
         }
-        report [expr {$wns >= 0}] "$check $corner" [format "WNS %.1f ps, TNS %.1f ps" $wns $tns]
+        report [expr {$wns >= 0}] "$check $mode $corner" [format "WNS %.1f ps, TNS %.1f ps" $wns $tns]
     }
 
     # Compare each level with its own sign-off run, which times a block
@@ -344,21 +392,21 @@ foreach {corner tag} $corners {
     # from another level, so the paths that stay inside it are given apart.
     set setup [worst_by_level $corner max]
     set hold [worst_by_level $corner min]
-    puts "Worst slack by the level that paths end in, $corner corner (ps)"
+    puts "Worst slack by the level that paths end in, $mode mode, $corner corner (ps)"
     puts [format $columns level instance setup from alone hold from inside alone]
     foreach instance [concat top [dict keys $partitions]] {
         set level [expr {$instance eq "top" ? "camas_evs" : [dict get $partitions $instance]}]
         if {![dict exists $setup $instance] || ![dict exists $hold $instance]} {
-            report 0 "levels $corner" "no timed path ends in $instance"
+            report 0 "levels $mode $corner" "no timed path ends in $instance"
             continue
         }
         lassign [dict get $setup $instance] setup_slack setup_from
         lassign [dict get $hold $instance] hold_slack hold_from hold_inside
         puts [format $columns $level $instance \
-            [ps $setup_slack] $setup_from [alone $level setup_slack_func_${tag}_ns] \
-            [ps $hold_slack] $hold_from [ps $hold_inside] [alone $level hold_slack_func_${tag}_ns]]
+            [ps $setup_slack] $setup_from [alone $level setup_slack_${mode}_${tag}_ns] \
+            [ps $hold_slack] $hold_from [ps $hold_inside] [alone $level hold_slack_${mode}_${tag}_ns]]
     }
-    progress "Timed the $corner corner"
+    progress "Timed the $mode mode at the $corner corner"
 }
 
 finish

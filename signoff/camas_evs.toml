@@ -222,6 +222,13 @@ to = ["u_slice0.scan_in"]
 modes = ["func"]
 reason = "ring chain scan input, held unused in func: every scan flop of the slice's ring chain takes its scan input only while scan_en is 1, and func holds scan_en at 0; the slice's view keeps the pin's ring_clk check because the slice's own func SDC times scan_in[3], while the top's func SDC false-paths every scan input"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]"]
+to = ["u_slice0.scan_in", "u_slice1.scan_in", "u_slice2.scan_in", "u_slice3.scan_in", "u_delivery.scan_in"]
+modes = ["func"]
+reason = "core chain scan inputs, held unused in func: every scan flop of the partitions' core chains takes its scan input only while scan_en is 1, and func holds scan_en at 0; the partitions' views keep the pins' clk checks so that shift times these paths, while the top's func SDC false-paths every scan input"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -333,9 +333,10 @@ foreach clock {clk ring_clk} {
 detailed_placement
 
 # Repair hold in shift mode first, since the functional SDC leaves the scan
-# ports untimed and their paths to the first flop of each chain get hold
-# repair only here. Both SDCs give each port the same clock, so the
-# functional one can follow it in the session.
+# ports untimed and their paths to the first flop of each chain, in the top
+# or behind a partition's scan input, get hold repair only here. Both SDCs
+# give each port the same clock, so the functional one can follow it in the
+# session.
 set ::clock_tree_built 1
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 estimate_parasitics -placement
@@ -365,6 +366,24 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_
     puts "Hold repair stopped: $message"
 }
 report_checks -path_delay min -scenes fast -group_path_count 2 -format full_clock_expanded -digits 1
+
+# Report the shift hold of every chain from its die pin. A scan input with
+# no timed path means a partition view without its scan checks, and that
+# path is then neither repaired here nor timed at sign-off.
+foreach port [get_ports scan_in*] {
+    set line [format "Shift hold from %-12s" [get_full_name $port]]
+    foreach scene {slow fast} {
+        set paths [find_timing_paths -from $port -path_delay min -scenes $scene]
+        if {$paths eq {}} {
+            append line "  $scene: no timed path"
+        } else {
+            set path [lindex $paths 0]
+            append line [format "  %s: %7.1f ps to %s" $scene [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    puts $line
+}
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # Read the functional SDC again, so that the port budgets count from the

@@ -65,6 +65,25 @@ estimate_parasitics -global_routing
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_iterations -verbose} message]} {
     puts "Hold repair stopped: $message"
 }
+
+# Report the shift hold of every chain from its die pin. A scan input with
+# no timed path means a partition view without its scan checks, and that
+# path is then neither repaired here nor timed at sign-off.
+foreach port [get_ports scan_in*] {
+    set line [format "Shift hold from %-12s" [get_full_name $port]]
+    foreach scene {slow fast} {
+        set paths [find_timing_paths -from $port -path_delay min -scenes $scene]
+        if {$paths eq {}} {
+            append line "  $scene: no timed path"
+        } else {
+            set path [lindex $paths 0]
+            append line [format "  %s: %7.1f ps to %s" $scene [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    puts $line
+}
+
 read_sdc $::env(SDC)
 global_route -start_incremental
 detailed_placement
