@@ -78,6 +78,9 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 53   camas_delivery  routed, GDS       +2.3      0           +1.7       0         0    4,960       28,302  ``signoff_run``
 53   camas_slice     routed, GDS       -0.4      -0.4        +2.6       0         0    7,668       58,601  ``signoff_run``
 53   camas_evs       routed, GDS       +10.6     0           +3.5       0         0    919         5,532   ``signoff_run``
+59   camas_slice     routed, GDS       +5.6      0           +2.1       0         0    7,669       58,607  ``signoff_run``
+59   camas_delivery  routed, GDS       -17.3     -146.7      -6.1       0         0    4,999       28,622  ``signoff_run``
+59   camas_evs       routed, GDS       +28.3     0           +13.9      0         0    916         5,532   ``signoff_run``
 56   camas_slice     global route      stopped                                    n/a                      ``signoff_run``
 57   camas_slice     timing ECO route  stopped                                    955                      ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
@@ -164,3 +167,11 @@ and 12 data slew pins, and the top, on the final views of both partitions,
 passed every item of its own and stayed open through the slice's verdict
 alone (section Run 53, continued). The top's overflow column is its global
 router's after one extra iteration.
+
+Run 59 rebuilt both partitions from an empty build folder on a new machine
+(the slice from ``2c2ff17``, the delivery partition from ``db48d3c``) and
+the top at ``cec253d`` on their final views, by stage commands and
+``signoff run`` rather than one ``make signoff`` (``signoff_run``, section
+Run 59). The slice stayed open on one clock pin's slew, the delivery
+partition failed slack, clocks, electrical and record on its new layout of
+the merge fix, and the top passed every item of its own.

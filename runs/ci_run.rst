@@ -158,3 +158,16 @@ niceness of 19 passed after 2,007 s, about 33 minutes, beside run 53
 layout at 5). The commit changes the ``make signoff`` target only, which CI
 does not call. The later commit ``b74a2cb`` adds the top's own global route
 stage, which CI does not reach either, and was not rehearsed.
+
+Rehearsal of commit cec253d
+---------------------------
+
+``.ci/run`` on a clean clone of ``cec253d`` with an empty home, a bare
+environment (``PATH`` and ``HOME`` only) and a niceness of 19 passed after
+1,263 s, about 21 minutes (``== every CI step passed``), beside run 59's
+slice final stage and the delivery partition's sign-off. Against
+``0f7c172`` it adds the benches' new phases, the ECO patches and stage, the
+scan-port checks of the partition views, which CI writes from the placed
+databases, where no chain is stitched and the view's own check passes the
+scan ports by, and the ``scan-shift`` and flat timing changes, which CI
+does not run.

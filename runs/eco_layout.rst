@@ -213,3 +213,31 @@ miss comes from the final stage: its slew swap took the capture leaf of a
 completion token register (62.1 ps on ``net9005``) from LVT to SLVT, and a
 layout that keeps the base's clock tree must not change a clock cell. Both
 are open.
+
+Stage trials on run 59's base
+-----------------------------
+
+Run 59's delivery partition is a new layout of the merge fix, so both
+revisions were tried again, to their proof only, on copies of its clock
+tree and routed databases. The stage of ``cec253d`` failed both:
+revision 1 left 255 endpoints after its key point and 902 of 8,673 not
+proved after its rounds (4,066 cells added), and revision 2 stopped at its
+key point in a combinational loop (``too many nested evaluations``), also
+with ECO 2 applied alone and without the one-cycle orphan mend. ABC had
+built slice 2's merge candidate partly from the FIFO count, so gating
+``head_valid`` no longer sufficed; signatures missed 567 endpoints that
+change only at counter values no pattern reaches; and the new base has no
+net for ``holds_entry`` alone. ``75fa009`` protects only endpoints that a
+proof shows equal, gates a net at a key point only where it reads the key
+signal's leaves through that signal alone, builds signals from AND trees
+the database holds, and stops on any loop.
+
+=========  ==========  ===============  ===========  ===================  =================
+Revision   Start       Unequal (proof)  After keys   Added/removed/moved  Result
+=========  ==========  ===============  ===========  ===================  =================
+rev1       routed      942              5            35 / 0 / 0           every endpoint proved
+rev2       rev1        356              2            52 / 9 / 0           every endpoint proved
+=========  ==========  ===============  ===========  ===================  =================
+
+Placement, routing, fill, the final stage and sign-off of either revision
+were not run on this base.

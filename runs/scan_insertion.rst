@@ -138,3 +138,27 @@ The ``DFFHQx4`` branch of the swap, which adds an inverter behind
 ``SDFHx4``, was tried only on one hand-made instance in an unplaced copy. Stitching a design a second
 time in another order was not tried. ``signoff`` was not run on any of these
 databases.
+
+Final netlists (run 59)
+-----------------------
+
+``make scan-shift``, which ``make own-checks`` and so ``make signoff``
+run, shifts every chain of each level's final netlist, and of the top's
+linked with both partitions' final netlists, against each level's chain
+list. Each chain gets 200 random bits and then zeros; the script first
+shows that the pattern tells each chain from a stuck, inverted, shortened
+or lengthened one (up to 197 flops), and every scan flop of a netlist must
+be on a chain. On run 59's final netlists::
+
+    SCAN SHIFT PASS: 4 chains of camas_slice (lengths 1903, 1902, 1902, 87), 2103 cycles, 52 s
+    SCAN SHIFT PASS: 4 chains of camas_delivery (lengths 2350, 2350, 2349, 69), 2550 cycles, 42 s
+    SCAN SHIFT PASS: 17 chains of camas_evs (lengths 1903, 1902, 1902, 1903, 1902, 1902, 1903, 1902, 1902, 1903, 1902, 1902, 2350, 2350, 2349, 394, 521), 2550 cycles, 316 s
+
+Before the target was wired in, it failed on each of these bad inputs of
+the delivery partition after global route and of a trial top: an open
+``SI``, an added inverter in one hop, two flops moved between chains in
+the list, a wrong length in the list's header, a scan flop on no chain,
+the delivery partition's ring input cut at the top, and an empty build
+folder. The order of a chain's segments is not checked. The shift timing
+of the top's paths into the partitions' core chains is in
+``signoff_run.rst``, section Run 59.

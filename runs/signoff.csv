@@ -18,19 +18,19 @@ camas_evs,bench_delivery_mevents_per_s,900.1
 camas_evs,bench_enqueue_mevents_per_s,900.1
 camas_evs,bench_window_end_ns,11006.7
 camas_evs,bench_window_start_ns,9895.7
-camas_evs,cell_area_um2,919.284
+camas_evs,cell_area_um2,915.872
 camas_evs,core_area_um2,104161
 camas_evs,die_area_um2,106066
-camas_evs,excepted_endpoints,235
+camas_evs,excepted_endpoints,250
 camas_evs,exceptions,24
-camas_evs,hold_slack_ns,0.003459
+camas_evs,hold_slack_ns,0.013862
 camas_evs,max_delays_ns,1.111
 camas_evs,period_ns,1.111
-camas_evs,power_mw,74.6417
-camas_evs,setup_slack_ns,0.01056
+camas_evs,power_mw,74.619
+camas_evs,setup_slack_ns,0.028321
 camas_evs,synth_cells,2759
-camas_evs,timed_endpoints,5405
-camas_evs,wire_length_um,263426
+camas_evs,timed_endpoints,5420
+camas_evs,wire_length_um,263274
 camas_slice,bench_cycles,11007
 camas_slice,bench_delivery_mevents_per_s,897.4
 camas_slice,bench_enqueue_mevents_per_s,900.1

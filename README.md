@@ -12,8 +12,8 @@ macros.
 ![Top level, placed](runs/camas_evs_place.png)
 
 The picture, drawn by `scripts/layout_picture.py` (`make picture`), shows
-the top level placed on its 741 by 143 um outline in run 53, on the final
-views of run 53's slice and delivery partition (see
+the top level placed on its 741 by 143 um outline in run 59, on the final
+views of run 59's slice and delivery partition (see
 [runs](runs/README.rst)): slices 0 and 1 on the west, the delivery
 partition in the centre reaching the north edge, the mirrored slices 2 and 3
 on the east, each partition's register-file macros in blue from its own
@@ -25,53 +25,46 @@ global-route demand.
 The design is **not signed off**. RTL freeze is declared at commit
 `65d9f62`: after it, an RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit (the tag `rtl-freeze` did not
-come with the landing, so this commit stands as the freeze record). One such
-change followed: the top RTL joins the partitions' ring scan chains as the
-layout does (`1307e6b`).
+come with the landing, so this commit stands as the freeze record). Two such
+changes followed: the top RTL joins the partitions' ring scan chains as the
+layout does (`1307e6b`), and the delivery merge no longer sets ERROR bit 0
+for a release that waits at its release share (`db48d3c`, with the test
+that failed before it in `7d02fd3`).
 
-Each level has a routed layout with no router marker that passed DRC and
-LVS: the delivery partition's runs 51 to 53, the slice's runs 49 and 53 and
-the top's runs 44 and 53. Run 53 is `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of `0f7c172`, with `b74a2cb` (the top's own global route
-stage, read by no partition stage) pulled in before the top started; the
-call was made again in the same clone in the next session, which kept every
-finished stage, and so reached the top. In it:
+The current layouts are run 59's, the first on this machine, where no
+database of the earlier runs was left. Both partitions were rebuilt from an
+empty build folder, the slice from `2c2ff17` and the delivery partition from
+`db48d3c`, stage by stage and then signed off by hand rather than by one
+`make signoff`; their views and the top come from `cec253d`
+(`runs/signoff_run.rst`, Run 59). In it:
 
-- the delivery partition gave SIGNOFF PASS (setup +2.3 ps, hold +1.7 ps),
-  the first level signed off from one `make signoff` on a clean checkout;
-- the slice stayed open on three small misses, each read to its cause:
-  setup -0.39 ps at one input path (`rob_credit`), clock pin slew 72.4 ps
-  at one flop behind a detoured leaf branch, and 12 pins on two nets up to
-  365.6 ps against the 320 ps data slew limit; every other item passed, run
-  49's output setup and shift hold misses included;
+- the slice met setup (+5.6 ps at sign-off, +7.2 ps in its final stage, after the capture clock
+  delay of `24972b6` took `reorder_return` from -1.8 to +7.2 ps) and the
+  data slew limit, which run 53 missed, and stays open on one clock pin's
+  slew alone (73.2 ps against 60 ps at the typical corner, the pin of run
+  53);
+- the delivery partition, laid out anew on the merge fix, failed sign-off
+  on setup (-17.3 ps at 30 inputs into one FIFO entry), hold (-6.1 ps at the
+  slow corner), one port register's skew and 8 data slew pins 2.9 ps over
+  the limit; every miss lies on the clock tree of the gated FIFO entry
+  clocks (leaves 63 ps early and 95 ps late against the port reference),
+  where run 53's layout of the netlist before the fix passed;
 - the top, built on the final views of both partitions, passed every item
-  of its own in both modes (setup +10.6 ps, hold +3.5 ps, 0 router markers,
-  DRC, LVS, IR, mutants) and is open only because the slice is;
-- flat timing of the whole hierarchy met setup at both corners but missed
-  hold by 56.8 ps (slow) and 33.8 ps (fast) from the top's input
-  `cmp_valid` into the delivery partition's completion token registers,
-  which the partition's views pass at the top;
-- ECO revision 1's layout failed its sign-off on setup (-118.8 ps at 814
-  endpoints, the ECO's gates in the merge select ahead of every `dlv_data`
-  register) and on its frozen clock tree (the final stage swapped one
-  clock buffer to SLVT for slew).
+  of its own in both modes (setup +28.3 ps, hold +13.9 ps, DRC, LVS, IR,
+  mutants) and is SIGNOFF OPEN through the partitions' verdicts alone; its shift
+  mode now times the 15 core chains from the die pins into the
+  partitions, whose views carry the scan-port checks, and every one meets;
+- flat timing of the hierarchy, now in both modes, met setup and missed
+  hold by about 17 ps from the top's input `cmp_token[31]` into the
+  delivery partition's completion token registers (run 53: -56.8 ps);
+- every scan chain shifted on the final netlists of both partitions and of
+  the top linked with them (`make scan-shift`).
 
-Fixes for the slice's three misses followed (`runs/signoff_run.rst`, Run
-53 and Run 57): the final stage delays a capture clock that still misses
-setup by the flavour of its own buffer (`24972b6`), and the timing ECO stage
-on the routed layout repairs data slew and slow clock leaves (`450d821`).
-Run 57 took run 53's routed slice through the timing ECO stage: its route
-ended with 955 violations after 64 iterations, so the stage failed and the
-slice's fixes are not judged; a last slew repair in the global route stage
-(`831e80e`) is the fix at the cause, tried only in a trial session.
-
-Runs 45 to 47, 49, 51 and 53 are `make signoff` from clean checkouts
-(`fa8ab71`, `3df445c`, `260ea03`, `8857826`, `52ec7bf` and `0f7c172`); none
-had its slice and its top signed off within one session. In run 53 the
-slice alone took about five hours to its final stage (clock tree 57 min,
-global route 63 min, detailed route 137 min at 10 threads), and the top
-then took about 40 minutes to its final stage and 45 to its sign-off.
-`runs/signoff_run.rst` gives their lines and causes.
+Run 53 (`make signoff` at `0f7c172`, whose partition figures
+`runs/signoff.csv` still holds)
+remains the record of the layouts before the merge fix: delivery SIGNOFF
+PASS, the slice open on three small misses, the top passing every item of
+its own. `runs/signoff_run.rst` gives both runs' lines and causes.
 
 ## Targets and results
 
@@ -86,33 +79,33 @@ estimate.
 | Enqueue rate, sustained workload | 900 M/s | 900.1 M/s | `signoff run` bench, run `test=workload`, commit `e4dda78` | met |
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
-| Core clock, slice | 1.111 ns | setup -0.39 ps at one of 12,101 endpoints at sign-off (the input `rob_credit` into `reorder_return`, about 90 um of wire from its last buffer), after the final stage swapped 545 cells to SLVT; output setup met (run 49: -4.6 ps) | run 53, `make signoff` at `0f7c172` (`b74a2cb`) | missed by 0.39 ps at one input path |
-| Core clock, delivery partition | 1.111 ns | setup +2.3 ps routed at sign-off, output setup met, after 17 swaps for slew and 275 for setup, flops included; run 51 had -2.5 ps (`slice_data[21]`) and output setup -3.7 ps (`dlv_data[133]`) after 258 swaps, run 49 -1.4 ps | run 53, `make signoff` at `0f7c172` (`b74a2cb`); run 52 gave the same by hand | met, signed off (run 53) |
-| Core clock, top | 1.111 ns | setup +10.6 ps at sign-off on the final views of run 53's partitions, every slack item passed in both modes; run 44 had +29.4 ps on the views of runs 35 and 40 | run 53 | met, open only through the slice |
-| Hold, every corner and mode | >= 0 | slice +2.6 ps, delivery +1.7 ps, top +3.5 ps at sign-off, both modes (run 53; run 49's slice shift hold miss of -21.6 ps is gone); flat timing of the hierarchy -56.8 ps slow and -33.8 ps fast (see its row) | run 53 | met at each level, missed flat |
-| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps (run 45's clock tree stages); on run 53's extracted layouts the mean at the registers is clk 446.4 ps (slice) and 422.2 ps (delivery), ring_clk 223.6 and 209.9 ps, with skew 91.1 and 104.1 ps on clk at the slow corner | clock tree stages of run 45, `make clock-report` on run 53 | met on estimated wires; outside the tolerance on the extracted layouts |
-| Cells per slice | estimate about 21,000, plan 56,000 | 55,811 placed, 58,601 routed (run 53) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
-| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,822 placed, 28,302 routed with scan and hold buffers (run 53) | `make check-targets`, `signoff` | within the plan |
-| Top's own cells | estimate about 10,000, plan 5,000 | 4,558 placed, 5,532 routed (run 53) | `make check-targets`, run 53 final stage | within the plan |
-| Placed cells in all | estimate about 113,000, plan 252,000 | 250,624 (run 53) | `make check-targets` on run 53 | within the plan |
+| Core clock, slice | 1.111 ns | setup +5.6 ps at sign-off, met in both modes (final stage +7.2 ps, after 518 SLVT swaps and one capture clock delayed by its own buffer's flavour, `reorder_return` -1.8 to +7.2 ps); run 53 had -0.39 ps at that input | run 59, slice from `2c2ff17` | met (run 59) |
+| Core clock, delivery partition | 1.111 ns | setup -17.3 ps at 30 of 15,198 endpoints, inputs into the FIFO entry `g_slice[3].u_fifo.g_entry[1]` whose leaf arrives 63 ps before the port reference, behind a 49.4 ps hold buffer; run 53 on the netlist before the merge fix had +2.3 ps | run 59, delivery partition from `db48d3c` | missed by 17.3 ps (run 59) |
+| Core clock, top | 1.111 ns | setup +28.3 ps at sign-off on the final views of run 59's partitions, every slack item passed in both modes; run 53 had +10.6 ps | run 59, top at `cec253d` | met, open only through the partitions |
+| Hold, every corner and mode | >= 0 | slice met; delivery -6.1 ps at the slow corner (9 inputs into a FIFO entry whose leaf arrives 95 ps late) and -0.5 ps at the fast corner (one scan hop); top +13.9 ps (run 59); flat timing of the hierarchy about -17 ps in both modes (see its row) | run 59 | missed at the delivery partition |
+| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps (run 45's clock tree stages); on run 59's extracted layouts the mean at the registers is clk 445.5 ps (slice) and 439.3 ps (delivery), ring_clk 223.7 and 205.2 ps, with skew 91.5 and 98.6 ps on clk at the slow corner | clock tree stages of run 45, `make clock-report` on run 59 | met on estimated wires; outside the tolerance on the extracted layouts |
+| Cells per slice | estimate about 21,000, plan 56,000 | 55,811 placed, 58,607 routed (run 59) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
+| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,768 placed, 28,622 routed with scan and hold buffers (run 59) | `make check-targets`, `signoff` | within the plan |
+| Top's own cells | estimate about 10,000, plan 5,000 | 4,569 placed, 5,532 routed (run 59) | `make check-targets` | within the plan |
+| Placed cells in all | estimate about 113,000, plan 252,000 | 250,581 (run 59) | `make check-targets` on run 59 | within the plan |
 | Utilization at the floorplan | slice 48%, delivery 46% | 47.99%, 45.98% | `make check-targets` | met |
 | Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
 | Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
-| SLVT cells | <= 25% | slice 559 of 58,601 cells (1.0%), delivery 292 of 28,302 (1.0%), top 0, all levels 2,528 of 250,624 (1.0%); ECO revision 1's final stage swapped 3,832 cells (13.5% of its 28,328) | `make check-targets` on run 53; rev1 final stage log | met |
+| SLVT cells | <= 25% | slice 528 of 58,607 cells (0.9%), delivery 594 of 28,622 (2.1%), top 0, all levels 2,706 of 250,581 (1.1%) | `make check-targets` on run 59 | met |
 | Signal layers | partitions M6, top M7 | slice and delivery M2 to M6 (runs 40 and 45), top M2 to M7 (run 44) | `make check-targets`, `signoff` | met |
-| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level: delivery runs 51 to 53, slice runs 49 and 53, top runs 44 and 53 | `signoff` drc, lvs and routing | met |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | every level passes signoff ir (run 53); top and worst partition together 1.443% on VDD and 1.423% on VSS | signoff ir, `make check-ir` on run 53 | met |
-| Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,472.7 (run 45, two sites wider than frozen), 17,459.6 on the frozen outline in run 46's floorplan; delivery 13,226.7 (run 46); top 106,066 (run 44) | signoff goals, floorplan stage log | missed at the slice in run 45; run 46's slice not yet judged |
-| Slew, capacitance and fanout | within the limits at every corner | delivery and top none over (run 53); slice 12 pins on two nets up to 365.6 ps against 320 ps at the slow corner, 5 at the typical and 1 at the fast corner (run 53; run 49 had 36 pins up to 340.7 ps) | signoff electrical | missed at the slice |
-| Clock pin slew | 60 ps at the typical corner | delivery and top pass (run 53); slice 72.4 ps at one flop behind a detoured leaf branch, every other pin within 60 ps (run 53; run 49 had 60.2 ps at 3 flops) | signoff clocks | missed at the slice |
+| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level (run 59) | `signoff` drc, lvs and routing | met |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | every level passes signoff ir (run 59: top 1.100%, slice 0.162%, delivery 0.426%); top and worst partition together 1.512% on VDD and 1.486% on VSS | signoff ir, `make check-ir` on run 59 | met |
+| Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,459.6, delivery 13,226.7, top 106,066.3 (run 59; run 45's slice was two sites wider at 17,472.7) | signoff goals | met, each level's goals passed (run 59) |
+| Slew, capacitance and fanout | within the limits at every corner | slice and top none over (run 59, the slice for the first time); delivery 8 pins at 322.9 ps against 320 ps at the fast corner, the loads of one placement buffer (run 59; run 53 passed) | signoff electrical | missed at the delivery partition |
+| Clock pin slew | 60 ps at the typical corner | top and delivery pass; slice 73.2 ps at the flop of run 53 (72.4 ps there), behind a leaf branch that run 53's route detoured, every other pin within 60 ps (run 59) | signoff clocks | missed at the slice |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
-| Scan | full scan, shift through every chain | every chain shifts at each level and the top | `scripts/scan_shift.py`, `runs/scan_insertion.rst` | met on placed netlists |
-| Gate-level simulation | every bench run from random starts | delivery 24 of 24 (run 47); slice 24 of 24 with its own bench (run 45); top passes (run 32) | signoff gatesim | met |
-| Coverage | 90% of lines and branches | delivery bench 99.3% and 98.2% (run 47), slice bench 99.6% and 98.6% (run 45); the top's main bench alone 99.7% and 99.4% (CI rehearsal of `5c27e3f`) | `signoff run ... --only coverage` | met |
-| Bench mutants | 85% and 70% of each level's draw | slice's own bench 30 of 30 and 19 of 20 (run 45); delivery's own bench 100% and 100% (run 47); the main bench alone, which binds at a release, 27 of 30 (90.0%) and 20 of 20 over the whole design, as is the whole design with the sweep bench (CI rehearsal of `5c27e3f`) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
-| Flat timing of the hierarchy | met at slow and fast | run 53's layouts: setup +10.2 ps slow and +281.7 ps fast, hold -56.8 ps slow and -33.8 ps fast from the top's input `cmp_valid` into the delivery partition's completion token registers (raised leaf); every driver annotated | `make flat-timing` by hand on run 53 | missed on hold |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written; in run 53 revision 1's stage proved every endpoint (4 open after the patch, 0 after the rebuild), added 42 cells and moved none, and routed to 0 markers; its sign-off (by hand, stopped after 18 items, before DRC, clocks and mutants) failed setup by 118.8 ps at 814 endpoints, the ECO's four gates in the merge select ahead of the `dlv_data` registers, and the frozen clock tree, where the final stage swapped one clock buffer to SLVT for slew; equivalence, the patched bench, LVS, routing and IR passed; revision 2 routed to 0 markers and then stopped in its fill stage (DPL-0050, no fillers found for SLVTN), so the top on revision 2 was not built; `8a315c3` keeps the clock tree in an ECO layout's final stage, not yet judged | `runs/eco_layout.rst`, run 53 | open |
-| Sign-off | SIGNOFF PASS at every level | delivery SIGNOFF PASS (run 53, from `make signoff`); slice SIGNOFF OPEN on slack (-0.39 ps), clocks (72.4 ps at one pin) and electrical (12 pins) (run 53); top SIGNOFF OPEN on levels alone, every own item passed (run 53); ECO revision 1 FAIL on frozen and slack (by hand on run 53's layout, stopped before its last items) | run 53 | open |
+| Scan | full scan, shift through every chain | every chain shifted on the final netlists of run 59: slice 4 chains, delivery 4, top 17 through both partitions' final netlists (longest 2,350 flops, ring chain 521); the top's shift mode now times the 15 core chains from the die pins into the partitions (shift hold at global route +30.7 ps and more at the fast corner) | `make scan-shift` and the top's sign-off, run 59 | met |
+| Gate-level simulation | every bench run from random starts | slice 22 of 22 with its own bench, delivery 24 of 24, top 24 of 24 (run 59) | signoff gatesim | met |
+| Coverage | 90% of lines and branches | every level passes its coverage check (run 59); the top's main bench alone 99.7% of lines and 99.4% of branches (run 59) | signoff coverage | met |
+| Bench mutants | 85% and 70% of each level's draw | every level passes its mutant check (run 59); the main bench alone, which binds at a release, 90.0% of the whole design's draw (run 59, top); slice's own bench 30 of 30 and 19 of 20 (run 45), delivery's own bench 100% and 100% (run 47) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
+| Flat timing of the hierarchy | met at slow and fast | run 59's layouts, func and shift: setup met (func +10.2 ps slow, shift +30.8 ps slow); hold -14.9 ps slow and -17.0 ps fast in func, -16.8 and -16.1 ps in shift, from the top's input `cmp_token[31]` into the delivery partition's completion token registers (run 53: -56.8 and -33.8 ps); every driver annotated | `make flat-timing` on run 59 | missed on hold |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written and passing (`make eco-bench`, `make eco-partition-bench`, 12 of 12 each); ECO 2 drops a token one cycle before its delivery (`7d02fd3`); the layout stage proves both revisions on run 59's routed base in trials stopped after the proof: revision 1 adds 35 cells, revision 2 adds 52 and removes 9, none moved (`75fa009`); no revision has been routed and signed off on this base (run 53's revision 1 failed setup by 118.8 ps and its frozen clock tree) | `flow/eco/README.rst`, `runs/eco_layout.rst` | open |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN on one clock pin's slew alone; delivery SIGNOFF FAIL on slack, clocks, electrical and record (its rows were then added to `signoff/pending`); top SIGNOFF OPEN on levels alone, every own item passed (its first run failed record on the 15 new excepted endpoints, the partitions' scan inputs; a second run with `--record` renewed its figures); no ECO revision signed off | run 59 | open |
 
 ## What is where
 
@@ -168,8 +161,8 @@ changed revision (`make eco-top-signoff`); and last the own checks. `make
 signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
 own-checks` runs the project's checks
 of the targets that `signoff` does not measure (`scripts/checks.mk`): the
-targets, IR, four-state simulation, flat timing and the clock report of
-each level. `make route-map` and `make picture` draw a level's global-route
+targets, IR, four-state simulation, flat timing in both modes, the clock
+report and the scan shift of every chain of each level (`make scan-shift`). `make route-map` and `make picture` draw a level's global-route
 demand and placement. `make eco-rtl` writes the delivery partition's
 changed revision into copies under the build folder, and `make eco-bench`
 and `make eco-partition-bench` run the patched benches on it
@@ -178,51 +171,45 @@ changed revision's delivery partition, and `make handoff` collects the
 hand-off views of every level of both revisions (`doc/integration.rst`).
 `make model` runs the two Rumur models (about ten minutes, outside CI).
 
-`runs/signoff_run.rst` records runs 45 to 58. `runs/signoff.csv` holds the
-figures of all three levels from run 53, written by their `--record`.
+`runs/signoff_run.rst` records runs 45 to 59. `runs/signoff.csv` holds the
+figures of the partitions from run 53 and of the top from run 59, written by
+their `--record`.
 
 ## Open items
 
 Every miss is listed in `signoff/pending` with its figure and cause. The
 main ones are:
 
-- One `make signoff` within a session. In run 53 the delivery partition
-  took 2 hours 35 minutes to its SIGNOFF PASS, and the slice about five
-  hours to its final stage: clock tree 57 minutes (mostly setup repair),
-  global route 63 minutes, and detailed route 137 minutes in 15 passes
-  (18,967 violations after the first, 3,395 and 2,992 after the next two,
-  then 210, 13 and a tail of single markers to the fifteenth), so the top,
-  which starts on the slice's views, did not fit in the session. The slice's
-  stage times are the first thing to bring down.
-- In a trial of the top on placed partition views at a niceness of 19,
-  its global route stage reached its last incremental route after the
-  shift hold repair and had not finished it three hours later (the last
-  line was GRT-0273, NDR disabled on `clknet_0_clk`); the trial was stopped
-  there, and the cause was not read.
-- The slice's data slew: run 53's final stage still reported 12 pins up to
-  365.6 ps against 320 ps at the slow corner after its slew swaps, mostly
-  placement buffers (`place16362` to `place16380`); the nets were not read.
-- The slice on the final stage of `3b7d1ee` and the shift repair of
-  `52ec7bf`: run 49's misses were output setup (-4.6 ps at 3 outputs),
-  shift hold at `scan_in[2]` (-21.6 ps, gated flops that the flow did not
-  time in shift), clock pin slew (60.2 ps) and data slew at the `row_size`
-  registers (36 pins up to 340.7 ps). The fixes were tried on the delivery
-  partition only.
-- The top on the final views of the closed partitions, then its whole
-  sign-off, the changed revision's top sign-off (`make eco-top-signoff`),
-  flat timing and `make check-ir` on those runs.
-- The ECO revisions' layouts and sign-off. The stage now rebuilds every
-  endpoint that its proof leaves open from the synthesized netlist, and
-  both revisions proved in trials stopped after the proof; no revision has
-  been placed, routed and signed off with it. The ECO route still routes
-  every signal net again (about 80 minutes at 5 threads on the delivery
-  partition). Release 1.0 waits for both revisions.
-- The timing ECO stage on the routed database, which stops in setup repair
-  with RSZ-0074 and whose route has not finished (`runs/timing_eco.rst`).
-- The configuration rows' small clock gates in the slice, which sit about
-  150 ps before their registers and bound the enables' setup.
+- The delivery partition's clock tree. Laid out anew on the merge fix
+  (run 59), it misses setup by 17.3 ps and slow-corner hold by 6.1 ps at
+  inputs into two FIFO entries, one port register's skew by 10 ps and 8
+  slew pins by 2.9 ps; the gated entry clocks end 63 ps early and 95 ps
+  late against the port reference, and the global route stage sizes hold
+  buffers on estimates that the extracted layout does not bear out.
+- The slice's one clock pin at 73.2 ps (queue 17's gated ring clock leaf,
+  detoured in routing).
+- Flat hold at the delivery partition's completion token inputs (about
+  -17 ps in both modes); the partition's views pass the same paths at the
+  top, and which reference is right is not settled.
+- One `make signoff` within a session. Run 59 built the slice in about
+  three hours (detailed route 78 minutes at 12 threads) and the top in 20
+  minutes, but by stage commands, not by one call.
+- The ECO revisions' layouts and sign-off. The stage proves both
+  revisions on run 59's routed base (35 and 52 cells), but no revision has
+  been placed, routed and signed off on it; its route still routes every
+  signal net again. Release 1.0 waits for both revisions.
+- The timing ECO stage on the routed database, whose route has not
+  converged on the slice (`runs/timing_eco.rst`).
+- Netlists written after the clock tree stage name each clock pad buffer
+  and its output net alike, which Icarus refuses; the scan shift script
+  renames them in its own copies. The shift does not check the order of a
+  chain's segments.
 - Three mutants of the whole design's draw survive the main bench
   (`tb/README.rst`).
+- By a reading of the RTL, not by a test: the base revision takes a
+  completion token in the cycle before a delivery to its consumer as that
+  delivery's token and checks data that is still being written, where the
+  interface's Orphan tokens section says that the list wraps to 63.
 
 With its core clock slowed to 10 ns, the delivery partition's ring node can
 finish a register write that a ring reset interrupts two ring cycles in, so
