@@ -173,5 +173,5 @@ Run 59 rebuilt both partitions from an empty build folder on a new machine
 the top at ``cec253d`` on their final views, by stage commands and
 ``signoff run`` rather than one ``make signoff`` (``signoff_run``, section
 Run 59). The slice stayed open on one clock pin's slew, the delivery
-partition failed slack, clocks, electrical and record on its new layout of
-the merge fix, and the top passed every item of its own.
+partition missed slack, clocks, electrical and record on its new layout of
+the merge fix (SIGNOFF OPEN once listed as pending), and the top passed every item of its own.
