@@ -107,13 +107,16 @@ $(eval $(call stage_rule,3_4_scan_chains,3_3_detail_place,$(SCAN_STITCH)))
 $(eval $(call stage_rule,4_1_clock_tree,3_4_scan_chains,$(SDC)))
 $(eval $(call stage_rule,5_1_global_route,4_1_clock_tree,$(SDC)))
 $(eval $(call stage_rule,5_2_detail_route,5_1_global_route,))
-$(eval $(call stage_rule,5_3_timing_eco,5_2_detail_route,$(SDC) flow/scripts/extract.tcl))
+$(eval $(call stage_rule,5_3_timing_eco,5_2_detail_route,$(SDC) flow/scripts/extract.tcl flow/eco/eco_patch.tcl))
 
-# The timing ECO stage is in development and off unless TIMING_ECO=1: the
-# detailed route after it takes up every net of the block again instead of
-# the changed ones (runs/timing_eco.rst). An ECO layout's patch is counted
-# against its bound, so it never runs this stage.
-TIMING_ECO ?= 0
+# The timing ECO stage splits input capture registers that miss setup off
+# their clock leaf on the routed layout (flow/scripts/timing_eco.tcl,
+# runs/timing_eco.rst). The delivery partition runs it, whose completion
+# token registers share a leaf with registers that can't take a later
+# clock; the other levels go from detailed routing to fill. An ECO layout
+# starts from its base's final database and never runs this stage.
+TIMING_ECO_camas_delivery := 1
+TIMING_ECO ?= $(if $(TIMING_ECO_$(LEVEL)),$(TIMING_ECO_$(LEVEL)),0)
 ROUTED_STAGE := $(if $(filter 0,$(TIMING_ECO)),5_2_detail_route,5_3_timing_eco)
 $(eval $(call stage_rule,5_4_fill,$(ROUTED_STAGE),))
 
