@@ -79,8 +79,15 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	    > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 
 $(BUILD)/stamps/$(1): $(if $(2),$(BUILD)/$(2).odb) $(3) FORCE
-	@$(STAMP) $$@ $(if $(2),$(BUILD)/$(2).odb) $(3) $(call stage_script,$(1)) $(COMMON_TCL)
+	@$(STAMP) $$@ $(if $(2),$(BUILD)/$(2).odb) $(3) $(call stage_script,$(1)) $(COMMON_TCL) $(STAMP_VIEWS)
 endef
+
+# Every stage of the top reads the partitions' views, so each stage's stamp
+# counts them: a partition laid out again with the same pins gives the same
+# floorplan, and the top's later stages then kept the old partition's timing.
+# They are hashed by the stamp, not made prerequisites, which would build
+# the views of both partitions.
+STAMP_VIEWS := $(if $(filter camas_evs,$(LEVEL)),$(foreach partition,$(PARTITIONS),$(addprefix $(BUILD_ROOT)/$(partition)/$(partition),.lef _slow.lib _typical.lib _fast.lib)))
 
 # The top reads the partitions' abstracts
 FIRST_INPUTS := $(BUILD)/synth.v
@@ -143,7 +150,7 @@ $(FINAL_FILES) &: $(BUILD)/stamps/final
 	    > $(BUILD)/logs/6_1_final.log 2>&1 || { tail -40 $(BUILD)/logs/6_1_final.log; exit 1; }
 
 $(BUILD)/stamps/final: $(BUILD)/5_4_fill.odb $(SDC) FORCE
-	@$(STAMP) $@ --text "freeze $(FREEZE_CLOCK_TREE)" $(BUILD)/5_4_fill.odb $(SDC) flow/scripts/final.tcl flow/scripts/extract.tcl $(COMMON_TCL)
+	@$(STAMP) $@ --text "freeze $(FREEZE_CLOCK_TREE)" $(BUILD)/5_4_fill.odb $(SDC) flow/scripts/final.tcl flow/scripts/extract.tcl $(COMMON_TCL) $(STAMP_VIEWS)
 
 # GDS streamed by KLayout from the final DEF with the platform's layer map.
 # The technology file names its LEFs relative to the DEF's folder, or the

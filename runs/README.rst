@@ -86,6 +86,7 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 61   camas_delivery  routed, GDS       -15.8     -111.1      +3.0       0         0    5,107       29,826  ``signoff_run``
 61   camas_evs       routed, GDS       +22.8     0           +14.4      0         0    927         5,554   ``signoff_run``
 61   camas_delivery  ECO rev1, GDS     -13.2     -99.5       +2.6       0         0    5,111       29,859  ``eco_layout``
+62   camas_delivery  timing ECO, GDS   +2.7      0           +2.7       0         0    5,110       29,865  ``timing_eco``
 56   camas_slice     global route      stopped                                    n/a                      ``signoff_run``
 57   camas_slice     timing ECO route  stopped                                    955                      ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================
@@ -152,12 +153,12 @@ detailed route when this landed, so its row gives the global route stage's
 figures.
 
 The pictures ``camas_evs_route.png`` (run 32) and
-``camas_delivery_route.png`` (run 47) are drawn from the routed DEF files by
+``camas_delivery_route.png`` (run 62) are drawn from the routed DEF files by
 ``scripts/layout_picture.py``.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
-run of each level (the slice's run 53, the delivery partition's and the
-top's run 60), written by ``signoff run ... --record``; the ``record``
+run of each level (the slice's run 53, the delivery partition's run 62 and the
+top's run 61), written by ``signoff run ... --record``; the ``record``
 check of later runs compares with it.
 
 Run 49's slice WNS is its output setup (core setup met), and its hold is

@@ -1,18 +1,18 @@
 name,figure,value
 camas_delivery,bench_cycles,6800
-camas_delivery,cell_area_um2,5106.91
+camas_delivery,cell_area_um2,5110.45
 camas_delivery,core_area_um2,12732
 camas_delivery,die_area_um2,13226.7
 camas_delivery,excepted_endpoints,994
 camas_delivery,exceptions,20
-camas_delivery,hold_slack_ns,0.003021
+camas_delivery,hold_slack_ns,0.002734
 camas_delivery,max_delays_ns,1.111
 camas_delivery,period_ns,1.111
-camas_delivery,power_mw,25.3727
-camas_delivery,setup_slack_ns,-0.015795
+camas_delivery,power_mw,25.3859
+camas_delivery,setup_slack_ns,0.002658
 camas_delivery,synth_cells,22385
 camas_delivery,timed_endpoints,30832
-camas_delivery,wire_length_um,212861
+camas_delivery,wire_length_um,212346
 camas_delivery_eco1,bench_cycles,6800
 camas_delivery_eco1,cell_area_um2,5110.65
 camas_delivery_eco1,core_area_um2,12732

@@ -85,12 +85,12 @@ estimate.
 | Delivery rate, sustained workload | 900 M/s | 900.1 M/s | same run | met |
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
 | Core clock, slice | 1.111 ns | setup +5.6 ps at sign-off, met in both modes (final stage +7.2 ps, after 518 SLVT swaps and one capture clock delayed by its own buffer's flavour, `reorder_return` -1.8 to +7.2 ps); run 53 had -0.39 ps at that input | run 59, slice from `2c2ff17` | met (run 59) |
-| Core clock, delivery partition | 1.111 ns | setup -15.8 ps at 10 of 15,198 endpoints, `cmp_valid` into the completion token registers of one clock leaf (`u_completion.token[6]` worst), which arrives 39 ps before the port reference at the slow corner; the global route stage did not raise it because it also clocks two registers whose launched paths had 4.7 ps there (run 61); run 60 on the RTL before `61e05ae` had -5.5 ps, run 53 on the netlist before the merge fix +2.3 ps | run 61, delivery partition at `61e05ae` with the flow of `6a743e1` | missed by 15.8 ps (run 61) |
+| Core clock, delivery partition | 1.111 ns | setup +2.7 ps at sign-off, met in both modes and at every corner (`slice_data[502]` into a FIFO entry word at the slow corner); the timing ECO stage split the 27 completion token registers that missed setup from `cmp_valid` off their clock leaves, behind buffers of their own, and padded their `cmp_token` and scan branches for hold (run 61, without the stage: -15.8 ps) | run 62: run 61's routed delivery partition (RTL of `61e05ae`) through the timing ECO stage of `b40e57b`, fill, final and views | met (run 62) |
 | Core clock, top | 1.111 ns | setup +22.8 ps at sign-off on the final views of run 59's slice and run 61's delivery partition, every slack item passed in both modes; run 60 had +21.8 ps | run 61, top at `03b4dfd` (10 threads) | met, open only through the partitions |
-| Hold, every corner and mode | >= 0 | slice met (run 59); delivery met at every corner in both modes, +6.4 ps slow, +5.4 ps typical, +3.0 ps fast (run 61; run 60 missed by 4.6 ps at the slow corner at the completion token registers); top +14.4 ps (run 61); flat timing of the hierarchy: see its row | runs 59 and 61 | met at every level's sign-off, missed in flat timing |
+| Hold, every corner and mode | >= 0 | slice met (run 59); delivery met at every corner in both modes, +6.9 ps slow, +4.8 ps typical, +2.7 ps fast (run 62; run 60 missed by 4.6 ps at the slow corner at the completion token registers); top +14.4 ps (run 61); flat timing of the hierarchy: see its row | runs 59, 61 and 62 | met at every level's sign-off, missed in flat timing (run 61) |
 | Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps (run 45's clock tree stages); on the extracted layouts the mean at the registers is clk 445.5 ps (slice, run 59) and 415.4 ps (delivery, run 61), ring_clk 223.7 and 204.3 ps, with skew 91.5 and 59.0 ps on clk at the slow corner (run 60's delivery partition: 74.8 ps); the delivery partition's clock tree stage of run 61 gave 390.2 ps on estimated wires | clock tree stages of runs 45 and 61, `make clock-report` on runs 59 and 61 | met on estimated wires; outside the tolerance on the extracted layouts |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,811 placed, 58,607 routed (run 59) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
-| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,853 placed, 29,826 routed with scan and hold buffers (run 61) | `make check-targets`, `signoff` | within the plan |
+| Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,853 placed, 29,865 routed with scan, hold buffers and the timing ECO stage's 39 cells (run 62) | `make check-targets`, `signoff` | within the plan |
 | Top's own cells | estimate about 10,000, plan 5,000 | 4,589 placed, 5,554 routed (run 61) | `make check-targets` | within the plan |
 | Placed cells in all | estimate about 113,000, plan 252,000 | 250,686 (slice run 59, delivery and top run 61) | `make check-targets` on runs 59 and 61 | within the plan |
 | Utilization at the floorplan | slice 48%, delivery 46% | 48.03%, 46.02% | `make check-targets` on runs 59 and 61 | met |
