@@ -87,6 +87,8 @@ Run  Level           Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overflow
 61   camas_evs       routed, GDS       +22.8     0           +14.4      0         0    927         5,554   ``signoff_run``
 61   camas_delivery  ECO rev1, GDS     -13.2     -99.5       +2.6       0         0    5,111       29,859  ``eco_layout``
 62   camas_delivery  timing ECO, GDS   +2.7      0           +2.7       0         0    5,110       29,865  ``timing_eco``
+62   camas_evs       routed, GDS       +50.1     0           +13.2      0         0    924         5,562   ``signoff_run``
+62   camas_delivery  ECO rev1, GDS     -17.3     -63.2       +2.7       0         0    5,114       29,898  ``eco_layout``
 56   camas_slice     global route      stopped                                    n/a                      ``signoff_run``
 57   camas_slice     timing ECO route  stopped                                    955                      ``signoff_run``
 ===  ==============  ================  ========  ==========  =========  ========  ===  ==========  ======  ==========================

@@ -402,3 +402,44 @@ Hold                   -7.9 ps (slow)      +2.6 ps
 Route                  85 min, 5 threads   113 min, 4 threads
 Verdict                OPEN (slack)        OPEN (slack)
 =====================  ==================  ==================
+
+Revisions on run 62's base
+--------------------------
+
+Run 62's delivery partition (run 61's layout after the timing ECO stage,
+SIGNOFF PASS) is the new base. ``make eco-layout-rev1 THREADS=8`` laid
+revision 1 out on it with the ECO stage of ``1d3a5cb``: 33 cells added,
+none moved, the route from every global route in 60 minutes at 8 threads
+with 0 violations, and the scan shift of its final netlist passed (4
+chains). ``signoff run -j 4 --record signoff/camas_delivery_eco1.toml``
+with the base and description moved as in run 61 gave::
+
+    PASS  frozen       6 of 6 items passed
+    OPEN  slack
+    SIGNOFF OPEN camas_delivery_eco1 (not signed off): 28 passed; open: slack; ...
+
+Setup misses by 17.3 ps at 8 of 15,200 endpoints, all from
+``u_reorder.release_cq[1]`` through the grant's extra select level into
+``u_output.dlv_data`` (revision 1's own path); the base's completion token
+registers, which missed on run 61's base, pass (+57.0 ps at the typical
+corner from ``cmp_valid``). Hold is met at every corner (+2.7 ps at the
+fast one). The path runs through three of the base's buffers in a row, the
+last a BUFx5 with 52 loads (110 ps). A step that sized such buffers on the
+paths through the new cells was tried on run 61's base with
+``ECO_STOP_AFTER=size``; it upsized 20 buffers (up to BUFx12f) and its
+worst slack read -1,480.8 ps after them, against -176.7 ps before, on the
+stage's own estimates. The cause was not found, so the step is not in the
+stage.
+
+``make eco-layout-rev2 THREADS=7`` was laying revision 2 out on this
+revision 1 when this landed; it has no result here.
+
+=====================  ==================  ==================
+Revision 1             Run 61's base       Run 62's base
+=====================  ==================  ==================
+Cells added            33                  33
+Setup                  -13.2 ps (14)       -17.3 ps (8)
+Hold                   +2.6 ps             +2.7 ps
+Route                  113 min, 4 threads  60 min, 8 threads
+Verdict                OPEN (slack)        OPEN (slack)
+=====================  ==================  ==================

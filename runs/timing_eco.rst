@@ -80,6 +80,12 @@ the BUFx16f split; sign-off allows 55.55 ps), the clock skew is 71.4 ps
 (run 61: 52.4 ps) and the worst clock pin slew 48.2 ps at the typical
 corner (run 61: 47.7 ps).
 
+The commit after the run moves the loop that destroys the signal nets'
+wires, the same in this stage and the functional ECO stage, into one
+procedure (``eco_destroy_signal_wires`` in ``flow/eco/eco_patch.tcl``). The
+stages do the same, but their stamps change, so a ``make`` runs this stage
+and the ECO layouts again.
+
 Runs 40 and 41: the earlier stage
 ---------------------------------
 

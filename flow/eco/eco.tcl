@@ -368,16 +368,7 @@ lap global_route
 # word[134]) whose access the kept wires had taken. The clock nets keep their
 # wires, apart from the leaves that the new flops joined, and a net with no
 # global route keeps its own.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-    }
-    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
+set rerouted [eco_destroy_signal_wires]
 puts "ECO route: wires of $rerouted signal nets destroyed, routed again from their global routes"
 eco_detailed_route $build
 set markers [detailed_route_num_drvs]

@@ -403,16 +403,7 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $build/reports/timing_eco_congestion.rpt
 global_connect
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-    }
-    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
+set rerouted [eco_destroy_signal_wires]
 puts "Timing ECO route: [llength $touched] nets on new cells, wires of $rerouted signal nets destroyed"
 eco_detailed_route $build
 set markers [detailed_route_num_drvs]

@@ -86,31 +86,31 @@ estimate.
 | Ordered traffic enqueue rate | 1/(1+p) per cycle | 0.750 at p = 1/3 | bench run `test=ordered` | met |
 | Core clock, slice | 1.111 ns | setup +5.6 ps at sign-off, met in both modes (final stage +7.2 ps, after 518 SLVT swaps and one capture clock delayed by its own buffer's flavour, `reorder_return` -1.8 to +7.2 ps); run 53 had -0.39 ps at that input | run 59, slice from `2c2ff17` | met (run 59) |
 | Core clock, delivery partition | 1.111 ns | setup +2.7 ps at sign-off, met in both modes and at every corner (`slice_data[502]` into a FIFO entry word at the slow corner); the timing ECO stage split the 27 completion token registers that missed setup from `cmp_valid` off their clock leaves, behind buffers of their own, and padded their `cmp_token` and scan branches for hold (run 61, without the stage: -15.8 ps) | run 62: run 61's routed delivery partition (RTL of `61e05ae`) through the timing ECO stage of `b40e57b`, fill, final and views | met (run 62) |
-| Core clock, top | 1.111 ns | setup +22.8 ps at sign-off on the final views of run 59's slice and run 61's delivery partition, every slack item passed in both modes; run 60 had +21.8 ps | run 61, top at `03b4dfd` (10 threads) | met, open only through the partitions |
-| Hold, every corner and mode | >= 0 | slice met (run 59); delivery met at every corner in both modes, +6.9 ps slow, +4.8 ps typical, +2.7 ps fast (run 62; run 60 missed by 4.6 ps at the slow corner at the completion token registers); top +14.4 ps (run 61); flat timing of the hierarchy: see its row | runs 59, 61 and 62 | met at every level's sign-off, missed in flat timing (run 61) |
-| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps (run 45's clock tree stages); on the extracted layouts the mean at the registers is clk 445.5 ps (slice, run 59) and 415.4 ps (delivery, run 61), ring_clk 223.7 and 204.3 ps, with skew 91.5 and 59.0 ps on clk at the slow corner (run 60's delivery partition: 74.8 ps); the delivery partition's clock tree stage of run 61 gave 390.2 ps on estimated wires | clock tree stages of runs 45 and 61, `make clock-report` on runs 59 and 61 | met on estimated wires; outside the tolerance on the extracted layouts |
+| Core clock, top | 1.111 ns | setup +50.1 ps at sign-off on the final views of run 59's slice and run 62's delivery partition, every slack item passed in both modes; run 61 had +22.8 ps | run 62, top at `ec32897` (3 threads; its pinned count is 10) | met, open only through the slice |
+| Hold, every corner and mode | >= 0 | slice met (run 59); delivery met at every corner in both modes, +6.9 ps slow, +4.8 ps typical, +2.7 ps fast (run 62; run 60 missed by 4.6 ps at the slow corner at the completion token registers); top +13.2 ps (run 62); flat timing of the hierarchy: see its row | runs 59 and 62 | met at every level's sign-off, missed in flat timing (run 62) |
+| Clock insertion | one target for every partition | clk 398.8 ps (slice) and 390.9 ps (delivery) at the slow corner on estimated wires against 400 ps +/- 10 ps; ring_clk 190.8 and 199.7 ps against 200 ps (run 45's clock tree stages); on the extracted layouts the mean at the registers is clk 445.5 ps (slice, run 59) and 415.5 ps (delivery, run 62), ring_clk 223.7 and 204.3 ps, with skew 91.5 and 74.7 ps on clk at the slow corner (run 61's delivery partition: 59.0 ps; run 62's timing ECO stage raised 27 of its registers); the delivery partition's clock tree stage of run 61 gave 390.2 ps on estimated wires | clock tree stages of runs 45 and 61, `make clock-report` on runs 59 and 62 | met on estimated wires; outside the tolerance on the extracted layouts |
 | Cells per slice | estimate about 21,000, plan 56,000 | 55,811 placed, 58,607 routed (run 59) | `make check-targets`, `signoff` | within the plan, 2.7 times the estimate |
 | Cells, delivery partition | estimate about 19,000, plan 23,000 | 22,853 placed, 29,865 routed with scan, hold buffers and the timing ECO stage's 39 cells (run 62) | `make check-targets`, `signoff` | within the plan |
-| Top's own cells | estimate about 10,000, plan 5,000 | 4,589 placed, 5,554 routed (run 61) | `make check-targets` | within the plan |
-| Placed cells in all | estimate about 113,000, plan 252,000 | 250,686 (slice run 59, delivery and top run 61) | `make check-targets` on runs 59 and 61 | within the plan |
+| Top's own cells | estimate about 10,000, plan 5,000 | 4,559 placed, 5,562 routed (run 62) | `make check-targets` | within the plan |
+| Placed cells in all | estimate about 113,000, plan 252,000 | 250,656 (slice run 59, delivery and top run 62) | `make check-targets` on runs 59 and 62 | within the plan |
 | Utilization at the floorplan | slice 48%, delivery 46% | 48.03%, 46.02% | `make check-targets` on runs 59 and 61 | met |
 | Strip outline | 5:1, at most 106,100 um2 | 741.204 by 143.100 um, 106,066 um2, 5.18:1 | `doc/spec.rst` Floorplan, `die_area_um2` goal | met, fixed at RTL freeze |
 | Channels between partitions | <= 12 um | 11.958 to 11.994 um | `make check-targets`, run 38 | met |
-| SLVT cells | <= 25% | slice 528 of 58,607 cells (0.9%, run 59), delivery 323 of 29,826 (1.1%, run 61), top 1, all levels 2,436 of 250,686 (1.0%) | `make check-targets` on runs 59 and 61 | met |
+| SLVT cells | <= 25% | slice 528 of 58,607 cells (0.9%, run 59), delivery 325 of 29,865 (1.1%, run 62), top 0, all levels 2,437 of 250,656 (1.0%) | `make check-targets` on runs 59 and 62 | met |
 | Signal layers | partitions M6, top M7 | slice and delivery M2 to M6 (runs 40 and 45), top M2 to M7 (run 44) | `make check-targets`, `signoff` | met |
-| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level (slice run 59, delivery and top run 61); the top's route needed V6 kept off the partitions (`03b4dfd`) | `signoff` drc, lvs and routing | met |
-| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | every level passes signoff ir (top 1.103% and delivery 0.424% in run 61, slice 0.162% in run 59); top and worst partition together 1.435% on VDD and 1.488% on VSS | signoff ir, `make check-ir` on runs 59 and 61 | met |
-| Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,459.6, delivery 13,226.7, top 106,066.3 (runs 59 and 61; run 45's slice was two sites wider at 17,472.7) | signoff goals | met, each level's goals passed (runs 59 and 61) |
+| DRC and LVS | no error beyond a stock block's | 0 router markers and DRC and LVS passing at every level (slice run 59, delivery and top run 62) | `signoff` drc, lvs and routing | met |
+| Static IR drop | 3% per rail (top 2.5%, partition 0.5%) | every level passes signoff ir (delivery 0.422% in run 62, slice 0.162% in run 59, top in run 62); top and worst partition together 1.434% on VDD and 1.487% on VSS | signoff ir, `make check-ir` on runs 59 and 62 | met |
+| Die area goals | slice <= 17,470 um2, delivery <= 13,240 um2, top <= 106,100 um2 | slice 17,459.6, delivery 13,226.7, top 106,066.3 (runs 59 and 62; run 45's slice was two sites wider at 17,472.7) | signoff goals | met, each level's goals passed (runs 59 and 62) |
 | Slew, capacitance and fanout | within the limits at every corner | none over at any level (slice run 59, delivery and top run 61) | signoff electrical | met |
-| Clock pin slew | 60 ps at the typical corner | top and delivery pass (run 61, delivery worst 47.7 ps, top 26.0 ps); slice 73.2 ps at the flop of run 53 (72.4 ps there), behind a leaf branch that run 53's route detoured, every other pin within 60 ps (run 59) | signoff clocks | missed at the slice |
+| Clock pin slew | 60 ps at the typical corner | top and delivery pass (run 62, delivery worst 48.2 ps); slice 73.2 ps at the flop of run 53 (72.4 ps there), behind a leaf branch that run 53's route detoured, every other pin within 60 ps (run 59) | signoff clocks | missed at the slice |
 | Four-state reset simulation | no unknown control output after reset | 0 unknown samples | `make four-state` | met |
-| Scan | full scan, shift through every chain | every chain shifted on the final netlists: slice 4 chains (run 59), delivery 4 (run 61) and top 17 through both partitions' final netlists (run 61; longest 2,350 flops, ring chain 521); the top's sign-off times the 15 core chains from the die pins into the partitions in shift mode (run 61: hold +14.4 ps at the fast corner in both modes) | `make scan-shift` and the top's sign-off, runs 59 and 61 | met |
+| Scan | full scan, shift through every chain | every chain shifted on the final netlists: slice 4 chains (run 59), delivery 4 and ECO revision 1 4 (run 62), and top 17 through both partitions' final netlists (run 62; longest 2,350 flops, ring chain 521); the top's sign-off times the 15 core chains from the die pins into the partitions in shift mode (run 62: hold +13.2 ps in both modes) | `make scan-shift` and the top's sign-off, runs 59 and 62 | met |
 | Gate-level simulation | every bench run from random starts | slice 22 of 22 with its own bench (run 59), delivery and top pass every run that their descriptions list (run 61) | signoff gatesim | met |
 | Coverage | 90% of lines and branches | every level passes its coverage check (slice run 59, delivery and top run 61); the top's main bench alone 99.7% of lines and 99.4% of branches (run 61) | signoff coverage | met |
 | Bench mutants | 85% and 70% of each level's draw | every level passes its mutant check (slice run 59, delivery and top run 61); the main bench alone, which binds at a release, 90.0% of the whole design's draw (run 61, top); slice's own bench 30 of 30 and 19 of 20 (run 45), delivery's own bench 100% and 100% (run 47) | `signoff run ... --only mutants`, whose notes give the main bench's share | met |
-| Flat timing of the hierarchy | met at slow and fast | run 61's layouts (slice of run 59), func and shift: setup met (func +10.2 ps slow, shift +30.8 ps slow; the delivery partition's own paths +12.0 ps from the top, where its sign-off against its port reference reads -15.8 ps); hold -13.4 ps slow and -18.2 ps fast in func, -17.6 and -18.2 ps in shift, from the top's `cmp_token` outputs into the completion token registers that the delivery partition's global route stage split off, which its own sign-off passes (run 60: -17.4 and -20.8 ps); every driver annotated | `make flat-timing` on run 61 | missed on hold |
-| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written and passing on the base of `61e05ae` (`make eco-bench`, `make eco-partition-bench`, 12 of 12 each); ECO 2 reuses the base's `read_written`; revision 1 on run 61's routed base (33 cells added, none moved, 0 router markers, scan shift passed) is SIGNOFF OPEN on slack alone: frozen placement, equivalence, LVS, DRC, clocks and electrical pass, hold met (+2.6 ps), setup -13.2 ps on its own path through the grant's extra select level and -10.9 ps at the base's token registers (run 61; run 60's base: -19.6 ps setup, -7.9 ps hold); revision 2 not laid out on run 61's base | `flow/eco/README.rst`, `runs/eco_layout.rst` | open |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF OPEN on one clock pin's slew alone (run 59); delivery SIGNOFF OPEN on setup alone (run 61, recorded with `--record`); top SIGNOFF OPEN on levels alone, every own item passed (run 61); ECO revision 1 SIGNOFF OPEN on slack alone (run 61); revision 2 not signed off on run 61's base | runs 59 and 61 | open |
+| Flat timing of the hierarchy | met at slow and fast | run 62's layouts (slice of run 59), func mode: setup met (+10.2 ps slow, +300.5 ps fast); hold -11.0 ps slow and -17.6 ps fast, both in paths from the top into the delivery partition, whose own sign-off reads +6.9 and +2.7 ps (run 61: -13.4 and -18.2 ps at the completion token registers); shift mode: setup met (+30.8 ps slow), hold -15.9 ps slow and -18.0 ps fast, also from the top into the delivery partition; every driver annotated | `make flat-timing` on run 62 | missed on hold |
+| Functional ECOs | two ECOs on the routed delivery partition, each at most 300 cells | patches, specification, model and benches written and passing on the base of `61e05ae` (`make eco-bench`, `make eco-partition-bench`, 12 of 12 each); ECO 2 reuses the base's `read_written`; revision 1 on run 62's routed base (33 cells added, none moved, 0 router markers, scan shift passed) is SIGNOFF OPEN on slack alone: frozen placement and clock tree, equivalence, LVS, DRC, clocks and electrical pass, hold met (+2.7 ps), setup -17.3 ps at 8 endpoints, all on its own path through the grant's extra select level into the delivery output registers (run 61's base: -13.2 ps there and -10.9 ps at the base's token registers, which now pass); revision 2 was being laid out on run 62's revision 1 when this landed | `flow/eco/README.rst`, `runs/eco_layout.rst` | open |
+| Sign-off | SIGNOFF PASS at every level | delivery partition SIGNOFF PASS (run 62, recorded with `--record`); slice SIGNOFF OPEN on one clock pin's slew alone (run 59); top SIGNOFF OPEN on levels alone, through the slice, every own item passed (run 62); ECO revision 1 SIGNOFF OPEN on slack alone (run 62); revision 2 not signed off on run 62's base | runs 59 and 62 | open |
 
 ## What is where
 
@@ -189,38 +189,38 @@ their `--record`.
 Every miss is listed in `signoff/pending` with its figure and cause. The
 main ones are:
 
-- The delivery partition's setup at its completion token registers (run
-  61): -15.8 ps at 10 registers on one clock leaf, from `cmp_valid`, with
-  hold met at every corner. The global route stage did not raise that leaf,
-  because it also clocks two registers whose launched paths had 4.7 ps
-  there, and two trial stages that split the token registers off broke
-  `cmp_valid`'s own hold (`runs/signoff_run.rst`, Run 61). Runs 59, 60 and
-  61 are three attempts, each with a different cause read from its paths
-  and a different fix.
 - The slice's one clock pin at 73.2 ps (queue 17's gated ring clock leaf,
   detoured in routing).
-- Flat hold at the delivery partition's completion token inputs (-13.4 ps
-  slow and -18.2 ps fast in func mode, run 61, at the registers that the
-  global route stage split off); the partition's views pass the same paths
-  at the top (+14.4 ps), and which reference is right is not settled.
+- Flat hold into the delivery partition from the top: -11.0 ps slow and
+  -17.6 ps fast in func mode (run 62, whose report gives the figures by
+  level and not the paths; run 61: -13.4 and -18.2 ps at the completion
+  token registers); the partition's own sign-off (+2.7 ps) and
+  the top's on the views (+13.2 ps) pass, and which reference is right is
+  not settled.
 - One `make signoff` within a session. Run 59 built the slice in about
-  three hours (detailed route 78 minutes at 12 threads) and run 61 the
-  delivery partition from synthesis in about two hours at 10 threads and
-  the top in 20 minutes, but by stage commands, not by one call. Since `4a7a4a7` the
-  slice's stamps name a changed `util.tcl`, so a `make` lays the slice out
-  again, with the same stages as run 59's.
-- The ECO revisions on run 61's base. Revision 1 misses setup by 13.2 ps
-  on its own path (the grant's extra select level into the delivery output
-  registers) and by 10.9 ps at the base's token registers, with hold met.
-  Revision 2 and the top on revision 2 are not laid out on this base; on
-  run 60's base revision 2 missed setup by 25.6 ps on revision 1's path and
-  hold by 11.5 ps at the scan hop into its new flop, which the stage now
-  pads (`1d3a5cb`), although a hop that the stage's session leaves untimed
-  (INF) is not padded. The route still routes every signal net again (113
-  minutes at 4 threads for revision 1). Release 1.0 waits for both
-  revisions.
-- The timing ECO stage on the routed database, whose route has not
-  converged on the slice (`runs/timing_eco.rst`).
+  three hours (detailed route 78 minutes at 12 threads), run 61 the
+  delivery partition from synthesis in about two hours at 10 threads, and
+  run 62 its timing ECO stage (58 minutes at 10 threads) and the top (about
+  an hour at 3 threads), by stage commands, not by one call, and not at the
+  pinned thread counts of `make signoff` (delivery 5, top 10). Since
+  `4a7a4a7` the slice's stamps name a changed `util.tcl`, so a `make` lays
+  the slice out again, with the same stages as run 59's.
+- The ECO revisions on run 62's base. Revision 1 misses setup by 17.3 ps
+  on its own path (the grant's extra select level and three of the base's
+  buffers in a row into the delivery output registers), with hold met and
+  the base's token registers passing. Revision 2 and the top on revision 2
+  have no result on this base (revision 2 was being laid out when this
+  landed); on run 60's base revision 2 missed setup by 25.6 ps on revision
+  1's path. The ECO stage routes every signal net again (60 minutes at 8
+  threads for revision 1). Release 1.0 waits for both revisions.
+- The timing ECO stage (run 62) pads each branch into a split register
+  with one delay cell, so a branch that needs more keeps what one cell
+  gives: on its own timing, with the completion link read 20 ps earlier
+  than its SDC, one token register read -16.8 ps after its cell, and which
+  path that was is not known (sign-off passes every token register, +6.9 ps
+  worst). The split registers stand 49.7 ps after the mean clock arrival at
+  the slow corner, 5.8 ps inside sign-off's bound. The slice does not run
+  the stage.
 - Netlists written after the clock tree stage name each clock pad buffer
   and its output net alike, which Icarus refuses; the scan shift script
   renames them in its own copies. The shift does not check the order of a
