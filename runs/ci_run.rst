@@ -195,3 +195,14 @@ top route (10 threads) and ECO revision 1's route (4 threads). Against
 benches, the model and the ECO patches, which the bench, mutant and
 coverage steps and the delivery partition's placement and early check read,
 and the global route, final and ECO stages, which CI does not run.
+
+Rehearsal of commit ca0d4ae
+---------------------------
+
+``.ci/run`` on a clean clone of ``ca0d4ae`` with an empty home, a bare
+environment and a niceness of 19 passed after 879 s, about 15 minutes
+(``== every CI step passed``), beside ECO revision 2's route on run 62's
+base (7 threads). Against ``5b7691d`` it changes the Makefile's stamps of
+the top's stages (which now hash the partitions' views, as ``ci-top``'s
+placed views), the timing ECO and ECO stages, which CI does not run, and
+documents and records.
