@@ -239,8 +239,8 @@ check-floorplan:
 # their placement.
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: ci ci-bench ci-mutants ci-coverage ci-four-state ci-slice ci-delivery ci-top
-ci: ci-bench ci-mutants ci-coverage ci-four-state ci-slice ci-delivery ci-top
+.PHONY: ci ci-bench ci-mutants ci-coverage ci-four-state ci-scan-ports ci-faults ci-slice ci-delivery ci-top
+ci: ci-bench ci-mutants ci-coverage ci-four-state ci-scan-ports ci-faults ci-slice ci-delivery ci-top
 	@echo "== every CI step passed"
 
 # Line and branch coverage of the RTL by every bench run
@@ -250,6 +250,17 @@ ci-coverage:
 # No unknown control output after reset in four-state simulation
 ci-four-state:
 	$(MAKE) --no-print-directory four-state
+
+# Every scan_out port of the RTL reads 0, which no signoff bench can judge:
+# gate-level simulation runs the same benches on the final netlist, where
+# scan_out follows the chains
+ci-scan-ports:
+	$(MAKE) --no-print-directory scan-ports
+
+# Each fault of the top's configuration, planted in a copy of the project,
+# fails the test that it names
+ci-faults:
+	$(SIGNOFF) signoff/camas_evs.toml --only faults --out build/signoff/camas_evs.faults
 
 # Mutants of every module, drawn over the whole design and caught by the top bench
 ci-mutants:

@@ -154,7 +154,7 @@ The Makefile includes ``eco/eco.mk``, which has three targets.
 ``make eco-bench``
     Runs ``eco-rtl``, builds ``camas_tb`` of ``rev2`` with Verilator as
     ``tb/README.rst`` describes, with the clock-gate model
-    ``eco/icg_model.sv``, and runs every ``+test`` that the ``rev2`` copy of
+    ``tests/icg_model.sv``, and runs every ``+test`` that the ``rev2`` copy of
     ``designs/camas_evs.json`` lists, ``THREADS`` at a time. The logs are in
     ``$(BUILD_ROOT)/eco/bench``, and the target fails unless every run ends
     with ``BENCH PASS``. Set ``ECO_BENCH_RTL=rtl`` to build the same bench

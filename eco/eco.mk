@@ -48,7 +48,7 @@ eco-bench: eco-rtl
 	mkdir -p $(ECO_BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(THREADS) --top-module camas_tb \
-	    --Mdir $(abspath $(ECO_BENCH))/obj -o camas_tb eco/icg_model.sv $(wildcard $(ECO_ROOT)/rev2/sim/*.v) \
+	    --Mdir $(abspath $(ECO_BENCH))/obj -o camas_tb tests/icg_model.sv $(wildcard $(ECO_ROOT)/rev2/sim/*.v) \
 	    $(sort $(wildcard $(ECO_BENCH_RTL)/*/*.v)) $(ECO_ROOT)/rev2/tb/camas_tb.sv \
 	    > $(ECO_BENCH)/build.log 2>&1 || { tail -30 $(ECO_BENCH)/build.log; exit 1; }
 	grep -o '"+test=[a-z_]*"' $(ECO_ROOT)/rev2/designs/camas_evs.json | tr -d '"' > $(ECO_BENCH)/runs.txt
@@ -74,7 +74,7 @@ eco-partition-bench: eco-rtl
 	mkdir -p $(ECO_PARTITION_BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(THREADS) --top-module camas_delivery_tb \
-	    --Mdir $(abspath $(ECO_PARTITION_BENCH))/obj -o camas_delivery_tb eco/icg_model.sv \
+	    --Mdir $(abspath $(ECO_PARTITION_BENCH))/obj -o camas_delivery_tb tests/icg_model.sv \
 	    $(wildcard $(ECO_ROOT)/$(ECO_PARTITION_REV)/sim/*.v) $(sort $(wildcard $(ECO_PARTITION_RTL)/delivery/*.v)) \
 	    $(addprefix $(ECO_PARTITION_RTL)/common/,$(ECO_PARTITION_COMMON)) \
 	    $(ECO_ROOT)/$(ECO_PARTITION_REV)/tb/camas_delivery_tb.sv \

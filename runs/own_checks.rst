@@ -5,7 +5,8 @@ Own checks of the targets outside sign-off
 checks cover the rest: cell counts and the SLVT share, the starting
 utilization, channels, the top's pin sides, signal layers and partition supply
 pins, the static IR drop of the levels added together, a four-state
-simulation of the reset, and flat timing across the hierarchy. Each prints one
+simulation of the reset, the RTL's scan ports, and flat timing across the
+hierarchy. Each prints one
 ``PASS`` or ``FAIL`` line a check and exits with 1 on any miss, and also when
 an input (a database, a report or a figure in it) is missing or cannot be read.
 You run them with the targets of ``scripts/checks.mk``.
@@ -26,7 +27,10 @@ Target                 Script                            Rule
 ``check-ir``           ``scripts/check_ir.py``           the top's drop plus the worst partition's at most 3% on
                                                          each rail, from ``ir_drop_pct`` and the ``drop/NET``
                                                          items of each ``report.json``
-``four-state``         ``scripts/four_state_sim.sh``     no valid signal unknown from edge A3 of its domain on
+``four-state``         ``scripts/rtl_sim.sh``            no valid signal unknown from edge A3 of its domain on
+``scan-ports``         ``scripts/rtl_sim.sh``            every ``scan_out`` port of the RTL reads 0: the top's 17
+                                                         and each partition instance's 4, at both edges of both
+                                                         clocks, in func and shift mode, with ``scan_in`` random
 ``flat-timing``        ``scripts/flat_timing.tcl``       setup and hold slack at least 0 at the slow and fast
                                                          corners, every driver that reaches a load annotated
 ``check-cases``        ``scripts/check_cases.sh``        every good and bad input below gives its expected line
@@ -174,6 +178,43 @@ partitions left reset. The flat timing script also failed plainly on a SPEF with
 (``FAIL link: camas_evs did not link``, ``build/checks/flat_unlinked``) and
 on the dry run's unannotated drivers. These three need the large netlists, so
 they are not among the cases of ``make check-cases``.
+
+Scan ports of the RTL
+---------------------
+
+In the RTL every ``scan_out`` port is driven low, and the chains appear only
+at scan insertion (``doc/interface.rst``, Ports). The signoff benches cannot
+check that value, because gate-level simulation runs them on the final
+netlist too, where ``scan_out`` follows the last flip-flop of each chain.
+``make scan-ports`` (``tests/scan_ports_tb.v``, run by CI) simulates the top's
+RTL with Icarus Verilog through reset, 100 core cycles in func mode, 200 in
+shift mode and 100 in func mode again, with a new random ``scan_in`` in every
+core cycle, and compares the top's ``scan_out[16:0]`` and the ``scan_out[3:0]``
+of ``u_slice0`` to ``u_slice3`` and ``u_delivery`` with 0 at both edges of
+both clocks. The partitions' own ports are needed, because the ring chain bit
+``scan_out[3]`` of a partition feeds the next partition's ``scan_in[3]``,
+which the RTL does not read, and so never reaches a port of the top. On the
+RTL of this commit::
+
+    scan-ports: 1109 samples of 6 ports, 0 not 0
+    SCAN-PORTS PASS
+
+The fault ``tests/faults/delivery_scan_out_high.patch`` makes the delivery
+partition drive ``4'd1`` on ``scan_out``. It is the ``[[fault]]`` of
+``signoff/camas_evs.toml``, which ``signoff run signoff/camas_evs.toml
+--only faults`` plants in a copy of the project (passed, 1 of 1 items, and
+CI runs it). By hand, the test failed on it with::
+
+    ERROR camas_evs scan_out reads 00001000000000000 at 0.656 ns with scan_en 0, expected 0
+    ERROR u_delivery scan_out reads 0001 at 0.656 ns with scan_en 0, expected 0
+    SCAN-PORTS FAIL
+
+and, with ``4'd8`` in that line instead, on the partition's port alone::
+
+    ERROR u_delivery scan_out reads 1000 at 0.656 ns with scan_en 0, expected 0
+
+The test checks the value of ``scan_out`` only. That ``scan_in`` is unread in
+the RTL, the other half of the interface's sentence, is not checked by it.
 
 Not run
 -------

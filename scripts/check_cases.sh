@@ -81,7 +81,7 @@ if cmp -s rtl/delivery/camas_delivery_output.v "$out/camas_delivery_output.v"; t
     misses=$((misses + 1))
 else
     expect four_state_fault '^ERROR delivery crd_valid is unknown' \
-        scripts/four_state_sim.sh "$out/four_state_fault" "$out/camas_delivery_output.v"
+        scripts/rtl_sim.sh four_state "$out/four_state_fault" "$out/camas_delivery_output.v"
 fi
 
 echo "cases: flat timing"

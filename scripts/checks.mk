@@ -10,7 +10,7 @@ IR_PARTITIONS ?= build/signoff/camas_slice/report.json build/signoff/camas_deliv
 CASES_PLACED ?= $(BUILD_ROOT)/camas_delivery/3_3_detail_place.odb
 CASES_FLOORPLAN ?= $(BUILD_ROOT)/camas_delivery/2_1_floorplan.odb
 
-.PHONY: check-targets check-ir four-state flat-timing clock-report scan-shift check-cases own-checks
+.PHONY: check-targets check-ir four-state scan-ports flat-timing clock-report scan-shift check-cases own-checks
 
 # Cells, SLVT share, utilization, supply pins, channels, top pins and signal layers
 check-targets:
@@ -22,7 +22,12 @@ check-ir:
 
 # Four-state simulation of the RTL through reset, idle cycles and a few deliveries
 four-state:
-	scripts/four_state_sim.sh $(CHECKS)/four_state
+	scripts/rtl_sim.sh four_state $(CHECKS)/four_state
+
+# The RTL drives every scan_out port low, at the top and at each partition
+# instance, in both modes
+scan-ports:
+	scripts/rtl_sim.sh scan_ports $(CHECKS)/scan_ports
 
 # Flat timing of the routed levels from signoff's run folders
 flat-timing:
@@ -73,7 +78,7 @@ check-cases:
 # Each part runs to its end, and the target fails if any did
 own-checks:
 	status=0; \
-	for target in check-targets check-ir four-state flat-timing clock-report scan-shift; do \
+	for target in check-targets check-ir four-state scan-ports flat-timing clock-report scan-shift; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

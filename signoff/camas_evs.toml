@@ -241,3 +241,13 @@ reason = "scan ports are declared in the RTL and the chains are stitched after p
 top = "camas_sweep_tb"
 files = ["tests/camas_sweep_tb.sv"]
 plusargs = ["+test=sweep_single", "+test=sweep_pairs", "+test=sweep_wide", "+test=sweep_shares", "+test=sweep_rates"]
+
+# The RTL drives every scan_out port low (doc/interface.rst, Ports). No
+# bench of signoff's can judge that, because gate-level simulation runs the
+# same benches on the final netlist, where scan_out follows the chains; the
+# project's scan port test does, at the top's ports and at each partition's
+[[fault]]
+name = "delivery_scan_out_high"
+patch = "tests/faults/delivery_scan_out_high.patch"
+command = "make scan-ports"
+says = "ERROR camas_evs scan_out reads 00001000000000000"

@@ -278,23 +278,3 @@ module four_state_tb;
     end
 
 endmodule
-
-// Clock gate of the kit, with the enable latched while the clock is low
-module ICGx1_ASAP7_75t_R (
-    input  wire CLK,
-    input  wire ENA,
-    input  wire SE,
-    output wire GCLK
-);
-
-    reg enable_latch;
-
-    always @(*) begin
-        if (!CLK) begin
-            enable_latch = ENA | SE;
-        end
-    end
-
-    assign GCLK = CLK & enable_latch;
-
-endmodule

@@ -384,10 +384,12 @@
  =================  ===============================================  ============  =================================================
  
  With this bench alone, ``--only mutants`` catches 30 of 30 and 20 of 20 of
-@@ -893,11 +902,12 @@
+@@ -893,13 +902,14 @@
  of consumer 21 on the falling edge, which moves a write by half a cycle.
  
- The delivery bench leaves out shift mode and ``scan_out``, the cycle in
+ The delivery bench leaves out shift mode and ``scan_out`` (``make
+ scan-ports`` checks the RTL's ``scan_out`` of the partition's instance inside
+ the top), the cycle in
 -which a register write takes effect, an error event in the cycle of its
 -clearing write, and a flit that reaches the node behind its own response,
 -which needs a second request before the first one's response. ``rel_cq`` is

@@ -1,4 +1,5 @@
-// Clock gate model for the bench
+// Clock gate model of the kit cell for the benches: the enable is latched
+// while the clock is low, and SE forces it on
 
 module ICGx1_ASAP7_75t_R (
     input  wire CLK,

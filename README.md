@@ -151,7 +151,11 @@ about 99 minutes while run 46's detailed routes held every core, and the
 rehearsals of earlier commits took about 18 minutes on an idle machine
 (`runs/ci_run.rst`). It runs
 `signoff` on the RTL and bench of each level, on the mutants and on the
-coverage of the whole design, runs the four-state simulation, takes the
+coverage of the whole design, runs the four-state simulation and the scan
+port test (`make scan-ports`: every `scan_out` port of the RTL, the top's and
+each partition instance's, reads 0 in both modes), plants the fault of
+`signoff/camas_evs.toml` in a copy of the project with `signoff run --only
+faults` to see that test fail on it, takes the
 slice and the delivery partition through scan insertion and placement, runs
 `signoff run --early` on every level and holds the placed databases to the
 floorplan targets with `scripts/check_floorplan.tcl`. `make place
@@ -169,7 +173,7 @@ changed revision (`make eco-top-signoff`); and last the own checks. `make
 signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
 own-checks` runs the project's checks
 of the targets that `signoff` does not measure (`scripts/checks.mk`): the
-targets, IR, four-state simulation, flat timing in both modes, the clock
+targets, IR, four-state simulation, scan ports, flat timing in both modes, the clock
 report and the scan shift of every chain of each level (`make scan-shift`). `make route-map` and `make picture` draw a level's global-route
 demand and placement. `make eco-rtl` writes the delivery partition's
 changed revision into copies under the build folder, and `make eco-bench`
