@@ -206,3 +206,16 @@ base (7 threads). Against ``5b7691d`` it changes the Makefile's stamps of
 the top's stages (which now hash the partitions' views, as ``ci-top``'s
 placed views), the timing ECO and ECO stages, which CI does not run, and
 documents and records.
+
+Rehearsal of commit 06804fb
+---------------------------
+
+``.ci/run`` on a clean clone of ``06804fb`` with an empty home, a bare
+environment and a niceness of 19 passed after 680 s, about 11 minutes
+(``== every CI step passed``), on an otherwise idle machine. Against
+``7178fee`` it adds the scan port test (``ci-scan-ports``: 1109 samples of
+6 ports, 0 not 0) and the faults check of the top's configuration
+(``ci-faults``: 1 of 1 items passed, 6 s), and moves the four-state
+simulation onto ``scripts/rtl_sim.sh``, which passed. The benches, coverage
+(3 of 3) and mutants (2 of 2) passed, and both partitions were placed,
+stitched, checked early and held to the floorplan.

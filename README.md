@@ -140,8 +140,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-The latest rehearsal, of `ca0d4ae` on a clean clone with an empty home and a
-bare environment, passed in about 15 minutes beside a layout run; one of
+The latest rehearsal, of `06804fb` on a clean clone with an empty home and a
+bare environment, passed in about 11 minutes on an idle machine; one of
+`ca0d4ae` passed in about 15 minutes beside a layout run, one of
 `f38b433` passed in about 25 and one of `fe2f801` in about 22. A
 rehearsal on a clean clone of commit `5135ee0` with an empty home passed
 in about 31 minutes on an idle machine, one of `ccd3ac1` passed
